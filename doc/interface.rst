@@ -1,0 +1,306 @@
+fpk_top interface
+=================
+
+This is what is seen at the ports and registers of ``fpk_top``. The flit
+format, CRC, FEC and packing rules are in the specification
+(doc/plan.rst, Flit layout), and the two documents together are enough to
+verify the block from its ports.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.05 GHz
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - PHY clock, 1.0 GHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 200 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - async
+     - transmit side reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``mc_ndr_valid``
+     - in
+     - 1
+     - core_clk
+     - NDR header offered
+   * - ``mc_ndr_ready``
+     - out
+     - 1
+     - core_clk
+     - NDR header accepted
+   * - ``mc_ndr_hdr``
+     - in
+     - 48
+     - core_clk
+     - NDR header, opaque to the block
+   * - ``mc_drs_valid``
+     - in
+     - 1
+     - core_clk
+     - DRS header and line offered
+   * - ``mc_drs_ready``
+     - out
+     - 1
+     - core_clk
+     - DRS accepted
+   * - ``mc_drs_hdr``
+     - in
+     - 48
+     - core_clk
+     - DRS header, opaque to the block
+   * - ``mc_drs_data``
+     - in
+     - 512
+     - core_clk
+     - the 64-byte line, byte b in bits 8b+7:8b
+   * - ``rxl_ack_valid``, ``rxl_ack_seq``
+     - in
+     - 1, 10
+     - core_clk
+     - the far end received our flits up to ``rxl_ack_seq``
+   * - ``rxl_nak_valid``, ``rxl_nak_seq``
+     - in
+     - 1, 10
+     - core_clk
+     - the far end asks for a replay from ``rxl_nak_seq``
+   * - ``rxl_txack_valid``, ``rxl_txack_seq``
+     - in
+     - 1, 10
+     - core_clk
+     - acknowledgement to send to the far end
+   * - ``rxl_crd_valid``, ``rxl_crd_count``
+     - in
+     - 1, 8
+     - core_clk
+     - credits to return to the far end
+   * - ``pipe_tx_data``
+     - out
+     - 1024
+     - pipe_tx_clk
+     - one half-flit per tx_clk cycle
+   * - ``pipe_tx_start``
+     - out
+     - 1
+     - pipe_tx_clk
+     - high with the first half of every flit, idle flits included
+   * - ``pipe_tx_rate``
+     - out
+     - 1
+     - pipe_tx_clk
+     - 0 at 64 GT/s, 1 at 32 GT/s
+   * - ``pipe_tx_clk``
+     - out
+     - 1
+     -
+     - forwarded tx_clk, 1.0 GHz or 500 MHz
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - cfg_clk
+     - register request
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - cfg_clk
+     - register acknowledge and read data
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - scan_clk
+     - scan shift enable and test mode, 0 in functional modes
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan_clk
+     - sixteen scan chains
+
+West port
+---------
+
+Both west interfaces use valid and ready. A transfer takes place on a
+core_clk rising edge where valid and ready are both high. The sender holds
+valid and the payload stable until the transfer. Ready is a register output
+gated only by the reset, so it never depends on valid in the same cycle.
+Each interface accepts at most one header per cycle, and both may transfer in
+the same cycle.
+
+Every accepted header leaves in exactly one flit. NDR headers leave in the
+order they were accepted, and so do DRS headers. An NDR and a DRS accepted
+in the same or nearby cycles may leave in either order.
+
+``mc_ndr_ready`` and ``mc_drs_ready`` are low while ``core_rst_n`` is
+asserted, from the moment it falls, and until the core has left reset.
+
+North port
+----------
+
+The ``rxl_`` inputs have no handshake. Each is a one-cycle event, sampled on
+every core_clk edge whether or not the core clock is running internally,
+and all four may arrive in the same cycle.
+
+- ``rxl_ack_seq`` inside the unacknowledged window frees flits up to it.
+- ``rxl_nak_seq`` inside the window frees the flits before it and starts a
+  replay from it, after the flit in progress. A nak during a replay restarts
+  the replay from its number.
+- Numbers outside the window are ignored. An ack and a nak in the same
+  cycle are applied ack first.
+- ``rxl_txack_seq`` is carried, as command ACK, by the next new flit. A later
+  request before that flit replaces the number.
+- ``rxl_crd_count`` adds to the credits waiting, which saturate at 65,535.
+  Each new flit carries all credits waiting at its launch in bytes 242-243.
+- A waiting acknowledgement or credit causes a new flit to be sent even
+  with no header to carry.
+
+Events that arrive while ``core_rst_n`` is asserted are ignored.
+
+East port
+---------
+
+``pipe_tx_data``, ``pipe_tx_start`` and ``pipe_tx_rate`` are registers on
+tx_clk and are timed against ``pipe_tx_clk``. Half-flit byte j is on
+``pipe_tx_data[64*(j%16) + 8*(j/16) +: 8]``, so flit byte i goes to lane
+i mod 16 and lane L is ``pipe_tx_data[64L+63:64L]``. Half A is sent first.
+A flit never has a gap between its halves. When no complete flit is queued,
+the idle flit is sent.
+
+Flits carrying the same sequence number can appear more than once, only
+after a nak or a tx-side reset, and then always as command SEQ with their
+own number.
+
+While ``tx_rst_n`` is asserted, ``pipe_tx_data`` and ``pipe_tx_start`` are
+0 and ``pipe_tx_rate`` is 0. The first flit after release is an idle flit.
+
+At a rate change, tx_clk switches between pclk and pclk/2 without a pulse
+shorter than 500 ps, and ``pipe_tx_rate`` changes in the first tx_clk cycle
+of the new rate. No half is lost or repeated by the change.
+
+Register port
+-------------
+
+``cfg_req`` is raised with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable,
+and held until ``cfg_ack`` is seen high. ``cfg_ack`` is high for exactly one
+cfg_clk cycle, and ``cfg_rdata`` is valid in that cycle of a read. The
+requester lowers ``cfg_req`` in the next cycle and keeps it low for at least
+one cycle before the next request. Addresses are byte addresses of 32-bit
+registers, and bits 1:0 are ignored. Unmapped addresses read as 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4650_4B01
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 RATE: 0 for 64 GT/s, 1 for 32 GT/s
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - bit 0 RATE_ACTIVE: the rate in effect on tx_clk
+   * - 0x010
+     - FLIT_COUNT
+     - RO
+     - 0
+     - new payload flits written to the TX FIFO, wrapping, core domain
+   * - 0x014
+     - NAK_COUNT
+     - RO
+     - 0
+     - naks accepted (inside the window), wrapping, core domain
+   * - 0x018
+     - SEQ_STATE
+     - RO
+     - 0
+     - bits 9:0 next sequence number, bits 25:16 oldest unacknowledged
+
+Unused bits read as 0.
+
+Access rules
+~~~~~~~~~~~~
+
+- A CTRL write loads RATE into the pclk domain through a handshake, and
+  ``cfg_ack`` for the write is returned only when the load has been taken,
+  so a write that arrives during a rate switch waits for it. Writing the
+  value already in effect changes nothing on tx_clk.
+- FLIT_COUNT, NAK_COUNT and SEQ_STATE are read through a handshake with the
+  core, which wakes the core clock. The value is sampled on one core_clk edge
+  and held, so a counter read while it increments returns either the value
+  before or the value after that increment, never a mix.
+- RATE_ACTIVE can lag CTRL.RATE by the handshake and the synchronizer.
+- ``cfg_ack`` is low while ``cfg_rst_n`` is asserted. A request cut by
+  ``cfg_rst_n`` is not acknowledged and must be repeated. A CTRL write cut by
+  ``cfg_rst_n`` may or may not take effect, and RATE_ACTIVE shows which.
+- After ``cfg_rst_n`` alone, CTRL reads 0 while the rate in effect is
+  unchanged, as RATE_ACTIVE shows.
+- A core-domain read while ``core_rst_n`` is asserted completes after the
+  core leaves reset, with the reset values.
+
+Resets
+------
+
+Each reset is asserted asynchronously and may be asserted at any time. Its
+effect alone and its minimum length are given in the specification
+(doc/plan.rst, Resets). In every case, no port accepts a transfer while
+the logic behind it is in reset: ``mc_ndr_ready`` and ``mc_drs_ready`` fall
+when ``core_rst_n`` falls, ``cfg_ack`` stays low while ``cfg_rst_n`` is low,
+and ``rxl_`` events during ``core_rst_n`` are ignored. The first transfer
+after a reset can take place in the first cycle in which ready is high
+again.
+
+A reset of ``core_rst_n`` alone is a link-layer reset: the far end must
+reset its receiver too, and sequence numbers restart at 0. A reset of
+``tx_rst_n`` alone loses no accepted response: every unacknowledged flit is
+sent again, as SEQ, after the reset.
+
+Scan
+----
+
+In scan_shift, ``scan_mode`` and ``scan_en`` are 1, every flop is clocked by
+``scan_clk`` and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Scan
+chains are inserted in the layout. In the RTL, ``scan_out`` is 0 and
+``scan_in`` is unused.

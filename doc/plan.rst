@@ -1,0 +1,554 @@
+Lifeline-FPK transmit flit packer
+=================================
+
+``fpk_top`` takes S2M responses from the DRAM controller of a CXL 3 memory
+expander and sends them to the PHY as latency-optimized 256-byte flits, one
+128-byte half per core cycle, on one x16 PIPE TX port at 64 GT/s or 32 GT/s.
+It is one hardened level in ASAP7 with core_clk at 1.05 GHz, about 85,000
+placed cells and 28 SRAM macros. This document is the specification. What is
+seen at the ports and registers is in the interface specification
+(doc/interface.rst), which the testbench is written from.
+
+Units
+-----
+
+Responses enter on the west, wait in the header pool and the staging RAM, are
+packed into halves in the centre and leave on the east through the TX FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+     - Clock
+   * - ``u_ingress``
+     - ``fpk_ingress``
+     - NDR and DRS skid registers (I0), pool and staging write (I1)
+     - I0 on the free core clock, I1 gated
+   * - ``u_pool``
+     - ``fpk_pool``
+     - ``POOL_ENTRIES`` entries in flops: header, type, staging line, age matrix
+     - gated core clock
+   * - ``u_staging``
+     - ``fpk_staging``
+     - eight 128x64 macros side by side, 128 lines of 64 bytes, line allocator
+     - gated core clock on both ports
+   * - ``u_select``
+     - ``fpk_select``
+     - slot choice, staging read pointer, launch control, pool release
+     - gated core clock
+   * - ``u_build``
+     - ``fpk_build``
+     - crossbar into the half (stage B) and the stage C register
+     - gated core clock
+   * - ``u_crc``
+     - ``fpk_crc``
+     - CRC-48 of a half
+     - combinational
+   * - ``u_fec``
+     - ``fpk_fec``
+     - check bytes of three interleaved Reed-Solomon codewords
+     - gated core clock
+   * - ``u_replay``
+     - ``fpk_replay``
+     - sequence numbers, acknowledgement window, four 256x256 macros, replay,
+       north capture, status reads
+     - capture on the free core clock, rest gated
+   * - ``u_txfifo``
+     - ``fpk_txfifo``
+     - sixteen 64x64 macros, 64 halves, Gray pointers in flit units, drain
+     - gated core clock write, tx_clk read
+   * - ``u_pipe_tx``
+     - ``fpk_pipe_tx``
+     - idle flit insertion, PIPE output register, rate and start outputs
+     - tx_clk
+   * - ``u_txclk``
+     - ``fpk_txclk``
+     - pclk/2 divider, glitch-free rate mux, forwarded clock, rate load
+     - pclk
+   * - ``u_regs``
+     - ``fpk_regs``
+     - register file, rate load and status read handshakes
+     - cfg_clk
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only
+through the wrappers ``fpk_sram_128x64``, ``fpk_sram_64x64``,
+``fpk_sram_256x256``, ``fpk_clock_gate``, ``fpk_clock_mux``,
+``fpk_clock_or``, ``fpk_clock_buffer``, ``fpk_sync`` and ``fpk_reset_sync``.
+
+Flit layout
+-----------
+
+A flit is two halves of 128 bytes. Flit byte i is half A byte i for i < 128
+and half B byte i - 128 otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half
+     - Flit bytes
+     - Field
+   * - A
+     - 0-1
+     - flit header
+   * - A
+     - 2-15
+     - slot 0, H-slot (14 bytes)
+   * - A
+     - 16-111
+     - slots 1 to 6, G-slots (slot s at bytes 16s to 16s+15)
+   * - A
+     - 112-121
+     - slot 7, first 10 bytes
+   * - A
+     - 122-127
+     - CRC of bytes 0-121
+   * - B
+     - 128-133
+     - slot 7, last 6 bytes
+   * - B
+     - 134-145
+     - slot 8, HS-slot (12 bytes)
+   * - B
+     - 146-241
+     - slots 9 to 14, G-slots (slot s at bytes 146+16(s-9))
+   * - B
+     - 242-243
+     - credit return, 16 bits, byte 242 holds bits 7:0
+   * - B
+     - 244-249
+     - CRC of bytes 128-243
+   * - B
+     - 250-255
+     - FEC check bytes
+
+Flit header
+~~~~~~~~~~~
+
+The header is a 16-bit value H with H[7:0] in byte 0 and H[15:8] in byte 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 1:0
+     - type
+     - 0 idle, 1 payload, 2 and 3 reserved
+   * - 3:2
+     - command
+     - 0 SEQ (number is this flit's sequence number), 1 ACK (number
+       acknowledges the far end's flits), 2 and 3 reserved
+   * - 5:4
+     - reserved
+     - 0
+   * - 15:6
+     - number
+     - 10 bits
+
+A new payload flit carries ACK when an acknowledgement is waiting to be sent,
+and SEQ otherwise. A flit that carries ACK has an implicit sequence number,
+one more than the flit before it, which the receiver counts. A replayed flit
+always carries SEQ with its own number, so the receiver can drop duplicates,
+and an acknowledgement is never carried by a replayed flit.
+
+Header slots
+~~~~~~~~~~~~
+
+Slots 0 and 8, and any G-slot that does not carry data, are header slots.
+Byte 0 of a header slot is its format. Header position p (0 or 1) occupies
+slot bytes 1+6p to 6+6p, with header bit 8k+b in slot byte 1+6p+k, bit b. The
+HS-slot has position 0 only, and slot 7 never carries headers. Every unused
+byte is zero, so an empty header slot is all zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format bit
+     - Meaning
+   * - 0
+     - position 0 holds a header
+   * - 1
+     - the header at position 0 is a DRS (read response) header
+   * - 2
+     - position 1 holds a header
+   * - 3
+     - the header at position 1 is a DRS header
+   * - 7:4
+     - zero
+
+Packing rules
+~~~~~~~~~~~~~
+
+A data chunk is 16 bytes of a 64-byte line. Chunk c holds line bytes 16c to
+16c+15, and line byte b is ``mc_drs_data[8b+7:8b]`` of the response. A chunk
+fills its G-slot, so the receiver finds data by position alone:
+
+- A DRS header stands only at position 0 of slot 0 (half A) or of slot 8
+  (half B). Its four chunks fill slots 1 to 4 or slots 9 to 12 of the same
+  half, in order. A DRS header appears nowhere else.
+- A half carries at most one line. A half may start a line only if the
+  line's staging read is issued from the registered read pointer in the
+  cycle that the half is chosen, so the data always follows its header and
+  no other data stands between them.
+- NDR headers take fixed positions, in age order: in half A, slot 0
+  position 1, slot 5 positions 0 and 1, slot 6 position 0; in half B, slot 13
+  positions 0 and 1, slot 14 positions 0 and 1. At most four NDR headers are
+  chosen for each half. This number is the lever on the slot-choice loop.
+- Slot 7, slot 6 position 1, slot 8 position 1 and the data slots of a half
+  that carries no line are empty. Slot 0 position 0 and slot 8 position 0 are
+  empty in a half without a line.
+- NDR headers leave in arrival order, and DRS headers leave in arrival
+  order. An NDR and a DRS may leave in either order relative to each other.
+
+With reads queued, every half carries one line, which is the required
+throughput of one 64-byte response per half at 64 GT/s. A third line per
+flit is not used. In exchange, no line crosses a half, the data crossbar is
+static, and the design never needs two staging reads in one cycle.
+
+CRC
+~~~
+
+The CRC is 48 bits with generator 0x42F0_E1EB_A9EA (x^48 implicit), register
+preset to all ones, no reflection and no final inversion. Message bits enter
+most significant bit first, from the lowest byte upwards. Half A's CRC
+covers flit bytes 0-121, and half B's covers flit bytes 128-243. The CRC is
+stored most significant byte first: bits 47:40 go to byte 122 (half A) or
+byte 244 (half B).
+
+A software model of one bit step, with ``r`` the 48-bit register and ``d``
+the message bit::
+
+   feedback = ((r >> 47) & 1) ^ d
+   r = ((r << 1) & 0xFFFF_FFFF_FFFF) ^ (0x42F0_E1EB_A9EA if feedback else 0)
+
+FEC
+~~~
+
+Three Reed-Solomon codewords over GF(2^8), with field polynomial
+x^8+x^4+x^3+x^2+1 and alpha = 0x02, protect bytes 0-249. Byte i belongs to
+codeword i mod 3 over the whole flit, check bytes included, so bytes that
+follow each other on a lane (i and i+16) always lie in different codewords.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Codeword
+     - Data bytes
+     - Check bytes (p1, p0)
+   * - 0
+     - 0, 3, ..., 249 (84 bytes)
+     - 252, 255
+   * - 1
+     - 1, 4, ..., 247 (83 bytes)
+     - 250, 253
+   * - 2
+     - 2, 5, ..., 248 (83 bytes)
+     - 251, 254
+
+The data bytes d_0 to d_(k-1) of a codeword, in increasing byte index, are
+the coefficients of m(x) = d_0 x^(k-1) + ... + d_(k-1). The check bytes are
+p1 x + p0 = x^2 m(x) mod g(x), with g(x) = (x + 1)(x + alpha) = x^2 + 3x + 2.
+A received codeword is clean when it evaluates to zero at x = 1 and at
+x = alpha.
+
+Idle flit
+~~~~~~~~~
+
+The idle flit has type 0, all other header bits, slots and the credit field
+zero, and its CRCs and check bytes computed by the rules above. It is a
+constant, so ``u_pipe_tx`` sends it without the core clock.
+
+Core pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - I0
+     - ingress skid registers (free clock)
+   * - I1
+     - pool write, staging line write
+   * - P
+     - staging read pointer: register holding the oldest ready DRS entry and
+       its line, one cycle ahead of its use
+   * - S
+     - slot choice: NDR picks by age, the DRS at the read pointer, launch
+       decision, pool release; staging read issued
+   * - B
+     - crossbar into the half, staging read data taken, or a replayed half
+       taken from the replay buffer
+   * - C
+     - CRC and FEC into the stage C register
+   * - W
+     - write to the TX FIFO and, for new flits, to the replay buffer; the FIFO
+       flit pointer advances when half B is written
+
+Half A of a flit is chosen at S in one cycle and half B in the next, so late
+NDRs and newly arrived lines take half B's slots. Stages B, C and W never
+stall: a flit is launched at S only when the FIFO has room for it counting
+every flit still in the pipeline, and half B always follows half A.
+
+The slot-choice loop runs from the pool's ready vector through the picks back
+to the pool's ready bits in one cycle. The rank of each ready NDR entry is a
+count of older ready NDR entries from the age matrix, saturated at four, and
+pick k is the one-hot vector of entries with rank k. The crossbar, the CRC
+and the FEC work from the registered one-hot picks. The staging read address
+is never computed in the loop: the P register holds the oldest ready DRS
+entry, and the next P value is the oldest ready DRS entry other than the one
+taken this cycle.
+
+Latency
+~~~~~~~
+
+From the core_clk edge where a header is taken at the west port (edge 0),
+with no contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - NDR
+     - DRS
+   * - 0
+     - I0
+     - I0
+   * - 1
+     - I1
+     - I1, staging write
+   * - 2
+     - S
+     - P
+   * - 3
+     - B
+     - S, staging read
+   * - 4
+     - C
+     - B
+   * - 5
+     - W, half A
+     - C
+   * - 6
+     - W, half B, pointer advance
+     - W, half A
+   * - 7
+     -
+     - W, half B, pointer advance
+
+On the tx side, the Gray write pointer passes two synchronizer stages, the
+read is issued from the second stage's output, and the output register takes
+the macro's data one tx_clk cycle later. The first half leaves on the next
+flit boundary, at most one tx_clk cycle later. Including the phase between
+the clocks, a DRS header reaches ``pipe_tx_data`` within 7 core_clk plus 6
+tx_clk cycles (12.66 ns at 64 GT/s) against the budget of 8 core_clk plus 6
+tx_clk cycles (13.62 ns).
+
+Replay and acknowledgement
+--------------------------
+
+Sequence numbers are 10 bits. After ``core_rst_n`` the first new flit is
+number 0, and each new flit takes the next number. Every half is written to
+the replay buffer at address {sequence[6:0], half} in the cycle that it is
+written to the FIFO, so the buffer holds 128 flits. The unacknowledged window
+runs from the oldest unacknowledged flit to the newest launched flit. A
+number s lies in the window when (s - oldest) mod 1024 is less than
+(next - oldest) mod 1024, where next is the number of the next new flit.
+
+- ``rxl_ack_valid`` with s in the window frees flits up to and including s.
+- ``rxl_nak_valid`` with s in the window frees the flits before s and starts
+  a replay of every flit from s to the newest. A nak during a replay restarts
+  it from its s.
+- Numbers outside the window are ignored. An ack and a nak in one cycle are
+  applied ack first, and the nak is judged against the updated window.
+- With 128 flits unacknowledged, no new flit is launched.
+
+A replay waits until stages S to W are empty, so the flit in progress is
+finished. The flits still unsent in the TX FIFO are then discarded by a
+drain, so the replay does not queue behind flits that the receiver would
+drop. The replay engine then reads the buffer one half per cycle into stage
+B, each flit as SEQ with its own number, while FIFO space lasts. Stage C
+computes new CRCs and check bytes. Replayed flits keep their slots and
+credit field. New flits wait until the last replayed half has been written.
+
+The acknowledgement that the receive side asks for (``rxl_txack_valid``) and
+the credits it returns (``rxl_crd_valid``) are captured on the free clock.
+The latest acknowledgement number waits for the next new flit. Credits add
+up, saturating at 65,535, and each new flit carries all credits waiting at
+its launch. A waiting acknowledgement or waiting credits cause a flit to be
+built even with no header to send.
+
+The replay model (doc/replay_model.rst) checks these rules.
+
+Idle and clock gating
+---------------------
+
+The core datapath clock is stopped by ``u_core_gate`` at the root of core_clk
+when nothing is left to do. The enable is the OR of:
+
+- the synchronized core reset, held for two synchronizer stages and two gated
+  edges after its release, so every gated flop sees its reset;
+- a valid I0 or I1 register;
+- a valid pool entry;
+- any valid stage from P to W, or a half B still to be chosen;
+- a replay or drain pending or in progress;
+- a captured ack, nak, acknowledgement request or credit not yet taken by
+  the gated logic;
+- a status read request, and a tx-side reset seen by the core;
+- ``scan_mode``, as the gate's test enable.
+
+Each request term is held until the gated logic takes it. The free branch
+holds I0, the wake logic, the north capture registers, the status request
+synchronizer and the FIFO read-pointer synchronizer, so a pulse never lands
+on a stopped flop. With no complete flit in the FIFO, ``u_pipe_tx`` sends the
+idle flit, so the link stays up with the core clock stopped.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - core_clk
+     - west pin
+     - 0.952 ns
+     - core units, staging and replay macros, FIFO write side
+   * - pclk
+     - east pin
+     - 1.0 ns
+     - divider, rate mux control
+   * - pclk_div2
+     - divider buffer output in ``u_txclk``
+     - 2.0 ns
+     - slow branch of the rate mux
+   * - tx_clk
+     - rate mux output
+     - 1.0 ns at 64 GT/s, 2.0 ns at 32 GT/s
+     - FIFO read side, ``u_pipe_tx``
+   * - pipe_tx_clk
+     - forwarded tx_clk on its port
+     - as tx_clk
+     - the PHY
+   * - cfg_clk
+     - south pin
+     - 5.0 ns
+     - ``u_regs``
+   * - scan_clk
+     - south pin
+     - 10 ns
+     - every flop in scan_shift, through the test mux at each root
+
+The modes are func_64g (tx_clk from pclk), func_32g (tx_clk from pclk_div2)
+and scan_shift (``scan_mode`` and ``scan_en`` at 1).
+
+The rate mux has a clock gate on each branch. The fast branch's enable is a
+pclk flop and the slow branch's a pclk_div2 flop, and each rises only after
+the other branch's enable has fallen. The gates latch their enables in the
+low phase, so tx_clk never has a pulse shorter than 500 ps. The timing of
+both enables into their gates is checked in both functional modes.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - core_clk
+     - tx_clk
+     - FIFO write pointer (Gray, flit units), drain request, core reset state
+     - two-stage synchronizer; pointer bits within 400 ps of each other
+   * - tx_clk
+     - core_clk
+     - FIFO read pointer (Gray), drain done, tx reset state
+     - two-stage synchronizer on the free core clock
+   * - tx_clk
+     - core_clk
+     - FIFO read data
+     - none needed: the macro's read port is on tx_clk
+   * - cfg_clk
+     - pclk
+     - rate request and value
+     - level request and acknowledge, value held by the requester
+   * - cfg_clk
+     - core_clk
+     - status request and address
+     - level request and acknowledge, address held
+   * - core_clk
+     - cfg_clk
+     - status data
+     - held by the core until the request falls
+   * - tx_clk
+     - cfg_clk
+     - rate in effect
+     - two-stage synchronizer of a quasi-static level
+
+A Gray pointer never moves by more than one step between two edges of its
+clock.
+
+Resets
+------
+
+``core_rst_n``, ``tx_rst_n`` and ``cfg_rst_n`` are asserted asynchronously
+and released through ``fpk_reset_sync`` in their own domain. Functional flops
+reset synchronously from the synchronizer output, so they map to scan flops.
+Every ready or acknowledge output is ANDed with the synchronizer output, so
+it falls at once when its reset is asserted and no port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect alone
+     - Minimum length
+   * - ``core_rst_n``
+     - Link-layer reset: pool, staging, pipeline, sequence numbers, window
+       and replay state are lost, and the next new flit is number 0. The FIFO
+       pointers keep their values. After release the core drains the FIFO
+       before it writes. The far end's receiver must be reset with it.
+     - 40 ns
+   * - ``tx_rst_n``
+     - The tx side stops and its output registers clear. The rate returns
+       to 64 GT/s. The FIFO pointers keep their values. The core stops
+       launching at a flit boundary, and after release it drains the FIFO and
+       replays every unacknowledged flit by itself.
+     - 40 ns
+   * - ``cfg_rst_n``
+     - Registers return to their reset values. The rate in effect does not
+       change.
+     - 100 ns
+
+The FIFO pointers reset only while both ``core_rst_n`` and ``tx_rst_n`` are
+asserted, each side seeing the other's reset through a synchronizer, so a
+reset of one side never moves a Gray pointer by several bits. The minimum
+lengths cover both synchronizers, the cross-domain reset synchronizers, the
+two gated edges and, at 32 GT/s, the slower tx_clk, which runs from pclk
+while tx_rst_n is asserted.
+
+Drain
+~~~~~
+
+The drain empties the FIFO without sending its flits. The core raises
+``drain_request`` only with stages S to W empty and holds it until
+``drain_done`` rises, then lowers it, and ``drain_done`` falls in turn. The
+tx side, at its next flit boundary, stops reading and steps its read pointer
+one flit per tx_clk cycle until it equals the synchronized write pointer,
+sending idle flits meanwhile, then raises ``drain_done``.
+
+Sizes
+-----
+
+``POOL_ENTRIES`` is 32 in the plan and may be set from 8 to 40. It is chosen
+at the first synthesis to come nearest 85,000 placed cells, and the value
+and its cell count are recorded in runs/.

@@ -1,0 +1,24 @@
+// Two-input clock mux for a static select.
+module fpk_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  INVx2_ASAP7_75t_R u_select_inverter (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_cell (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule
