@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. Each finding came with a failing
+case that they worked through the plan. A second round read the plan and the
+requirements again and found cases R12 to R16. The table keeps the result and
+names the test or run that covers each case. The runs are listed in the
+verification plan (doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - From a random start the flops that form the root clock gate's enable
+       are unknown or 0, so the gated branch never sees its reset. One NDR at
+       idle leaves the pool while half A is in C, the enable falls and half B
+       is never built.
+     - high
+     - The enable includes the synchronized core reset, held for two
+       synchronizer stages and two gated edges, and every valid stage up to
+       W, a pending half B and the prefetch pointer.
+     - four-state reset run; bench ``test=latency`` (single headers from
+       idle); bench ``test=idle`` from a random start
+   * - R2
+     - A credit pulse, an acknowledgement request, a status read or a
+       tx_rst_n pulse at idle lands on a stopped flop and is lost, or 34
+       stale halves go out.
+     - high
+     - North capture, the status request synchronizer and the FIFO
+       read-pointer synchronizer are on the free clock, and every pending
+       request wakes the core.
+     - bench ``test=wake``
+   * - R3
+     - core_rst_n alone clears the write pointer from Gray 011111 to 0, and
+       the tx side can catch any mix of five falling bits.
+     - high
+     - The pointers reset only while both resets are asserted. A reset of
+       one side alone empties the FIFO by the drain, which steps the read
+       pointer one flit at a time.
+     - bench ``test=cdc`` and ``test=resets``; sign-off crossings
+   * - R4
+     - Flits queued in the FIFO when tx_rst_n pulses are never sent and
+       never replayed, because the receiver sees no gap. A pre-reset ack
+       after core_rst_n frees flits past the next number.
+     - high
+     - After a drain caused by tx_rst_n the replay engine resends from the
+       oldest unacknowledged flit by itself. core_rst_n alone is a
+       link-layer reset. Numbers outside the window are ignored.
+     - replay model; bench ``test=resets`` (tx_rst_n mid-burst, stale ack)
+   * - R5
+     - The staging read address, taken from the picks through a 32:1
+       pointer mux and a 260 um net to eight macros, closes the one-cycle
+       loop 140 ps late at the slow corner.
+     - high
+     - The read address comes from a register that holds the oldest ready
+       DRS a cycle ahead, and the read data is taken by stage B.
+     - placed slow-corner timing of the loop and the staging address paths
+       (runs/)
+   * - R6
+     - Two lines starting in one half need two staging reads in one cycle.
+       Waiting a cycle each flit gives 0.70 lines per ns against 1.0.
+     - medium
+     - A half carries at most one line, read from the registered pointer in
+       its S cycle, so one read per cycle always suffices and every half
+       carries a line when reads are queued.
+     - bench ``test=workload`` (``lines_per_half`` at least 1.0);
+       ``test=mixed``
+   * - R7
+     - The west port accepts a response on the edge at which core_rst_n
+       resets the ready flop.
+     - medium
+     - Every ready and acknowledge output is ANDed with its reset
+       synchronizer's output, which asserts asynchronously.
+     - bench ``test=resets`` (each reset at every phase of a transfer)
+   * - R8
+     - cfg_rst_n alone returns the rate bit to its reset value and moves
+       tx_clk to pclk, and multi-bit fields cross unsynchronized.
+     - medium
+     - The rate is held in the pclk domain, loaded by a level handshake and
+       reset only by tx_rst_n.
+     - bench ``test=regs`` (cfg_rst_n alone at 32 GT/s); sign-off crossings
+   * - R9
+     - Each macro clock pin loads as much as 52 flop pins. Hung on a leaf
+       after the tree, one staging macro adds 30 ps of skew.
+     - medium
+     - Every macro clock pin is a sink of the register tree from the start.
+     - skew and insertion script after the tree and after routing
+   * - R10
+     - A nak with 32 flits queued replays only after they have gone out, so
+       32 flits go twice and the replay starts late.
+     - medium
+     - On a nak the unsent flits are drained first, then the replay is
+       written.
+     - replay model; bench ``test=nak`` (nak under full load)
+   * - R11
+     - West outputs have 93 ps left for clock-to-output at the 380 ps
+       insertion cap.
+     - refuted
+     - Port budgets count from the mean clock arrival at the registers, so
+       only the OCV share of the insertion remains.
+     - routed port timing of ``mc_*_ready`` in func_64g at the slow corner
+   * - R12
+     - The check bytes at 250 and 253 belong to codeword 0 but 250 mod 3 is
+       1, so lanes 10 to 15 carry two consecutive bytes of one codeword, and
+       a burst on one lane defeats the code.
+     - high
+     - Byte i belongs to codeword i mod 3 over the whole flit: codeword 0's
+       check bytes are 252 and 255, codeword 1's 250 and 253, codeword 2's
+       251 and 254.
+     - every bench run (the receiver model applies i mod 3 to all 256 bytes)
+   * - R13
+     - A read header is sent whose line is not yet in the buffer, so the
+       receiver takes the next slots as its data, and another line's data
+       stands between a header and its chunks.
+     - high
+     - A DRS header stands only at position 0 of slot 0 or slot 8, and only
+       in a half whose line read is issued in its S cycle. Its chunks fill
+       slots 1 to 4 or 9 to 12 of the same half.
+     - every bench run (the receiver model parses by position)
+   * - R14
+     - A nak that arrives with the core clock stopped is captured but starts
+       no replay until other traffic wakes the core.
+     - high
+     - Captured acks and naks, valid ingress registers and pending status
+       requests are terms of the enable, each held until the gated logic
+       takes it.
+     - bench ``test=wake`` (nak at idle)
+   * - R15
+     - A replayed flit that had carried an acknowledgement has no sequence
+       number, so after a tx_rst_n pulse the receiver accepts a duplicate as
+       a new flit.
+     - high
+     - A replayed flit carries SEQ with its own number and passes stage C
+       for a new CRC and new check bytes. Acknowledgements ride only on new
+       flits.
+     - replay model; bench ``test=resets`` and ``test=nak``
+   * - R16
+     - Case analysis on the rate mux enables removes the checks that keep
+       tx_clk free of short pulses. An enable that arrives 600 ps after the
+       falling edge gives a 400 ps pulse.
+     - high
+     - The enables are never set constant. Each functional mode stops the
+       unselected clock at its gate's output, and gating setup and hold are
+       checked on both branches.
+     - sign-off slack (gating) in func_64g and func_32g; bench ``test=rate``

@@ -1,0 +1,41 @@
+include = "signoff/fpk_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/fpk_top.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[mode]]
+name = "func_64g"
+sdc = ["constraints/func_64g.sdc"]
+
+[[mode]]
+name = "func_32g"
+sdc = ["constraints/func_32g.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[power]
+workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout; scan_out is tied low in the RTL"
