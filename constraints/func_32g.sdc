@@ -1,0 +1,17 @@
+set constraints [file dirname [info script]]
+set tx_period 2000
+
+source $constraints/clocks.tcl
+
+# TX CLOCK
+# tx_clk is defined at the rate mux, where the line-rate clock tree starts. At 32 GT/s it
+# is pclk_div2 passed by the slow gate.
+create_generated_clock -name tx_clk -source [get_pins u_txclk/u_divider_buffer/u_cell/Y] \
+    -master_clock pclk_div2 -divide_by 1 [get_pins u_txclk/u_rate_mux/u_cell/Y]
+
+# The fast gate is shut at 32 GT/s, so pclk is stopped at its output rather than by
+# holding the mux enables constant, which would drop the gating checks on both gates.
+set_sense -type clock -stop_propagation -clocks [get_clocks pclk] \
+    [get_pins u_txclk/u_fast_gate/u_cell/GCLK]
+
+source $constraints/functional.tcl

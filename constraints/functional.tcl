@@ -1,0 +1,51 @@
+# FORWARDED CLOCK
+create_generated_clock -name pipe_tx_clk -source [get_pins u_txclk/u_rate_mux/u_cell/Y] \
+    -master_clock tx_clk -divide_by 1 [get_ports pipe_tx_clk]
+
+# TEST CONTROLS
+# Functional modes run with every test mux on its functional clock, the reset
+# synchronizers in use and no scan shift.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_clock_uncertainty -setup 150 [get_clocks cfg_clk]
+
+source $constraints/environment.tcl
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+# WEST: DRAM CONTROLLER
+set outside [at_mean_arrival core_clk]
+set west_inputs [get_ports -filter "direction == input" mc_*]
+set west_outputs [get_ports -filter "direction == output" mc_*]
+set_input_delay {*}$outside -max 430 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 430 $west_outputs
+set_output_delay {*}$outside -min 0 $west_outputs
+
+# NORTH: RECEIVE LINK LAYER
+set north_inputs [get_ports rxl_*]
+set_input_delay {*}$outside -max 380 $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+
+# EAST: PIPE TX
+# The PHY samples the lanes with the forwarded clock, so the budget counts from the
+# pipe_tx_clk pin and not from the registers' clock.
+set east_outputs [get_ports {pipe_tx_data* pipe_tx_start pipe_tx_rate}]
+set_output_delay -clock pipe_tx_clk -max [expr {$tx_period / 2}] $east_outputs
+set_output_delay -clock pipe_tx_clk -min 0 $east_outputs
+
+# SOUTH: REGISTER PORT
+set outside [at_mean_arrival cfg_clk]
+set south_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set south_outputs [get_ports {cfg_ack cfg_rdata*}]
+set_input_delay {*}$outside -max 2000 $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs
+set_output_delay {*}$outside -max 2000 $south_outputs
+set_output_delay {*}$outside -min 0 $south_outputs
+
+source $constraints/crossings.tcl
