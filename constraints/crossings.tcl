@@ -8,9 +8,10 @@ set_false_path -hold -from $resets
 # SYNCHRONIZERS
 # Each synchronizer's first stage takes a level from an unrelated clock: the TX FIFO
 # Gray pointers, the flush request and acknowledge, the rate and status handshakes and
-# the other side's reset. The bound keeps the bits of a Gray pointer within one bound
-# of each other, and the hold check is dropped because the clocks have no fixed phase.
-set first_stages [get_pins *sync*/stage1_q*/D]
+# the other side's reset. Only the synchronizers name a register stage1_q. The bound
+# keeps the bits of a Gray pointer within one bound of each other, and the hold check
+# is dropped because the clocks have no fixed phase.
+set first_stages [get_pins -hierarchical *stage1_q*/D]
 set_max_delay 1000 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
