@@ -37,12 +37,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # HIERARCHY
-# Every module stays, so cells carry their unit's name and the constraints find the
-# clock cells and synchronizer stages under their instance paths. Logic may move
-# across unit borders, but not across the wrappers: merged into its neighbours, a
-# reset synchronizer's test bypass gave the raw reset a path around the flops.
-set_keep_hierarchy -all -across
-set_keep_hierarchy {fpk_sync fpk_reset_sync fpk_clock_* fpk_sram_*}
+# Every module stays with its own borders, so cells carry their unit's name and the
+# constraints find the clock cells and synchronizer stages under their instance paths.
+# Logic moved across the borders (-across) left a quarter of the cells at the top,
+# and wrapped a reset synchronizer's test bypass into its neighbours, which gave the
+# raw reset a timed path around the flops.
+set_keep_hierarchy -all
 
 # DESIGN
 read_rtl -top fpk_top {*}$parameters $rtl_files
