@@ -1,0 +1,108 @@
+First full synthesis
+====================
+
+The first synthesis of the integrated top ran on the RTL of commit 01bb6ec, with the
+edits then open in the work tree. The replay unit was still an empty module at that
+point, so its logic and its four 256x256 macros are missing from every count below,
+and the status read path has no source yet. The netlist was built at the slow corner
+(SS) against the ``func_64g`` constraints, with every module kept and all three
+threshold voltages allowed. ``make synth`` rebuilds it, and ``make synth-pool-N``
+builds other pool sizes beside it (``tools/README.rst``).
+
+Cells by unit
+-------------
+
+Counts are synthesized cells, macros included, before scan, repair and the clock tree.
+
+=================  ==========  ==========  ==========
+Unit               16 entries  32 entries  40 entries
+=================  ==========  ==========  ==========
+``u_fec``              13,012      13,484      12,967
+``u_crc``              12,037      11,643      13,285
+``u_build``             8,742      11,140      11,920
+``u_pool``              3,952       8,948      12,011
+``u_select``            1,374       5,092       7,293
+``u_pipe_tx``           3,094       3,095       3,096
+``u_ingress``           1,934       2,038       2,069
+``u_txfifo``              182         190         184
+``u_regs``                154         166         158
+``u_staging``              41          43          40
+``u_txclk``                39          40          40
+rest of the top            65          63          66
+``u_replay``                0           0           0
+**total**              44,626      55,915      63,140
+registers               4,983       6,367       7,155
+area (um2)             12,328      13,697      14,547
+=================  ==========  ==========  ==========
+
+The pool, the slot choice and the crossbar follow ``POOL_ENTRIES``, and the CRC and
+FEC trees do not, though their counts move by about a tenth from run to run as their
+timing changes. Going from 32 to 16 entries takes a fifth of the cells off, as the plan
+expected. At 32 entries the design is about 56,000 cells without the replay unit. We
+set the pool size once that unit is in, counting it and about a tenth more for scan,
+repair and the clock tree against the planned 85,000 placed cells.
+
+Threshold voltages
+------------------
+
+=============  ==========  ==========  ==========
+Flavor         16 entries  32 entries  40 entries
+=============  ==========  ==========  ==========
+RVT                 60.8%       63.8%       66.3%
+LVT                 32.3%       29.0%       24.9%
+SLVT                 6.9%        7.1%        8.8%
+=============  ==========  ==========  ==========
+
+SLVT stays well under the specification's 25%.
+
+Worst paths
+-----------
+
+These are the ten worst setup paths of the 32-entry netlist at the slow corner, with
+ideal clocks and wires estimated from fan-out. Synthesis's own layout estimate, which
+adds buffering, met core_clk and tx_clk.
+
+====  ====================================  ====================  ==========
+Rank  Endpoint                              Startpoint            Slack (ps)
+====  ====================================  ====================  ==========
+1     ``cfg_ack`` (output)                  ``cfg_rst_n``            -1393.8
+2     ``u_build/c_half_q[1004]``            ``u_build/b_second_q``     -47.0
+3     ``u_build/c_half_q[989]``             ``u_build/b_second_q``     -38.0
+4     ``u_build/c_half_q[998]``             ``u_build/b_second_q``     -35.2
+5     ``u_build/c_half_q[978]``             ``u_build/b_second_q``     -34.0
+6     ``u_build/c_half_q[982]``             ``u_build/b_second_q``     -32.4
+7     ``u_build/c_half_q[999]``             ``u_build/b_second_q``     -30.7
+8     ``u_build/c_half_q[1020]``            ``u_build/b_second_q``     -30.1
+9     ``u_build/c_half_q[1023]``            ``u_build/b_second_q``     -30.1
+10    ``u_build/c_half_q[1001]``            ``u_build/b_second_q``     -29.9
+====  ====================================  ====================  ==========
+
+- Rank 1 is not a functional path. The reset synchronizer's test bypass
+  (``scan_mode ? rst_n : stage2_q``) is built from plain gates with a redundant term
+  that reads ``rst_n`` beside ``stage2_q``, so the timer keeps an arc from the raw reset
+  to every synchronized reset even with ``scan_mode`` held at 0. Its bound of 1 ns, less
+  the 2 ns output delay of ``cfg_ack``, can never be met. A trial with the bypass built
+  from the same two-cell clock mux as the test muxes removed the arc and this path.
+- Ranks 2 to 10 run from the half-B select in stage B through the FEC's partial state
+  to the stage C register. The select fans out to 58 loads behind one buffer (139 ps)
+  before the XOR trees, so copies of ``b_second_q`` near the FEC would take most of the
+  miss.
+
+Settings that changed the result
+--------------------------------
+
+- Letting logic move across unit borders gave 51,735 cells against 55,178, but left
+  22,796 of them at the top and merged the CRC into its neighbours, so cells could not
+  be counted by unit. It also merged the reset bypass into the logic around it. Every border is
+  now kept.
+- A pattern that spans levels (``*sync*/stage1_q*``) matched only the top's own
+  synchronizers during synthesis, which then timed the TX FIFO's Gray pointers as
+  single-cycle paths between core_clk and tx_clk (slack -127 ps). The constraints now
+  find first stages by their register name at every level.
+
+Not checked
+-----------
+
+- The replay unit, the status read source and their macros.
+- Hold, which synthesis does not time, and any corner but the slow one.
+- Equivalence of the netlist with the RTL.
