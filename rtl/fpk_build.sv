@@ -218,7 +218,9 @@ module fpk_build #(
     end
   end
 
-  assign write_valid = c_valid_q;
+  // The stage C flops reset on the first gated edge of a reset, which the FIFO
+  // and replay macros also see, so the write is cut by the reset directly.
+  assign write_valid = c_valid_q && rst_n;
   assign write_second = c_second_q;
   assign write_replayed = c_replayed_q;
   assign write_seq = c_seq_q;
