@@ -19,7 +19,13 @@ module fpk_reset_sync (
     end
   end
 
-  // The tester drives the reset pin directly in scan mode.
-  assign rst_sync_n = scan_mode ? rst_n : stage2_q;
+  // The tester drives the reset pin directly in scan mode. A cell mux keeps
+  // the raw reset off the functional timing arcs.
+  fpk_clock_mux u_bypass (
+    .clk0    (stage2_q),
+    .clk1    (rst_n),
+    .select  (scan_mode),
+    .clk_out (rst_sync_n)
+  );
 
 endmodule

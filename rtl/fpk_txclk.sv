@@ -17,6 +17,7 @@ module fpk_txclk (
   logic [1:0] reset_delay_q;
   logic logic_rst_n;
   logic divider_q;
+  logic divider_clock;
   logic pclk_div2;
   logic request_sync;
   logic rate_target_q;
@@ -58,8 +59,16 @@ module fpk_txclk (
     end
   end
 
+  // In scan mode the divided branch is clocked by scan_clk like the rest.
+  fpk_clock_mux u_divider_test_mux (
+    .clk0    (divider_q),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (divider_clock)
+  );
+
   fpk_clock_buffer u_divider_buffer (
-    .clk_in  (divider_q),
+    .clk_in  (divider_clock),
     .clk_out (pclk_div2)
   );
 
