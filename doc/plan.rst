@@ -362,17 +362,37 @@ number s lies in the window when (s - oldest) mod 1024 is less than
 - ``rxl_nak_valid`` with s in the window frees the flits before s and starts
   a replay of every flit from s to the newest. A nak during a replay restarts
   it from its s.
+- A nak may also name next, one past the newest flit. It frees every flit
+  and replays nothing, and the next new flit carries SEQ.
 - Numbers outside the window are ignored. An ack and a nak in one cycle are
-  applied ack first, and the nak is judged against the updated window.
-- With 128 flits unacknowledged, no new flit is launched.
+  applied ack first, and the nak is judged against the updated window. A nak
+  and a tx-side reset together replay from the oldest flit.
+- An ack during a replay that frees the flit the replay would continue from
+  moves the replay to the new oldest flit. If it frees the whole window, the
+  replay ends.
+- With 128 flits unacknowledged, no new flit is launched. The window counts a
+  flit from its launch at S.
 
 A replay waits until stages S to W are empty, so the flit in progress is
 finished. The flits still unsent in the TX FIFO are then discarded by a
 drain, so the replay does not queue behind flits that the receiver would
-drop. The replay engine then reads the buffer one half per cycle into stage
-B, each flit as SEQ with its own number, while FIFO space lasts. Stage C
-computes new CRCs and check bytes. Replayed flits keep their slots and
-credit field. New flits wait until the last replayed half has been written.
+drop. The drain completes only in a cycle in which stages S to W are empty.
+The replay engine then reads the buffer one half per cycle into stage B, each
+flit as SEQ with its own number. A replay read is issued only while the FIFO
+fill, the halves in stages B to W and the new half fit in the FIFO. Stage C
+computes new CRCs and check bytes. Replayed flits keep their slots and credit
+field. New flits wait until the last replayed half has been written.
+
+After ``core_rst_n`` the window is empty and every ack or nak is ignored until
+the first drain has completed. The receive link layer must be reset with the
+core, so that no ack or nak that the far end sent before the link-layer reset
+reaches ``fpk_top`` after that drain. The replay model found that such a
+message, accepted against the new window, frees or replays the wrong flits.
+
+The far end's receiver is expected to send nak(E) for every corrupted flit,
+also while it already waits for a replay, and to drop SEQ flits numbered
+ahead of E while it waits. The replay model shows that a receiver that sends
+only one nak can hang the link when the replayed flit is corrupted again.
 
 The acknowledgement that the receive side asks for (``rxl_txack_valid``) and
 the credits it returns (``rxl_crd_valid``) are captured on the free clock.
