@@ -1,0 +1,40 @@
+export DESIGN_NAME = fpk_top
+export PLATFORM = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+
+# LIBRARIES
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x256
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.cfg
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACE
+export SCAN_CHAINS = 16
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+
+# ROUTE
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,217 @@
+source [file join [file dirname [info script]] scan_cells.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] == "NULL" } {
+    lappend flops $inst
+  }
+}
+
+# FIRST PLACEMENT
+# With every pin fixed in the floorplan the flow skips this placement, and the
+# chains need locations.
+if { ![[lindex $flops 0] isPlaced] } {
+  global_placement -density [place_density_with_lb_addon]
+}
+
+proc hilbert { x y } {
+  set d 0
+  for { set s 512 } { $s > 0 } { set s [expr { $s / 2 }] } {
+    set rx [expr { ($x & $s) > 0 }]
+    set ry [expr { ($y & $s) > 0 }]
+    incr d [expr { $s * $s * ((3 * $rx) ^ $ry) }]
+    if { $ry == 0 } {
+      if { $rx == 1 } {
+        set x [expr { 1023 - $x }]
+        set y [expr { 1023 - $y }]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $d
+}
+
+proc curve_position { inst } {
+  upvar core core
+  lassign [$inst getLocation] x y
+  set u [expr { int(1023.0 * ($x - [$core xMin]) / [$core dx]) }]
+  set v [expr { int(1023.0 * ($y - [$core yMin]) / [$core dy]) }]
+  hilbert [expr { min(max($u, 0), 1023) }] [expr { min(max($v, 0), 1023) }]
+}
+
+proc upstream_register { net } {
+  if { $net == "NULL" } {
+    return NULL
+  }
+  set driver [net_driver $net]
+  if { $driver == "NULL" } {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if { [is_register $inst] } {
+    return $inst
+  }
+  if { [is_buffer $inst] } {
+    return [upstream_register [[lindex [signal_pins $inst INPUT] 0] getNet]]
+  }
+  return NULL
+}
+
+proc tree_of { inst } {
+  [clock_root [clock_pin $inst]] getName
+}
+
+proc is_first_sync_stage { inst } {
+  set source [upstream_register [[$inst findITerm D] getNet]]
+  expr { $source != "NULL" && [tree_of $source] != [tree_of $inst] }
+}
+
+# CHAIN ORDER
+# Flops are grouped by clock tree and follow a Hilbert curve within each group,
+# and the sequence is cut into chains of equal length. A chain therefore
+# changes tree only where one group ends.
+set groups [dict create]
+foreach flop $flops {
+  dict lappend groups [tree_of $flop] [list [curve_position $flop] $flop]
+}
+set trees [lsort -command {apply {{a b} {
+  upvar groups groups
+  expr { [llength [dict get $groups $b]] - [llength [dict get $groups $a]] }
+}}} [dict keys $groups]]
+set sequence {}
+foreach tree $trees {
+  foreach entry [lsort -integer -index 0 [dict get $groups $tree]] {
+    lappend sequence [lindex $entry 1]
+  }
+}
+
+set chain_count $::env(SCAN_CHAINS)
+set chains {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set first [expr { $chain * [llength $sequence] / $chain_count }]
+  set last [expr { ($chain + 1) * [llength $sequence] / $chain_count - 1 }]
+  set members [lrange $sequence $first $last]
+
+  # A first synchronizer stage may not drive a scan output.
+  set tail [expr { [llength $members] - 1 }]
+  while { $tail > 0 && [is_first_sync_stage [lindex $members $tail]] } {
+    incr tail -1
+  }
+  set members [concat [lreplace $members $tail $tail] [list [lindex $members $tail]]]
+  lappend chains $members
+}
+
+# STITCHING
+proc output_net { inst } {
+  upvar block block
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block "[$inst getName].scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set lockups 0
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set chain 0
+foreach members $chains {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set previous_net [$bterm getNet]
+  if { $previous_net == "NULL" } {
+    set previous_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $bterm connect $previous_net
+  }
+  set previous ""
+  foreach flop $members {
+    set scan_net $previous_net
+
+    # A latch open in the low phase of the launching clock holds the bit for
+    # half a cycle where the chain passes to another clock tree.
+    if { $previous != "" && [tree_of $previous] != [tree_of $flop] } {
+      set name "scan_lockup_${chain}_$lockups"
+      set latch [odb::dbInst_create $block $lockup_master $name]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[clock_pin $previous] getNet]
+      set scan_net [odb::dbNet_create $block $name]
+      [$latch findITerm Q] connect $scan_net
+      $latch setLocation {*}[$flop getLocation]
+      $latch setPlacementStatus PLACED
+      $latch setDoNotTouch 1
+      puts $report "chain $chain lockup $name"
+      incr lockups
+    }
+    [$flop findITerm SI] connect $scan_net
+    puts $report "chain $chain [$flop getName]"
+    set previous $flop
+    set previous_net [output_net $flop]
+  }
+
+  # The scan output leaves its tie cell for the last flop's output.
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$bterm getNet]
+  $bterm disconnect
+  foreach iterm [$tied getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $tied
+  $bterm connect $previous_net
+  incr chain
+}
+close $report
+
+# SCAN ENABLE TREE
+# Loads are cut into groups along the same curve, each group gets a buffer at
+# its centre, and the buffers are grouped again until the port can drive them.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set fanout 24
+set sinks {}
+foreach flop $flops {
+  lassign [$flop getLocation] x y
+  lappend sinks [list [curve_position $flop] [$flop findITerm SE] $x $y]
+}
+set tree {}
+set level 0
+while { [llength $sinks] > $fanout } {
+  set buffers {}
+  set sorted [lsort -integer -index 0 $sinks]
+  for { set first 0 } { $first < [llength $sorted] } { incr first $fanout } {
+    set group [lrange $sorted $first [expr { $first + $fanout - 1 }]]
+    set name "scan_enable_${level}_[llength $buffers]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    set x_sum 0
+    set y_sum 0
+    foreach sink $group {
+      [lindex $sink 1] connect $net
+      incr x_sum [lindex $sink 2]
+      incr y_sum [lindex $sink 3]
+    }
+    $buffer setLocation [expr { $x_sum / [llength $group] }] [expr { $y_sum / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    lappend tree $buffer $net
+    lappend buffers [list [curve_position $buffer] [$buffer findITerm A] {*}[$buffer getLocation]]
+  }
+  set sinks $buffers
+  incr level
+}
+set enable [[$block findBTerm scan_en] getNet]
+foreach sink $sinks {
+  [lindex $sink 1] connect $enable
+}
+
+# Placement and repair keep their hands off the tree and the latches.
+foreach object $tree {
+  $object setDoNotTouch 1
+}
+
+puts "Scan chains: $chain_count chains of [llength $flops] flops, $lockups lockup latches,\
+  scan enable tree of $level levels"
