@@ -1,0 +1,86 @@
+# LAYOUT
+# The stock flow runs one stage per call of its own make, on laypnr. This file
+# owns the order of the stages and their inputs, so that a change to a flow
+# script restarts the flow at the stage that reads it and synthesis never reruns.
+
+LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
+LAYOUT_SDC ?= $(BUILD)/synth/$(TOP).sdc
+LAYOUT_THREADS ?= 8
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+
+LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
+LAYOUT_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) SDC_FILE=$(abspath $(LAYOUT_SDC))
+LAYOUT_TIME = /usr/bin/time -f "$$stage: %e s, %M kB" -a -o $(LAYOUT_DIR)/stage_times.log
+
+LAYOUT_FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+LAYOUT_PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: floorplan place
+floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/floorplan.png \
+  $(foreach stage,$(LAYOUT_FLOORPLAN_STAGES),$(LAYOUT_RESULTS)/$(stage).def)
+place: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/place_report.log \
+  $(foreach stage,$(LAYOUT_PLACE_STAGES),$(LAYOUT_RESULTS)/$(stage).def)
+
+# NETLIST AND CONSTRAINTS
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) $(wildcard constraints/*.sdc constraints/*.tcl)
+	mkdir -p $(@D)
+	echo "source $(abspath $(LAYOUT_SDC))" > $@
+
+# STAGES
+define layout_stage
+$(LAYOUT_RESULTS)/$(1).odb: $(2)
+	stage=$(1); $$(LAYOUT_TIME) $$(LAYOUT_FLOW) do-$(1)
+endef
+
+$(eval $(call layout_stage,1_synth,$(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc))
+$(eval $(call layout_stage,2_1_floorplan,$(LAYOUT_RESULTS)/1_synth.odb flow/config.mk flow/die.tcl \
+  flow/scan_cells.tcl flow/scan_swap.tcl flow/macro_plan.tcl flow/pins.tcl flow/pin_order.cfg))
+$(eval $(call layout_stage,2_2_floorplan_macro,$(LAYOUT_RESULTS)/2_1_floorplan.odb flow/macro_plan.tcl flow/macros.tcl))
+$(eval $(call layout_stage,2_3_floorplan_tapcell,$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb flow/taps.tcl))
+$(eval $(call layout_stage,2_4_floorplan_pdn,$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl))
+$(eval $(call layout_stage,3_1_place_gp_skip_io,$(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_cells.tcl flow/scan_stitch.tcl))
+$(eval $(call layout_stage,3_2_place_iop,$(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb))
+$(eval $(call layout_stage,3_3_place_gp,$(LAYOUT_RESULTS)/3_2_place_iop.odb))
+$(eval $(call layout_stage,3_4_place_resized,$(LAYOUT_RESULTS)/3_3_place_gp.odb))
+$(eval $(call layout_stage,3_5_place_dp,$(LAYOUT_RESULTS)/3_4_place_resized.odb))
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_4_floorplan_pdn.odb
+	$(LAYOUT_FLOW) do-2_floorplan do-2_floorplan.sdc
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_5_place_dp.odb
+	$(LAYOUT_FLOW) do-3_place do-3_place.sdc
+
+# DEF OF EACH DATABASE
+$(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1
+
+$(LAYOUT_DIR)/floorplan.def: $(LAYOUT_RESULTS)/2_floorplan.def
+	cp $< $@
+
+$(LAYOUT_DIR)/placed.def: $(LAYOUT_RESULTS)/3_place.def
+	cp $< $@
+
+# REPORTS AND PICTURES
+# laypnr draws no picture, so the DEF is drawn by openroad.
+$(LAYOUT_DIR)/place_report.log: $(LAYOUT_RESULTS)/3_place.odb flow/place_report.tcl
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report > $@ 2>&1
+
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=$*_picture \
+	  OPENROAD_EXE=$$(command -v openroad) > $@.log 2>&1
+
+# FLOORPLAN AND SCAN RULES
+.PHONY: layout-check
+layout-check: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/3_place.odb
+	CHECK_STAGE=floorplan CHECK_DATABASE=$(abspath $(LAYOUT_RESULTS)/2_floorplan.odb) \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/checks/layout_rules.tcl) RUN_LOG_NAME_STEM=check_floorplan
+	CHECK_STAGE=place CHECK_DATABASE=$(abspath $(LAYOUT_RESULTS)/3_place.odb) \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/checks/layout_rules.tcl) RUN_LOG_NAME_STEM=check_place
