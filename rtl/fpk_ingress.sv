@@ -3,6 +3,7 @@ module fpk_ingress #(
   parameter int POOL_ENTRIES = 32
 ) (
   input  logic                    clk_free,
+  input  logic                    clk,
   input  logic                    rst_n,
 
   // WEST PORT
@@ -42,13 +43,15 @@ module fpk_ingress #(
   logic [COUNT_BITS-1:0]   node [2*LEAVES-1];
   logic [COUNT_BITS-1:0]   committed;
   logic                    room_two;
-  logic                    room_three;
   logic                    room_four;
   logic                    ready_next;
+  logic [POOL_ENTRIES-1:0] ndr_target_q;
+  logic [POOL_ENTRIES-1:0] drs_target_q;
   logic [POOL_ENTRIES-1:0] free;
   logic [POOL_ENTRIES-1:0] free_reversed;
   logic [POOL_ENTRIES-1:0] lowest_free;
   logic [POOL_ENTRIES-1:0] highest_free_reversed;
+  logic [POOL_ENTRIES-1:0] highest_free;
 
   assign ndr_accept = ndr_valid && ready_q;
   assign drs_accept = drs_valid && ready_q;
@@ -68,22 +71,14 @@ module fpk_ingress #(
 
   // READY
   // Entries are counted before this cycle's releases, and the responses in I0
-  // and those accepted now are added, so an accepted response always finds a
-  // free entry in the cycle after it enters I0. The I0 register never stalls.
+  // are added, so an accepted response always finds a free entry in the cycle
+  // after it enters I0, and the I0 register never stalls. While ready is high
+  // both ports are taken to transfer, which keeps the valid inputs off this
+  // path.
   assign committed = node[0] + COUNT_BITS'(ndr_valid_q) + COUNT_BITS'(drs_valid_q);
   assign room_two = committed <= COUNT_BITS'(POOL_ENTRIES - 2);
-  assign room_three = committed <= COUNT_BITS'(POOL_ENTRIES - 3);
   assign room_four = committed <= COUNT_BITS'(POOL_ENTRIES - 4);
-
-  always_comb begin
-    if (ndr_accept && drs_accept) begin
-      ready_next = room_four;
-    end else if (ndr_accept || drs_accept) begin
-      ready_next = room_three;
-    end else begin
-      ready_next = room_two;
-    end
-  end
+  assign ready_next = ready_q ? room_four : room_two;
 
   // I0 REGISTERS
   always_ff @(posedge clk_free) begin
@@ -113,9 +108,12 @@ module fpk_ingress #(
   assign ready = ready_q;
 
   // FREE ENTRY CHOICE
-  // NDRs take the lowest free entry and DRSs the highest, so both can be
-  // written in one cycle.
-  assign free = ~pool_valid;
+  // The entries for the next writes are chosen a cycle ahead from the entries
+  // that are neither valid nor written now. Releases of this cycle are left
+  // out, and the ready rule counts entries the same way, so the set always
+  // holds an entry for each response in I0. NDRs take the lowest free entry
+  // and DRSs the highest.
+  assign free = ~(pool_valid | ndr_write | drs_write);
 
   always_comb begin
     for (int i = 0; i < POOL_ENTRIES; i++) begin
@@ -128,11 +126,22 @@ module fpk_ingress #(
 
   always_comb begin
     for (int i = 0; i < POOL_ENTRIES; i++) begin
-      drs_write[i] = drs_valid_q && highest_free_reversed[POOL_ENTRIES-1-i];
+      highest_free[i] = highest_free_reversed[POOL_ENTRIES-1-i];
     end
   end
 
-  assign ndr_write = ndr_valid_q ? lowest_free : '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ndr_target_q <= POOL_ENTRIES'(1);
+      drs_target_q <= {1'b1, {(POOL_ENTRIES-1){1'b0}}};
+    end else begin
+      ndr_target_q <= lowest_free;
+      drs_target_q <= highest_free;
+    end
+  end
+
+  assign ndr_write = ndr_valid_q ? ndr_target_q : '0;
+  assign drs_write = drs_valid_q ? drs_target_q : '0;
   assign ndr_write_header = ndr_header_q;
   assign drs_write_header = drs_header_q;
 

@@ -24,8 +24,8 @@ module fpk_pool #(
   output logic [POOL_ENTRIES-1:0][6:0]               line
 );
 
-  logic [POOL_ENTRIES-1:0]        valid_q;
-  logic [POOL_ENTRIES-1:0]        drs_q;
+  logic [POOL_ENTRIES-1:0]        ndr_valid_q;
+  logic [POOL_ENTRIES-1:0]        drs_valid_q;
   logic [POOL_ENTRIES-1:0][47:0]  header_q;
   logic [POOL_ENTRIES-1:0][6:0]   line_q;
   logic [POOL_ENTRIES-1:0]        write;
@@ -33,11 +33,15 @@ module fpk_pool #(
   assign write = ndr_write | drs_write;
 
   // VALID
+  // Each type has its own valid flops, because the NDR ones start the
+  // slot-choice loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q <= '0;
+      ndr_valid_q <= '0;
+      drs_valid_q <= '0;
     end else begin
-      valid_q <= (valid_q & ~release_entries) | write;
+      ndr_valid_q <= (ndr_valid_q & ~release_entries) | ndr_write;
+      drs_valid_q <= (drs_valid_q & ~release_entries) | drs_write;
     end
   end
 
@@ -46,11 +50,9 @@ module fpk_pool #(
     for (int i = 0; i < POOL_ENTRIES; i++) begin
       if (ndr_write[i]) begin
         header_q[i] <= ndr_write_header;
-        drs_q[i] <= 1'b0;
       end
       if (drs_write[i]) begin
         header_q[i] <= drs_write_header;
-        drs_q[i] <= 1'b1;
         line_q[i] <= drs_write_line;
       end
     end
@@ -84,9 +86,9 @@ module fpk_pool #(
     end
   end
 
-  assign valid = valid_q;
-  assign ndr_ready = valid_q & ~drs_q;
-  assign drs_ready = valid_q & drs_q;
+  assign valid = ndr_valid_q | drs_valid_q;
+  assign ndr_ready = ndr_valid_q;
+  assign drs_ready = drs_valid_q;
   assign header = header_q;
   assign line = line_q;
 

@@ -196,6 +196,7 @@ module fpk_top #(
     .POOL_ENTRIES (POOL_ENTRIES)
   ) u_ingress (
     .clk_free         (core_clk_root),
+    .clk              (core_clk_gated),
     .rst_n            (core_rst_sync_n),
     .ndr_valid        (mc_ndr_valid),
     .ndr_header       (mc_ndr_hdr),
