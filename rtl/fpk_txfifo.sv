@@ -22,4 +22,352 @@ module fpk_txfifo (
   output logic [1023:0] read_half
 );
 
+  function automatic logic [5:0] to_gray(input logic [5:0] binary);
+    to_gray = binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [5:0] from_gray(input logic [5:0] gray);
+    logic [5:0] binary;
+    binary[5] = gray[5];
+    for (int i = 4; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    from_gray = binary;
+  endfunction
+
+  // Each pointer is a Gray register plus the binary low bits. The binary
+  // MSB equals the Gray MSB, so it is not kept twice.
+  logic [5:0]  write_gray_q;
+  logic [4:0]  write_low_q;
+  logic [5:0]  write_pointer;
+  logic [5:0]  write_next;
+  logic        write_advance;
+  logic [5:0]  read_gray_q;
+  logic [4:0]  read_low_q;
+  logic [5:0]  read_pointer;
+  logic [5:0]  read_next;
+  logic        read_advance;
+
+  // CORE SIDE SYNCHRONIZERS (FREE CLOCK)
+  logic [5:0]  read_gray_sync;
+  logic        tx_rst_sync_n;
+  logic        drain_done_sync;
+
+  fpk_sync #(.WIDTH(6)) u_read_pointer_sync (
+    .clk      (core_clk_free),
+    .async_in (read_gray_q),
+    .sync_out (read_gray_sync)
+  );
+
+  fpk_sync u_tx_reset_sync (
+    .clk      (core_clk_free),
+    .async_in (tx_rst_n),
+    .sync_out (tx_rst_sync_n)
+  );
+
+  // WRITE POINTER
+  assign write_pointer = {write_gray_q[5], write_low_q};
+  assign write_advance = write_enable && write_second;
+  assign write_next    = write_pointer + 6'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n && tx_in_reset) begin
+      write_gray_q <= 6'd0;
+      write_low_q  <= 5'd0;
+    end else if (write_advance) begin
+      write_gray_q <= to_gray(write_next);
+      write_low_q  <= write_next[4:0];
+    end
+  end
+
+  // FREE SPACE
+  // A one-sided reset can leave the pointers more than 32 flits apart
+  // until the drain has caught up, so the space saturates at zero.
+  logic [5:0] occupancy;
+
+  assign occupancy  = write_pointer - from_gray(read_gray_sync);
+  assign free_flits = (occupancy > 6'd32) ? 6'd0 : 6'd32 - occupancy;
+
+  // STATE TO THE GATED LOGIC
+  logic tx_reset_seen_q;
+  logic drain_done_seen_q;
+
+  assign tx_in_reset = !tx_rst_sync_n;
+  assign drain_done  = drain_done_sync;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tx_reset_seen_q   <= 1'b0;
+      drain_done_seen_q <= 1'b0;
+    end else begin
+      tx_reset_seen_q   <= tx_in_reset;
+      drain_done_seen_q <= drain_done_sync;
+    end
+  end
+
+  assign wake = tx_in_reset || (tx_reset_seen_q != tx_in_reset) || (drain_done_seen_q != drain_done_sync);
+
+  // STORAGE
+  logic [5:0] write_address;
+  logic [5:0] read_address;
+
+  assign write_address = {write_low_q, write_second};
+  assign read_address  = {read_low_q, read_second};
+
+  fpk_sram_64x64 u_lane0 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[63:0]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[63:0])
+  );
+
+  fpk_sram_64x64 u_lane1 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[127:64]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[127:64])
+  );
+
+  fpk_sram_64x64 u_lane2 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[191:128]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[191:128])
+  );
+
+  fpk_sram_64x64 u_lane3 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[255:192]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[255:192])
+  );
+
+  fpk_sram_64x64 u_lane4 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[319:256]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[319:256])
+  );
+
+  fpk_sram_64x64 u_lane5 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[383:320]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[383:320])
+  );
+
+  fpk_sram_64x64 u_lane6 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[447:384]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[447:384])
+  );
+
+  fpk_sram_64x64 u_lane7 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[511:448]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[511:448])
+  );
+
+  fpk_sram_64x64 u_lane8 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[575:512]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[575:512])
+  );
+
+  fpk_sram_64x64 u_lane9 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[639:576]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[639:576])
+  );
+
+  fpk_sram_64x64 u_lane10 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[703:640]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[703:640])
+  );
+
+  fpk_sram_64x64 u_lane11 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[767:704]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[767:704])
+  );
+
+  fpk_sram_64x64 u_lane12 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[831:768]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[831:768])
+  );
+
+  fpk_sram_64x64 u_lane13 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[895:832]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[895:832])
+  );
+
+  fpk_sram_64x64 u_lane14 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[959:896]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[959:896])
+  );
+
+  fpk_sram_64x64 u_lane15 (
+    .write_clk     (core_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_half[1023:960]),
+    .read_clk      (tx_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_half[1023:960])
+  );
+
+  // TX SIDE SYNCHRONIZERS
+  logic [5:0] write_gray_sync;
+  logic       core_rst_sync_n;
+  logic       drain_request_sync;
+
+  fpk_sync #(.WIDTH(6)) u_write_pointer_sync (
+    .clk      (tx_clk),
+    .async_in (write_gray_q),
+    .sync_out (write_gray_sync)
+  );
+
+  fpk_sync u_core_reset_sync (
+    .clk      (tx_clk),
+    .async_in (core_rst_n),
+    .sync_out (core_rst_sync_n)
+  );
+
+  fpk_sync u_drain_request_sync (
+    .clk      (tx_clk),
+    .async_in (drain_request),
+    .sync_out (drain_request_sync)
+  );
+
+  // DRAIN
+  // After its own reset the tx side drains by itself before it reads, so
+  // reset overlaps that cleared only one pointer never send stale flits.
+  // A flit whose half A has been read still holds the pointers apart, and
+  // its half B read advances the pointer in place of a drain step. Steps
+  // wait for run_q, so the pointer holds in reset without taking tx_rst_n
+  // into its enable, whose assertion is asynchronous.
+  logic pointers_equal;
+  logic drain_step;
+  logic run_q;
+  logic self_drain_q;
+  logic drain_done_q;
+
+  assign pointers_equal = (read_gray_q == write_gray_sync);
+  assign drain_step     = run_q && (self_drain_q || (drain_request_sync && !drain_done_q)) && !pointers_equal;
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      run_q        <= 1'b0;
+      self_drain_q <= 1'b1;
+      drain_done_q <= 1'b0;
+    end else begin
+      run_q <= 1'b1;
+      if (pointers_equal) begin
+        self_drain_q <= 1'b0;
+      end
+      if (!drain_request_sync) begin
+        drain_done_q <= 1'b0;
+      end else if (pointers_equal) begin
+        drain_done_q <= 1'b1;
+      end
+    end
+  end
+
+  fpk_sync u_drain_done_sync (
+    .clk      (core_clk_free),
+    .async_in (drain_done_q),
+    .sync_out (drain_done_sync)
+  );
+
+  assign flit_available = !pointers_equal && !self_drain_q && !drain_request_sync;
+
+  // READ POINTER
+  assign read_pointer = {read_gray_q[5], read_low_q};
+  assign read_advance = (read_enable && read_second) || drain_step;
+  assign read_next    = read_pointer + 6'd1;
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n && !core_rst_sync_n) begin
+      read_gray_q <= 6'd0;
+      read_low_q  <= 5'd0;
+    end else if (read_advance) begin
+      read_gray_q <= to_gray(read_next);
+      read_low_q  <= read_next[4:0];
+    end
+  end
+
 endmodule
