@@ -13,5 +13,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CONGESTION
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
 report_design_area
