@@ -1,0 +1,252 @@
+Verification plan
+=================
+
+``fpk_top`` is verified at its ports by one self-checking testbench,
+``fpk_tb``, written from the specification (Lifeline-FPK transmit flit
+packer) and the interface specification (fpk_top interface) alone. The
+bench plays every neighbour of the block:
+
+- the DRAM controller on the west port, which offers NDR headers and DRS
+  headers with random lines and holds valid and the payload until the
+  transfer;
+- the receive link layer on the north port, which acknowledges received
+  flits, injects naks as if it had seen a CRC error, asks for
+  acknowledgements to be sent and returns credits;
+- the PHY on the east port, which takes one half per ``pipe_tx_clk`` cycle;
+- the register master on the south port, which follows the request and
+  acknowledge rules of the interface specification.
+
+The reference model (package ``fpk_ref_pkg``) is the far-end receiver and
+the scoreboard. It rebuilds each flit from its two halves in the lane order,
+checks it, runs the receiver's sequence check and compares every delivered
+NDR header and every DRS header and line with what the west port accepted.
+Each run takes its core_clk period from ``+period_ns`` and ends with
+``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends every run with
+``BENCH FAIL`` if it overruns, and a run stops after 40 errors so that the
+first ones stay readable. The first flit that fails a CRC, FEC or packing
+check is printed whole.
+
+Clocks are core_clk at ``+period_ns`` (0.952 ns), pclk at 1.0 ns and
+cfg_clk at 5.0 ns, each started at a random phase. scan_clk, ``scan_mode``,
+``scan_en`` and ``scan_in`` are held at 0. Inputs change 0.2 ns after their
+core_clk edge (1 ns after cfg_clk), because flops on the derived clocks
+inside the block would otherwise see a same-edge change. ``+seed=N`` picks
+the random stream (default 1). The bench uses its own generator, so a run
+repeats exactly in both simulators.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check, every tx_clk cycle unless stated
+     - Rule
+   * - ``pipe_tx_start`` is high on every first half and low on every
+       second half, with no gap inside a flit
+     - interface, East port
+   * - An idle-type flit equals the idle flit computed from the layout,
+       CRC and FEC rules; the first flit after tx_rst_n release is idle
+     - specification, Idle flit; interface, East port
+   * - Half A and half B CRCs, and both check bytes of the three FEC
+       codewords (recomputed, and the syndromes at 1 and alpha are zero)
+     - specification, CRC and FEC
+   * - Header type, reserved bits and command; the slots are decoded by
+       their format bytes, the flit is rebuilt by the packing rules and must
+       equal the received flit byte for byte (unused bytes zero, DRS only at
+       slot 0 or slot 8 with its chunks in slots 1 to 4 or 9 to 12, NDR
+       positions filled in age order, slot 7 empty)
+     - specification, Flit layout, Header slots, Packing rules
+   * - Sequence check: SEQ numbers and the implicit number of ACK flits must
+       follow on, a backward jump needs an earlier nak or tx_rst_n and must
+       start inside the window, duplicates must be SEQ and equal to the
+       original apart from header and CRC, and a forward jump may only skip
+       acknowledged flits
+     - specification, Replay and acknowledgement; interface, North and
+       East ports
+   * - No new flit with 128 flits unacknowledged
+     - specification, Replay and acknowledgement
+   * - Every accepted NDR and DRS leaves exactly once, NDRs in acceptance
+       order and DRSs in acceptance order, with the right line
+     - interface, West port
+   * - Every ACK flit carries a requested number; at the end no request is
+       left unsent (unless a drain could have lost it)
+     - interface, North port
+   * - Credits returned equal credits sent, counted on new flits only
+     - interface, North port
+   * - ``pipe_tx_clk`` high and low pulses are at least 500 ps; each high
+       pulse is 0.5 ns or 1.0 ns, and ``pipe_tx_rate`` matches the rate of
+       the cycle it is sent in; no rate change unless a CTRL write or
+       tx_rst_n asked for it
+     - interface, East port and Register port
+   * - While tx_rst_n is low, the outputs are 0 from the first tx_clk edge
+     - interface, East port
+   * - ``mc_*_ready`` low whenever core_rst_n is low, checked at every edge
+       and 1 ps after the fall; ``cfg_ack`` likewise for cfg_rst_n
+     - interface, Resets
+   * - ``cfg_ack`` high for one cycle only and only with ``cfg_req`` high
+     - interface, Register port
+   * - No output is unknown (in the four-state simulator)
+     - outputs count in every cycle
+
+Runs
+----
+
+Sign-off runs the ten entries below in Verilator. Together they simulate
+about 150 us and take close to 1.2 s after the build, well inside the
+40 s that sign-off allows, so the gate-level repeats stay affordable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 25 15
+
+   * - Run
+     - What it does and checks beyond the common checks
+     - Covers
+     - Figures
+   * - ``+test=workload``
+     - DRS offered every cycle at 64 GT/s with acknowledgements flowing and
+       a few acknowledgement requests and credits. After 800 ns the window
+       opens on a flit start and runs 2.4 us over whole flits. Fails if a
+       half in the window carries no line, or if the west port never
+       pushed back. This run gives the activity for power.
+     - throughput; R6
+     - ``lines_per_half``, ``workload_start_ns``, ``workload_end_ns``
+   * - ``+test=latency``
+     - 48 single responses, NDR and DRS in turn, each after the block has
+       drained and idled for 60 ns to 100 ns, with the core clock stretched
+       by a random 0 ps to 999 ps and a random number of cycles before the
+       offer. Latency runs from the accepting core_clk edge to the
+       ``pipe_tx_clk`` rising edge that launches the first half carrying the
+       header. Fails above 8 core_clk plus 6 tx_clk cycles (13.62 ns).
+     - Latency; R1 (single header from idle)
+     - ``header_latency_ns``, ``ndr_latency_ns``, ``drs_latency_ns``
+   * - ``+test=mixed``
+     - 20 phases of random NDR and DRS rates (0% to 100% each) with random
+       acknowledgement intervals, random acknowledgement requests and
+       credits, then both ports saturated, then acknowledgements withheld
+       for 600 ns. Fails if neither port, or the NDR port, never pushed
+       back.
+     - packing rules under mixed load, pool full; R6, R13
+     -
+   * - ``+test=nak``
+     - Under full load: a nak of an older unacknowledged flit (time to the
+       first replayed half reported), a nak during that replay naming a flit
+       already replayed, a nak of the receiver's next expected flit, an ack
+       and a nak of one number in one cycle (ignored), an ack a with a nak
+       a+1 in one cycle (replays), naks and acks outside the window
+       (ignored), then 128 unacknowledged flits (new flits must stop at
+       exactly 128), 300 credit pulses of 255 while stalled (the next new
+       flit must return 65,535), an acknowledgement request and a nak with
+       the window full. Ends with NAK_COUNT, SEQ_STATE and FLIT_COUNT
+       against the model.
+     - Replay and acknowledgement; R10, R15
+     - ``nak_replay_ns``
+   * - ``+test=rate``
+     - With traffic, CTRL writes 64 to 32 and back, a write of 32 then 64
+       back to back (the second acknowledgement must come after the first
+       32 GT/s cycle), a rewrite of the rate in effect (no change allowed),
+       and STATUS reads.
+     - rate switch; R16
+     -
+   * - ``+test=resets``
+     - core_rst_n alone mid-traffic with responses held on both west
+       interfaces and an acknowledgement request and credit in the first
+       ready cycle, then a stale ack (500) and nak 0, which must replay;
+       tx_rst_n alone mid-burst with flits unacknowledged; cfg_rst_n alone
+       with a request raised during it; all three together at their minimum
+       lengths; core_rst_n at eight phases of a core cycle with both west
+       transfers pending; cfg_rst_n in each of eight cycles of a register
+       access; tx_rst_n at four phases of a flit; tx_rst_n at 32 GT/s.
+     - Resets; R3, R4, R7
+     -
+   * - ``+test=wake``
+     - From idle with the core clock stopped: a credit pulse (one new flit
+       with the 5 credits), an acknowledgement request (sent), a FLIT_COUNT
+       read (acknowledged, right value), a nak of the one unacknowledged
+       flit (replayed), a nak naming next (no flit sent, and the next new
+       flit is SEQ), tx_rst_n with everything acknowledged (no flit at all)
+       and with one flit unacknowledged (that flit alone is sent again).
+     - Idle and clock gating; R2, R14
+     -
+   * - ``+test=cdc``
+     - Under heavy traffic, twelve resets: core_rst_n alone, tx_rst_n alone
+       and both, each at four phases of a flit across the pointer crossing,
+       at their minimum lengths plus up to 10 ns. Traffic and every check
+       continue across them.
+     - Crossings, Resets; R3
+     -
+   * - ``+test=regs``
+     - ID (also with address bits 1:0 set), reset values, unmapped
+       addresses (read 0, writes ignored), writes to read-only registers,
+       CTRL bits, FLIT_COUNT and SEQ_STATE read twelve times under load
+       (monotonic, within the flits seen and 40 more), a nak inside and one
+       outside the window, a CTRL write at address 005, cfg_rst_n alone at
+       32 GT/s with traffic (no rate change, CTRL reads 0, RATE_ACTIVE
+       reads 1), then counters at rest.
+     - Register port, Access rules; R8
+     -
+   * - ``+test=idle``
+     - Link up with no traffic for 2 us from a random clock phase. Every
+       half must be part of the idle flit.
+     - idle power window; R1
+     - ``idle_start_ns``, ``idle_end_ns``
+
+Four-state checks
+-----------------
+
+``fpk_xcheck_tb`` runs in the four-state simulator: all resets are asserted,
+released, one NDR, one DRS and one register read follow, and
+``mc_ndr_ready``, ``mc_drs_ready``, ``cfg_ack``, ``pipe_tx_clk``,
+``pipe_tx_start`` and ``pipe_tx_rate`` are sampled from 20 ns into the reset
+to the end. An unknown value fails the run with an error, so the simulator
+exits with status 1. A copy of the bench that forced ``mc_ndr_ready`` to X
+after reset failed as it should. ``fpk_tb`` also runs in the four-state
+simulator, where its per-cycle checks reject unknown outputs.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the reading below.
+
+- Half-flit byte j is on ``pipe_tx_data[64*(j%16) + 8*(j/16) +: 8]`` for
+  every flit, idle or not, as the interface specification gives it.
+- ``pipe_tx_clk`` has the polarity of tx_clk. The bench samples the outputs
+  on its falling edge, and latency ends at the rising edge before.
+- NDR positions are filled from the first in age order, with no hole.
+- ``pipe_tx_rate`` carries the new value in the first cycle whose high pulse
+  comes from the new clock.
+- The outputs clear at the first tx_clk edge after tx_rst_n falls (the reset
+  is synchronous behind its synchronizer).
+- After tx_rst_n at 32 GT/s, tx_clk stays at 64 GT/s until CTRL is written.
+  CTRL keeps reading 1 and RATE_ACTIVE reads 0.
+- A CTRL write during a rate switch is acknowledged only after the switch
+  in progress has produced a 32 GT/s cycle.
+- After core_rst_n, payload flits are dropped by the far end until the first
+  idle flit after release, which shows the drain. Credits and
+  acknowledgement requests waiting at a core reset may be lost, so the bench
+  sends none near a core reset.
+- North events are sent in the first cycle in which a west ready is high
+  again after core_rst_n.
+- The acknowledgement carried by a flit that a drain or a discard lost is not
+  sent again, so the end-of-run check on requests is skipped after a nak or
+  tx_rst_n.
+- The receiver naks only numbers it has received, or its next expected
+  number where the FIFO is known to hold launched flits. It stops
+  acknowledging while it is behind a replay.
+- FLIT_COUNT counts a flit once even if it is drained and replayed.
+
+Weaknesses
+----------
+
+- The bench cannot see the root clock gate, so "with the core clock stopped"
+  means idle for at least 60 ns.
+- Back-pressure is checked to occur, but the packing efficiency of mixed
+  traffic is not measured beyond the rules.
+- The acknowledgement and credit return carried by new flits is checked for
+  value, not for being taken by the very next flit launched.
+- Leftover replay allowances expire after 2 us (tx_rst_n) or 3 us (nak), so
+  an unexplained replay shortly after a harmless nak could pass.
+- The random start state of the design comes from the simulator, not from
+  the bench.
