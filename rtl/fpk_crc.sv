@@ -35,7 +35,7 @@ module fpk_crc (
   // Message bit p is window bit 8*(p/8) + 7 - p%8, since bytes enter MSB
   // first. A lone one as the last message bit leaves the generator, and each
   // earlier position is that column stepped once more.
-  function automatic logic [WINDOW_BITS-1:0] crc_row(int crc_bit);
+  function automatic logic [WINDOW_BITS-1:0] crc_row(logic [5:0] crc_bit);
     logic [47:0] column;
     logic [WINDOW_BITS-1:0] row;
     column = GENERATOR;
@@ -56,6 +56,11 @@ module fpk_crc (
 
   assign window[OFFSET_BITS-1:0] = second_half ? '0 : half[OFFSET_BITS-1:0];
   assign window[WINDOW_BITS-1:OFFSET_BITS] = second_half ? half[WINDOW_BITS-OFFSET_BITS-1:0] : half[WINDOW_BITS-1:OFFSET_BITS];
+
+  // The CRC and check fields of the half are not covered.
+  logic unused_fields;
+
+  assign unused_fields = ^half[1023:WINDOW_BITS];
 
   // XOR TREES
   for (genvar crc_bit = 0; crc_bit < 48; crc_bit++) begin : g_bit

@@ -193,6 +193,11 @@ module fpk_fec (
   assign window[OFFSET_BITS-1:0] = second_half ? '0 : half[OFFSET_BITS-1:0];
   assign window[WINDOW_BITS-1:OFFSET_BITS] = second_half ? half[WINDOW_BITS-OFFSET_BITS-1:0] : half[WINDOW_BITS-1:OFFSET_BITS];
 
+  // The CRC and check fields of the half are not covered.
+  logic unused_fields;
+
+  assign unused_fields = ^half[1023:WINDOW_BITS];
+
   // CLASS REMAINDER TREES
   logic [47:0] remainders;
 
