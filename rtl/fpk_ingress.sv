@@ -41,7 +41,7 @@ module fpk_ingress #(
   logic                    ndr_accept;
   logic                    drs_accept;
   logic [COUNT_BITS-1:0]   node [2*LEAVES-1];
-  logic [COUNT_BITS-1:0]   committed;
+  logic [1:0]              waiting;
   logic                    room_two;
   logic                    room_four;
   logic                    ready_next;
@@ -75,9 +75,25 @@ module fpk_ingress #(
   // after it enters I0, and the I0 register never stalls. While ready is high
   // both ports are taken to transfer, which keeps the valid inputs off this
   // path.
-  assign committed = node[0] + COUNT_BITS'(ndr_valid_q) + COUNT_BITS'(drs_valid_q);
-  assign room_two = committed <= COUNT_BITS'(POOL_ENTRIES - 2);
-  assign room_four = committed <= COUNT_BITS'(POOL_ENTRIES - 4);
+  assign waiting = {1'b0, ndr_valid_q} + {1'b0, drs_valid_q};
+
+  always_comb begin
+    case (waiting)
+      2'd0: begin
+        room_two = node[0] <= COUNT_BITS'(POOL_ENTRIES - 2);
+        room_four = node[0] <= COUNT_BITS'(POOL_ENTRIES - 4);
+      end
+      2'd1: begin
+        room_two = node[0] <= COUNT_BITS'(POOL_ENTRIES - 3);
+        room_four = node[0] <= COUNT_BITS'(POOL_ENTRIES - 5);
+      end
+      default: begin
+        room_two = node[0] <= COUNT_BITS'(POOL_ENTRIES - 4);
+        room_four = node[0] <= COUNT_BITS'(POOL_ENTRIES - 6);
+      end
+    endcase
+  end
+
   assign ready_next = ready_q ? room_four : room_two;
 
   // I0 REGISTERS

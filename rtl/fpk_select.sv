@@ -63,6 +63,10 @@ module fpk_select #(
   logic [POOL_ENTRIES-1:0]           oldest;
   logic [6:0]                        oldest_line;
   logic                              room;
+  logic                              room_q;
+  logic                              room_hold;
+  logic                              room_launch;
+  logic                              advance;
   logic                              retire;
 
   // Rank counts are thermometers: bit k is set when at least k + 1 older
@@ -77,7 +81,22 @@ module fpk_select #(
   endfunction
 
   // LAUNCH
-  assign room = {3'b000, fifo_free_flits} > {6'b000000, in_flight_q};
+  // FIFO room is decided a cycle ahead, for the flits in flight after this
+  // cycle's launch and with one flit of margin, because the free count falls
+  // by at most one flit per cycle. This keeps the FIFO's pointer arithmetic
+  // out of the slot-choice loop.
+  assign room_hold = {3'b000, fifo_free_flits} > ({6'b000000, in_flight_q} + 9'd1);
+  assign room_launch = {3'b000, fifo_free_flits} > ({6'b000000, in_flight_q} + 9'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_q <= 1'b0;
+    end else begin
+      room_q <= launch ? room_launch : room_hold;
+    end
+  end
+
+  assign room = room_q;
   assign launch = !half_b_q && launch_allow && room && ((|ndr_ready) || pointer_valid_q || flit_needed);
   assign choose = launch || half_b_q;
   assign take = choose && pointer_valid_q;
@@ -116,10 +135,11 @@ module fpk_select #(
   assign release_entries = ndr_sent | taken;
 
   // READ POINTER
-  // The next pointer is the oldest DRS other than the one taken now. DRSs
-  // written this cycle are younger than every candidate, so they are picked
-  // up one cycle later.
-  assign candidate = drs_ready & ~taken;
+  // The search runs over the DRSs other than the one at the pointer, which
+  // is the oldest, so the launch decision only selects between holding the
+  // pointer and taking the search result. DRSs written this cycle are younger
+  // than every candidate and are found one cycle later.
+  assign candidate = drs_ready & ~pointer_entry_q;
 
   always_comb begin
     for (int i = 0; i < POOL_ENTRIES; i++) begin
@@ -139,18 +159,22 @@ module fpk_select #(
     end
   end
 
+  assign advance = take || !pointer_valid_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer_valid_q <= 1'b0;
       pointer_entry_q <= '0;
-    end else begin
+    end else if (advance) begin
       pointer_valid_q <= |candidate;
       pointer_entry_q <= oldest;
     end
   end
 
   always_ff @(posedge clk) begin
-    pointer_line_q <= oldest_line;
+    if (advance) begin
+      pointer_line_q <= oldest_line;
+    end
   end
 
   assign read_enable = take;
