@@ -20,7 +20,7 @@ all: place
 # RTL LINT
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  --top-module $(TOP) tb/macros/*.sv $(RTL_FILES)
+	  --top-module $(TOP) tb/macros/*.sv tb/cells/*.sv $(RTL_FILES)
 
 # SIGN-OFF
 bench:

@@ -19,7 +19,7 @@ module fpk_txfifo (
   output logic          flit_available,
   input  logic          read_enable,
   input  logic          read_second,    // the flit pointer advances after half B
-  output logic [1023:0] read_half
+  output logic [1023:0] read_half       // in PIPE lane order
 );
 
   function automatic logic [5:0] to_gray(input logic [5:0] binary);
@@ -107,6 +107,17 @@ module fpk_txfifo (
 
   assign wake = tx_in_reset || (tx_reset_seen_q != tx_in_reset) || (drain_done_seen_q != drain_done_sync);
 
+  // LANE ORDER
+  // Half byte j belongs to lane j mod 16, so each macro holds one lane and
+  // the read data needs no further wiring to the PIPE register.
+  logic [1023:0] write_lanes;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    for (genvar column = 0; column < 8; column++) begin : g_column
+      assign write_lanes[64*lane+8*column +: 8] = write_half[8*(16*column+lane) +: 8];
+    end
+  end
+
   // STORAGE
   logic [5:0] write_address;
   logic [5:0] read_address;
@@ -118,7 +129,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[63:0]),
+    .write_data    (write_lanes[63:0]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -129,7 +140,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[127:64]),
+    .write_data    (write_lanes[127:64]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -140,7 +151,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[191:128]),
+    .write_data    (write_lanes[191:128]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -151,7 +162,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[255:192]),
+    .write_data    (write_lanes[255:192]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -162,7 +173,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[319:256]),
+    .write_data    (write_lanes[319:256]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -173,7 +184,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[383:320]),
+    .write_data    (write_lanes[383:320]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -184,7 +195,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[447:384]),
+    .write_data    (write_lanes[447:384]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -195,7 +206,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[511:448]),
+    .write_data    (write_lanes[511:448]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -206,7 +217,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[575:512]),
+    .write_data    (write_lanes[575:512]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -217,7 +228,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[639:576]),
+    .write_data    (write_lanes[639:576]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -228,7 +239,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[703:640]),
+    .write_data    (write_lanes[703:640]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -239,7 +250,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[767:704]),
+    .write_data    (write_lanes[767:704]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -250,7 +261,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[831:768]),
+    .write_data    (write_lanes[831:768]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -261,7 +272,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[895:832]),
+    .write_data    (write_lanes[895:832]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -272,7 +283,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[959:896]),
+    .write_data    (write_lanes[959:896]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -283,7 +294,7 @@ module fpk_txfifo (
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_half[1023:960]),
+    .write_data    (write_lanes[1023:960]),
     .read_clk      (tx_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
