@@ -26,15 +26,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "pclk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "pclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "tx_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fpk_tb",
@@ -48,14 +76,40 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=mixed",
+      "+test=nak",
+      "+test=rate",
+      "+test=resets",
+      "+test=wake",
+      "+test=cdc",
+      "+test=regs",
+      "+test=idle"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/fpk_ref.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_256x256"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func_64g.sdc"]},
-  "goal": {"figure": "bench_lines_per_half", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func_64g.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lines_per_half",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -131,7 +131,9 @@ module fpk_txclk (
   );
 
   assign tx_clk    = tx_clk_mux;
-  assign rate_slow = slow_enable_q;
+  // The slow enable takes its reset only on the first divided edge, so the
+  // rate output is held at 64 GT/s until the rest of the logic leaves reset.
+  assign rate_slow = slow_enable_q && logic_rst_n;
 
   // FORWARDED CLOCK
   fpk_clock_buffer u_forward_buffer (
