@@ -216,8 +216,9 @@ and held until ``cfg_ack`` is seen high. ``cfg_ack`` is high for exactly one
 cfg_clk cycle, and ``cfg_rdata`` is valid in that cycle of a read. The
 requester lowers ``cfg_req`` in the next cycle and keeps it low for at least
 one cycle before the next request. Addresses are byte addresses of 32-bit
-registers, and bits 1:0 are ignored. Unmapped addresses read as 0 and ignore
-writes.
+registers, and bits 1:0 are ignored. Unmapped addresses, 0x040 and above
+included, read as 0 and ignore writes. A write to a read-only or unmapped
+address is acknowledged at once.
 
 .. list-table::
    :header-rows: 1
@@ -246,12 +247,14 @@ writes.
      - FLIT_COUNT
      - RO
      - 0
-     - new payload flits written to the TX FIFO, wrapping, core domain
+     - new payload flits written to the TX FIFO (a flit later discarded by a
+       drain included), wrapping, core domain
    * - 0x014
      - NAK_COUNT
      - RO
      - 0
-     - naks accepted (inside the window), wrapping, core domain
+     - naks that started a replay (inside the window), wrapping, core
+       domain
    * - 0x018
      - SEQ_STATE
      - RO

@@ -81,7 +81,10 @@ Flit layout
 -----------
 
 A flit is two halves of 128 bytes. Flit byte i is half A byte i for i < 128
-and half B byte i - 128 otherwise.
+and half B byte i - 128 otherwise. Inside the core a half holds its byte j
+in bits 8j+7:8j. The TX FIFO's write port permutes the half into PIPE lane
+order, so each FIFO macro holds one lane and its read data goes straight to
+the output register.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +294,20 @@ Core pipeline
 Half A of a flit is chosen at S in one cycle and half B in the next, so late
 NDRs and newly arrived lines take half B's slots. Stages B, C and W never
 stall: a flit is launched at S only when the FIFO has room for it counting
-every flit still in the pipeline, and half B always follows half A.
+every flit still in the pipeline, and half B always follows half A. The room
+is decided a cycle ahead from a registered free count, so at most 31 new
+flits are queued in the FIFO. A flit is launched when an NDR is ready, the
+read pointer P is valid, or an acknowledgement or credits wait.
+
+The two west ready outputs share one register. It is high in the next cycle
+when the pool entries in use, plus the responses in I0, plus two if ready is
+high now, are at most ``POOL_ENTRIES`` - 2. It never looks at the valid
+inputs, so near a full pool ready alternates. The I0 registers are written
+into the pool and the staging RAM at the next gated edge, so I1 is the pool
+and staging write itself. An NDR takes the lowest free pool entry and a DRS
+the highest, both chosen a cycle ahead. Staging lines are allocated by a
+7-bit counter, because DRS entries leave in arrival order and never number
+more than the pool.
 
 The slot-choice loop runs from the pool's ready vector through the picks back
 to the pool's ready bits in one cycle. The rank of each ready NDR entry is a
@@ -555,6 +571,10 @@ reset of one side never moves a Gray pointer by several bits. The minimum
 lengths cover both synchronizers, the cross-domain reset synchronizers, the
 two gated edges and, at 32 GT/s, the slower tx_clk, which runs from pclk
 while tx_rst_n is asserted.
+
+After its own reset the tx side drains the FIFO by itself before it reads,
+so the flits queued at a tx-side reset are discarded and sent again by the
+core's replay. The first flit after a tx-side reset is an idle flit.
 
 Drain
 ~~~~~
