@@ -30,3 +30,11 @@ set_false_path -hold -from [get_clocks cfg_clk] -to $rate_target
 set status_target [get_pins u_regs/cfg_rdata*/D]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $status_target
 set_false_path -hold -from [get_clocks core_clk] -to $status_target
+
+# STATUS ADDRESS
+# The register port holds the status address from its request until the
+# acknowledge returns, and the core samples the addressed word only after the
+# request is synchronized, so the address is bounded like the synchronizers.
+set status_sample [get_pins u_replay/status_data_q*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to $status_sample
+set_false_path -hold -from [get_clocks cfg_clk] -to $status_sample
