@@ -1,6 +1,6 @@
 // Transmit flit packer of one x16 CXL port, latency-optimized 256-byte flits.
 module fpk_top #(
-  parameter int POOL_ENTRIES = 32
+  parameter int POOL_ENTRIES = 40
 ) (
   // CLOCKS AND RESETS
   input  logic          core_clk,
