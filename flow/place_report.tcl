@@ -7,8 +7,7 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
-report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CONGESTION

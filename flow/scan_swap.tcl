@@ -32,3 +32,7 @@ foreach candidate [scan_candidates] {
   incr swapped
 }
 puts "Scan flops: $swapped of $registers registers swapped"
+
+# Timing exceptions on the replaced flops' pins went with them, so the
+# constraints are read again, from their own files, onto the scan flops.
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc

@@ -125,7 +125,7 @@ proc macros_of { name } {
 }
 
 proc lane_number { inst } {
-  regexp {\[([0-9]+)} [$inst getName] -> lane
+  regexp {([0-9]+)} [$inst getName] -> lane
   return $lane
 }
 
