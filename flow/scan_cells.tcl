@@ -103,7 +103,7 @@ proc drives_clock { net depth } {
       continue
     }
     set inst [$iterm getInst]
-    if { [[$iterm getMTerm] getSigType] == "CLOCK" || [is_clock_gate $inst] } {
+    if { [[$iterm getMTerm] getSigType] == "CLOCK" } {
       return 1
     }
     if { [is_buffer $inst] && [drives_clock [[lindex [signal_pins $inst OUTPUT] 0] getNet] [expr { $depth + 1 }]] } {
