@@ -18,3 +18,33 @@ decided something has a short record beside this file.
      - DRC
      - Cell area (um2)
      - Record
+   * - placement 1
+     - ff4deb6
+     - placement
+     - -316.6
+     - -48.9
+     - -6.1
+     - 1,941 tracks
+     - --
+     - 10,504
+     - placement.rst
+   * - placement 2
+     - b1e64f4
+     - placement
+     - -140.0
+     - -6.5
+     - -10.6
+     - 4,120 tracks
+     - --
+     - --
+     - placement.rst
+   * - placement 3
+     - 4f3dd29
+     - placement
+     - -116.6
+     - -0.69
+     - -6.5
+     - 7,265 tracks
+     - --
+     - 10,529
+     - placement.rst
