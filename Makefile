@@ -7,7 +7,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench early signoff ci clean
+.PHONY: all lint bench function early signoff ci clean
 
 all: place
 
@@ -16,6 +16,9 @@ all: place
 -include tools/layout.mk
 -include tools/sim.mk
 -include model/model.mk
+-include tools/eqcheck.mk
+-include flow/checks/slvt_share.mk
+-include flow/checks/idle_power.mk
 
 # RTL LINT
 lint:
@@ -24,10 +27,23 @@ lint:
 
 # SIGN-OFF
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def -j 8 --out $(BUILD)/signoff/early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+
+# OWN CHECKS
+.PHONY: own-checks
+own-checks: slvt-share idle-power
+
+# CONTINUOUS INTEGRATION
+ci: lint function xcheck synth place layout-check early eqcheck slvt-share
 
 clean:
 	rm -rf $(BUILD)/*

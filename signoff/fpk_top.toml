@@ -2,6 +2,11 @@ include = "signoff/fpk_top.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+power_run = "workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
 [files]
 synth = "build/synth/fpk_top.v"
 def = "build/layout/final.def"
@@ -32,7 +37,9 @@ name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
 [power]
-workload = "test=workload"
+workload = "test=$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
