@@ -2,10 +2,10 @@ First placement
 ===============
 
 The first placement ran on the netlist that ``make synth`` built from the RTL
-with the replay unit in and 32 pool entries (62,960 cells with the 28 macros),
-before ``POOL_ENTRIES`` went to 40. The flow is that of commit 4f3dd29, run by
-``make floorplan place layout-check``. Slack is at the slow corner in
-func_64g, with ideal clocks and placement parasitics.
+with the replay unit in and 40 pool entries (62,960 cells with the 28 macros).
+The flow is that of commit 4f3dd29, run by ``make floorplan place
+layout-check``. Slack is at the slow corner in func_64g, with ideal clocks and
+placement parasitics.
 
 Floorplan
 ---------
