@@ -48,4 +48,26 @@ set_input_delay {*}$outside -min 0 $south_inputs
 set_output_delay {*}$outside -max 2000 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
+# SOUTH: SCAN PORTS
+# In the functional modes scan_in reaches only scan inputs of flops, which
+# scan_en deselects, and each chain ends on a core_clk flop, so the scan
+# ports are given core_clk budgets like the west port.
+set outside [at_mean_arrival core_clk]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max 430 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 430 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# LOCKUP LATCHES
+# A lockup latch carries shift data from one clock tree to the next. Shift
+# happens only in scan_shift, where every flop runs on scan_clk, so in the
+# functional modes the paths through a lockup latch are not timed. The
+# latches exist only after the chains are stitched.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+    set_false_path -through $lockup_outputs
+}
+
 source $constraints/crossings.tcl
