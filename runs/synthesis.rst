@@ -106,3 +106,32 @@ Not checked
 - The replay unit, the status read source and their macros.
 - Hold, which synthesis does not time, and any corner but the slow one.
 - Equivalence of the netlist with the RTL.
+
+Complete RTL and the pool size
+------------------------------
+
+With every unit in place (commit 11641b6), the design synthesizes to 62,960 cells
+at 40 pool entries and 55,812 at 32, of which the replay unit is about 1,400 cells
+and its four macros. Placement with scan, repair and port buffers brings the 40-entry
+netlist to 75,002 placed cells (placement 3 in the run table). Even the top of the
+accepted range stays about 10,000 cells under the planned 85,000 placed cells, because
+each half carries at most one line, so the data crossbar is static and smaller than the
+plan's estimate. We set ``POOL_ENTRIES`` to 40, the value that comes nearest, and add
+no logic to reach the planned size.
+
+=================  ==========  ==========
+Unit               32 entries  40 entries
+=================  ==========  ==========
+``u_fec``              12,581      12,329
+``u_build``            10,631      12,211
+``u_pool``              8,990      12,034
+``u_crc``              11,472      11,822
+``u_select``            4,722       6,994
+``u_pipe_tx``           3,091       3,092
+``u_ingress``           2,289       2,396
+``u_replay``            1,435       1,411
+others                    654         671
+**total**              55,812      62,960
+registers               6,700       7,504
+SLVT share               7.6%        9.7%
+=================  ==========  ==========
