@@ -90,21 +90,103 @@ foreach tree $trees {
   }
 }
 
-set chain_count $::env(SCAN_CHAINS)
-set chains {}
-for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set first [expr { $chain * [llength $sequence] / $chain_count }]
-  set last [expr { ($chain + 1) * [llength $sequence] / $chain_count - 1 }]
-  set members [lrange $sequence $first $last]
+# CHAIN ENDS
+# The functional modes time scan_out against core_clk, so each chain must end
+# on a core_clk flop that is not a synchronizer's first stage. A chain that
+# holds none takes the nearest such flop from the closest chain that has one.
+# Those flops are set aside and the rest is cut again with one flop less in
+# each such chain, so the lengths stay as they were.
+set core_tree [[[[$block findInst u_core_test_mux/u_cell] findITerm Y] getNet] getName]
 
-  # A first synchronizer stage may not drive a scan output.
+proc can_end_chain { inst } {
+  upvar core_tree core_tree
+  expr { [tree_of $inst] == $core_tree && ![is_first_sync_stage $inst] }
+}
+
+proc distance { a b } {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr { abs($ax - $bx) + abs($ay - $by) }
+}
+
+proc cut_chains { sequence shortened } {
+  upvar chain_count chain_count total total
+  set chains {}
+  set first 0
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set size [expr { ($chain + 1) * $total / $chain_count - $chain * $total / $chain_count }]
+    if { [dict exists $shortened $chain] } {
+      incr size -1
+    }
+    lappend chains [lrange $sequence $first [expr { $first + $size - 1 }]]
+    incr first $size
+  }
+  return $chains
+}
+
+set chain_count $::env(SCAN_CHAINS)
+set total [llength $sequence]
+set tails [dict create]
+set rest $sequence
+while { 1 } {
+  set chains [cut_chains $rest $tails]
+  set needy {}
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    if { [dict exists $tails $chain] } {
+      continue
+    }
+    set found 0
+    foreach flop [lindex $chains $chain] {
+      if { [can_end_chain $flop] } {
+        set found 1
+        break
+      }
+    }
+    if { !$found } {
+      lappend needy $chain
+    }
+  }
+  if { $needy == {} } {
+    break
+  }
+  foreach chain $needy {
+    set last [lindex $chains $chain end]
+    set best ""
+    for { set step 1 } { $step < $chain_count && $best == "" } { incr step } {
+      foreach donor [list [expr { $chain - $step }] [expr { $chain + $step }]] {
+        if { $donor < 0 || $donor >= $chain_count || [lsearch $needy $donor] >= 0 } {
+          continue
+        }
+        foreach flop [lindex $chains $donor] {
+          if { [can_end_chain $flop] && ($best == "" || [distance $flop $last] < [distance $best $last]) } {
+            set best $flop
+          }
+        }
+      }
+    }
+    if { $best == "" } {
+      utl::error FLW 911 "No core_clk flop can end scan chain $chain"
+    }
+    dict set tails $chain $best
+    set index [lsearch -exact $rest $best]
+    set rest [lreplace $rest $index $index]
+  }
+}
+
+# The last flop that may end a chain moves to its end.
+set ordered {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set members [lindex $chains $chain]
+  if { [dict exists $tails $chain] } {
+    lappend members [dict get $tails $chain]
+  }
   set tail [expr { [llength $members] - 1 }]
-  while { $tail > 0 && [is_first_sync_stage [lindex $members $tail]] } {
+  while { $tail > 0 && ![can_end_chain [lindex $members $tail]] } {
     incr tail -1
   }
-  set members [concat [lreplace $members $tail $tail] [list [lindex $members $tail]]]
-  lappend chains $members
+  lappend ordered [concat [lreplace $members $tail $tail] [list [lindex $members $tail]]]
 }
+set chains $ordered
 
 # STITCHING
 proc output_net { inst } {
