@@ -38,3 +38,13 @@ export PLACE_DENSITY = 0.70
 # ROUTE
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_roots.tcl
+export CTS_ARGS = -max_skew 40 -max_sink_slew 60 -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

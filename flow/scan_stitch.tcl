@@ -91,12 +91,18 @@ foreach tree $trees {
 }
 
 # CHAIN ENDS
-# The functional modes time scan_out against core_clk, so each chain must end
-# on a core_clk flop that is not a synchronizer's first stage. A chain that
-# holds none takes the nearest such flop from the closest chain that has one.
-# Those flops are set aside and the rest is cut again with one flop less in
-# each such chain, so the lengths stay as they were.
+# The functional modes give scan_in and scan_out core_clk budgets, so each
+# chain must start on a core_clk flop and end on one that is not a
+# synchronizer's first stage. A chain that lacks such an end takes the nearest
+# core_clk flop from the closest chain that has them. Those flops are set aside
+# and the rest is cut again with as many flops less in that chain, so the
+# lengths stay as they were.
 set core_tree [[[[$block findInst u_core_test_mux/u_cell] findITerm Y] getNet] getName]
+
+proc on_core_tree { inst } {
+  upvar core_tree core_tree
+  expr { [tree_of $inst] == $core_tree }
+}
 
 proc can_end_chain { inst } {
   upvar core_tree core_tree
@@ -109,14 +115,16 @@ proc distance { a b } {
   expr { abs($ax - $bx) + abs($ay - $by) }
 }
 
-proc cut_chains { sequence shortened } {
+proc cut_chains { sequence ends } {
   upvar chain_count chain_count total total
   set chains {}
   set first 0
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set size [expr { ($chain + 1) * $total / $chain_count - $chain * $total / $chain_count }]
-    if { [dict exists $shortened $chain] } {
-      incr size -1
+    foreach end {head tail} {
+      if { [dict exists $ends $chain $end] } {
+        incr size -1
+      }
     }
     lappend chains [lrange $sequence $first [expr { $first + $size - 1 }]]
     incr first $size
@@ -126,48 +134,53 @@ proc cut_chains { sequence shortened } {
 
 set chain_count $::env(SCAN_CHAINS)
 set total [llength $sequence]
-set tails [dict create]
+set ends [dict create]
 set rest $sequence
 while { 1 } {
-  set chains [cut_chains $rest $tails]
-  set needy {}
+  set chains [cut_chains $rest $ends]
+  set wanted {}
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
-    if { [dict exists $tails $chain] } {
-      continue
+    set members [lindex $chains $chain]
+    if { ![dict exists $ends $chain head] && ![on_core_tree [lindex $members 0]] } {
+      lappend wanted [list $chain head [lindex $members 0]]
     }
-    set found 0
-    foreach flop [lindex $chains $chain] {
-      if { [can_end_chain $flop] } {
-        set found 1
-        break
+    if { ![dict exists $ends $chain tail] } {
+      set found 0
+      foreach flop $members {
+        if { [can_end_chain $flop] } {
+          set found 1
+          break
+        }
+      }
+      if { !$found } {
+        lappend wanted [list $chain tail [lindex $members end]]
       }
     }
-    if { !$found } {
-      lappend needy $chain
-    }
   }
-  if { $needy == {} } {
+  if { $wanted == {} } {
     break
   }
-  foreach chain $needy {
-    set last [lindex $chains $chain end]
+  set short_chains [lsort -unique [lmap item $wanted { lindex $item 0 }]]
+  foreach item $wanted {
+    lassign $item chain end reference
     set best ""
     for { set step 1 } { $step < $chain_count && $best == "" } { incr step } {
       foreach donor [list [expr { $chain - $step }] [expr { $chain + $step }]] {
-        if { $donor < 0 || $donor >= $chain_count || [lsearch $needy $donor] >= 0 } {
+        if { $donor < 0 || $donor >= $chain_count || [lsearch $short_chains $donor] >= 0 } {
           continue
         }
         foreach flop [lindex $chains $donor] {
-          if { [can_end_chain $flop] && ($best == "" || [distance $flop $last] < [distance $best $last]) } {
+          if { [can_end_chain $flop] && [lsearch -exact $rest $flop] >= 0 \
+            && ($best == "" || [distance $flop $reference] < [distance $best $reference]) } {
             set best $flop
           }
         }
       }
     }
     if { $best == "" } {
-      utl::error FLW 911 "No core_clk flop can end scan chain $chain"
+      utl::error FLW 911 "No core_clk flop can stand at the $end of scan chain $chain"
     }
-    dict set tails $chain $best
+    dict set ends $chain $end $best
     set index [lsearch -exact $rest $best]
     set rest [lreplace $rest $index $index]
   }
@@ -177,8 +190,11 @@ while { 1 } {
 set ordered {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lindex $chains $chain]
-  if { [dict exists $tails $chain] } {
-    lappend members [dict get $tails $chain]
+  if { [dict exists $ends $chain head] } {
+    set members [linsert $members 0 [dict get $ends $chain head]]
+  }
+  if { [dict exists $ends $chain tail] } {
+    lappend members [dict get $ends $chain tail]
   }
   set tail [expr { [llength $members] - 1 }]
   while { $tail > 0 && ![can_end_chain [lindex $members $tail]] } {

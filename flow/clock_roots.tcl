@@ -1,0 +1,80 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK WIRES
+# The tree is routed from M4 up, so it is estimated on M5 and not on the
+# platform's average clock wire, which is two and a half times as resistive.
+set_wire_rc -clock -layer M5
+
+proc clock_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc centroid { iterms } {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set x_sum [expr { $x_sum + $x }]
+    set y_sum [expr { $y_sum + $y }]
+  }
+  list [expr { round($x_sum / [llength $iterms]) }] [expr { round($y_sum / [llength $iterms]) }]
+}
+
+proc move_cell { name x y } {
+  upvar block block
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 921 "No clock cell $name"
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# CORE CLOCK ROOT
+# The test mux and the root gate stand at the centroid of the registers and
+# macros that they clock, so the tree below the gate is balanced from its middle.
+set gate [$block findInst u_core_gate/u_cell]
+set gated [clock_sinks [[$gate findITerm GCLK] getNet]]
+set ungated [clock_sinks [[$gate findITerm CLK] getNet]]
+lassign [centroid [concat $gated $ungated]] core_x core_y
+move_cell u_core_gate/u_cell $core_x $core_y
+move_cell u_core_test_mux/u_cell [expr { $core_x - round(1.0 * $dbu) }] $core_y
+puts [format "Core clock root at %.2f %.2f um, %d gated and %d free sinks" \
+  [expr { double($core_x) / $dbu }] [expr { double($core_y) / $dbu }] [llength $gated] [expr { [llength $ungated] - 1 }]]
+
+# LINE-RATE CLOCK ROOT
+# All of the line-rate clock unit stands beside the pclk pin: its test mux,
+# divider, gates, rate mux and forwarding buffer, and the few registers that
+# drive them, so that the tx_clk tree starts on the east edge and runs along
+# the output strip.
+set pin_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set die [$block getDieArea]
+set tx_x [expr { [$die xMax] - round(6.0 * $dbu) }]
+set tx_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set moved 0
+foreach inst [$block getInsts] {
+  if { [string match u_txclk/* [$inst getName]] } {
+    $inst setLocation $tx_x $tx_y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts [format "Line-rate clock root at %.2f %.2f um, %d cells" \
+  [expr { double($tx_x) / $dbu }] [expr { double($tx_y) / $dbu }] $moved]
+
+detailed_placement
+
+# The moved cells leave long nets behind, the scan clock's among them.
+estimate_parasitics -placement
+repair_design
+detailed_placement
