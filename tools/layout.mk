@@ -17,12 +17,18 @@ LAYOUT_TIME = /usr/bin/time -f "$$stage: %e s, %M kB" -a -o $(LAYOUT_DIR)/stage_
 
 LAYOUT_FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 LAYOUT_PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+LAYOUT_ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts route final
 floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/floorplan.png \
   $(foreach stage,$(LAYOUT_FLOORPLAN_STAGES),$(LAYOUT_RESULTS)/$(stage).def)
 place: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/place_report.log \
   $(foreach stage,$(LAYOUT_PLACE_STAGES),$(LAYOUT_RESULTS)/$(stage).def)
+cts: $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts_report.log $(LAYOUT_RESULTS)/4_1_cts.def
+route: $(LAYOUT_DIR)/routed.def $(LAYOUT_DIR)/grt_report.log \
+  $(foreach stage,$(LAYOUT_ROUTE_STAGES),$(LAYOUT_RESULTS)/$(stage).def)
+final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
+  $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/final_report.log
 
 # NETLIST AND CONSTRAINTS
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
@@ -57,6 +63,27 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_4_floorplan_pdn.odb
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_5_place_dp.odb
 	$(LAYOUT_FLOW) do-3_place do-3_place.sdc
 
+$(eval $(call layout_stage,4_1_cts,$(LAYOUT_RESULTS)/3_place.odb flow/clock_roots.tcl flow/clock_repair.tcl))
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/4_1_cts.odb
+	$(LAYOUT_FLOW) do-4_cts
+
+$(eval $(call layout_stage,5_1_grt,$(LAYOUT_RESULTS)/4_cts.odb))
+$(eval $(call layout_stage,5_2_route,$(LAYOUT_RESULTS)/5_1_grt.odb))
+$(eval $(call layout_stage,5_3_fillcell,$(LAYOUT_RESULTS)/5_2_route.odb))
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb
+	$(LAYOUT_FLOW) do-5_route do-5_route.sdc
+
+$(eval $(call layout_stage,6_1_fill,$(LAYOUT_RESULTS)/5_route.odb))
+
+# The final report writes the final database, its DEF and its netlist.
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/6_1_fill.odb
+	stage=6_report; $(LAYOUT_TIME) $(LAYOUT_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
+	stage=gds; $(LAYOUT_TIME) $(LAYOUT_FLOW) do-gds
+
 # DEF OF EACH DATABASE
 $(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1
@@ -67,10 +94,36 @@ $(LAYOUT_DIR)/floorplan.def: $(LAYOUT_RESULTS)/2_floorplan.def
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_RESULTS)/3_place.def
 	cp $< $@
 
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_RESULTS)/4_cts.def
+	cp $< $@
+
+$(LAYOUT_DIR)/routed.def: $(LAYOUT_RESULTS)/5_route.def
+	cp $< $@
+
+# The final DEF and netlist are those that the final report wrote from the
+# routed and filled database.
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.%: $(LAYOUT_RESULTS)/6_final.odb
+	cp $(LAYOUT_RESULTS)/6_final.$* $@
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_RESULTS)/6_final.gds
+	cp $< $@
+
 # REPORTS AND PICTURES
 # laypnr draws no picture, so the DEF is drawn by openroad.
 $(LAYOUT_DIR)/place_report.log: $(LAYOUT_RESULTS)/3_place.odb flow/place_report.tcl
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report > $@ 2>&1
+
+$(LAYOUT_DIR)/cts_report.log: $(LAYOUT_RESULTS)/4_cts.odb flow/timing_report.tcl
+	REPORT_STAGE=4_cts REPORT_PARASITICS=placement \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=4_cts_report > $@ 2>&1
+
+$(LAYOUT_DIR)/grt_report.log: $(LAYOUT_RESULTS)/5_1_grt.odb flow/timing_report.tcl
+	REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=5_1_grt_report > $@ 2>&1
+
+$(LAYOUT_DIR)/final_report.log: $(LAYOUT_RESULTS)/6_final.odb flow/timing_report.tcl
+	REPORT_STAGE=6_final REPORT_PARASITICS=extraction \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=6_final_report > $@ 2>&1
 
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
