@@ -63,11 +63,14 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # LOCKUP LATCHES
 # A lockup latch carries shift data from one clock tree to the next. Shift
 # happens only in scan_shift, where every flop runs on scan_clk, so in the
-# functional modes the paths through a lockup latch are not timed. The
-# latches exist only after the chains are stitched.
+# functional modes the scan input behind a lockup latch is bounded like a
+# synchronizer and not timed against its own clock. The latches exist only
+# after the chains are stitched.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs] > 0} {
-    set_false_path -through $lockup_outputs
+    set lockup_loads [get_pins -of_objects [get_nets -of_objects $lockup_outputs] -filter "direction == input"]
+    set_max_delay 1000 -ignore_clock_latency -to $lockup_loads
+    set_false_path -hold -to $lockup_loads
 }
 
 source $constraints/crossings.tcl
