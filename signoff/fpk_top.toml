@@ -36,6 +36,15 @@ sdc = ["constraints/func_32g.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+# The specification budgets the scan ports only in scan_shift. In the
+# functional modes they get the west port's core_clk budget, since each chain
+# starts and ends on a core_clk flop.
+[[timing.port]]
+name = "scan_*"
+modes = ["func_64g", "func_32g"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+
 [power]
 workload = "test=$power_run"
 from_ns = "$power_from"
