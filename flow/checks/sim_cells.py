@@ -46,9 +46,13 @@ def main():
             (output / f"{group}_{flavor}.v").write_text(body)
             written += 1
 
-    physical = source / "empty.v"
-    (output / "physical.v").write_text(physical.read_text())
-    print(f"{written + 1} model files in {output}")
+    # Taps, fill and decap, empty modules
+    physical = (source / "empty.v").read_text()
+    for flavor in FLAVORS:
+        body = re.sub(r"^(module \w+_ASAP7_75t_)R;", rf"\g<1>{flavor};", physical, flags=re.M)
+        (output / f"physical_{flavor}.v").write_text(body)
+        written += 1
+    print(f"{written} model files in {output}")
     return 0
 
 

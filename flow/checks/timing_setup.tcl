@@ -18,9 +18,22 @@ read_sdc $::env(CHECK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
 if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != "" } {
   read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
+  set parasitics "read from [file tail $::env(CHECK_SPEF)]"
+} elseif { $routed } {
+  set spef $::env(RESULTS_DIR)/[file rootname [file tail $::env(CHECK_DATABASE)]]_$check_mode\_$check_corner.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted from the routing"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
