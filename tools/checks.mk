@@ -47,8 +47,9 @@ endif
 
 # CLOCK TREE AND GRAY POINTERS
 # Both need a built clock tree. Each mode and corner is timed in a session of its
-# own, on the flow's libraries of that corner, with parasitics estimated from the
-# placement unless CHECKS_SPEF names an extraction.
+# own, on the flow's libraries of that corner. The script extracts the parasitics
+# of a routed database and estimates those of a placed one, unless CHECKS_SPEF
+# names a file.
 CHECKS_DATABASE ?= $(lastword $(wildcard $(foreach stage,4_cts 5_route 6_final,$(CHECKS_RESULTS)/$(stage).odb)))
 CHECKS_SPEF ?=
 CHECKS_MODES ?= func_64g func_32g
