@@ -17,6 +17,7 @@ all: place
 -include tools/sim.mk
 -include model/model.mk
 -include tools/eqcheck.mk
+-include tools/checks.mk
 -include flow/checks/slvt_share.mk
 -include flow/checks/idle_power.mk
 
@@ -40,7 +41,7 @@ signoff:
 
 # OWN CHECKS
 .PHONY: own-checks
-own-checks: slvt-share idle-power
+own-checks: slvt-share idle-power scan-flush clock-tree gray-spread
 
 # CONTINUOUS INTEGRATION
 ci: lint function xcheck synth place layout-check early eqcheck slvt-share
