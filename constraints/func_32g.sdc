@@ -6,8 +6,9 @@ source $constraints/clocks.tcl
 # TX CLOCK
 # tx_clk is defined at the rate mux, where the line-rate clock tree starts. At 32 GT/s it
 # is pclk_div2 passed by the slow gate.
+# It is combinational, so its latency is that of pclk_div2 through the slow gate.
 create_generated_clock -name tx_clk -source [get_pins u_txclk/u_divider_buffer/u_cell/Y] \
-    -master_clock pclk_div2 -divide_by 1 [get_pins u_txclk/u_rate_mux/u_cell/Y]
+    -master_clock pclk_div2 -divide_by 1 -combinational [get_pins u_txclk/u_rate_mux/u_cell/Y]
 
 # The fast gate is shut at 32 GT/s, so pclk is stopped at its output rather than by
 # holding the mux enables constant, which would drop the gating checks on both gates.

@@ -68,7 +68,20 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # after the chains are stitched.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs] > 0} {
-    set lockup_loads [get_pins -of_objects [get_nets -of_objects $lockup_outputs] -filter "direction == input"]
+    set lockup_loads {}
+    set nets [get_nets -of_objects $lockup_outputs]
+    while {[llength $nets] > 0} {
+        set next_nets {}
+        foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                lappend next_nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                lappend lockup_loads $pin
+            }
+        }
+        set nets $next_nets
+    }
     set_max_delay 1000 -ignore_clock_latency -to $lockup_loads
     set_false_path -hold -to $lockup_loads
 }
