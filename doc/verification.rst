@@ -70,6 +70,20 @@ Checks in every run
    * - Every accepted NDR and DRS leaves exactly once, NDRs in acceptance
        order and DRSs in acceptance order, with the right line
      - interface, West port
+   * - A half with fewer than four NDRs leaves no NDR waiting that was
+       surely ready at its choice: one accepted no later than a cycle
+       after a DRS that the same or an earlier half carries, or a cycle
+       before a release of the full window
+     - specification, Core pipeline, Latency
+   * - ``mc_ndr_ready`` equals ``mc_drs_ready``, and behind a full window,
+       where no pool entry is released, ready follows the rule of the
+       core pipeline cycle by cycle with ``POOL_ENTRIES`` at 40
+     - specification, Core pipeline
+   * - After a nak of a flit already received, the replayed flit is
+       preceded by at least two idle flits, because after the drain it
+       crosses the drain_done synchronizer, stages B to W and the pointer
+       synchronizer (the design gives five or more)
+     - specification, Replay and acknowledgement, Drain
    * - Every ACK flit carries a requested number; at the end no request is
        left unsent (unless a drain could have lost it)
      - interface, North port
@@ -94,7 +108,7 @@ Runs
 ----
 
 Sign-off runs the ten entries below in Verilator. Together they simulate
-about 150 us and take close to 1.2 s after the build, well inside the
+about 60 us and take close to 3 s after the build, well inside the
 40 s that sign-off allows, so the gate-level repeats stay affordable.
 
 .. list-table::
@@ -127,15 +141,27 @@ about 150 us and take close to 1.2 s after the build, well inside the
        acknowledgement intervals, random acknowledgement requests and
        credits, then both ports saturated, then acknowledgements withheld
        for 600 ns. Fails if neither port, or the NDR port, never pushed
-       back.
-     - packing rules under mixed load, pool full; R6, R13
+       back. Then six rounds fill the window with light NDR traffic so
+       that launches stop with the pool nearly empty, fill the pool under
+       the ready model with NDR and DRS mixes, and release the window
+       (every half must then carry four NDRs while older ones wait). Two
+       directed layouts follow, built from the allocation rule (NDR in the
+       lowest free entry, DRS in the highest) with single-flit releases:
+       three older NDRs in entries 8 to 10 and a younger one in entry 0,
+       and four older NDRs in entries 8 to 11 with a younger one in entry
+       34 among DRS entries. Fails if the ready threshold was never met
+       with exactly one response in I0.
+     - packing rules under mixed load, pool full, ready rule, NDR rank;
+       R6, R13
      -
    * - ``+test=nak``
      - Under full load: a nak of an older unacknowledged flit (time to the
        first replayed half reported), a nak during that replay naming a flit
        already replayed, a nak of the receiver's next expected flit, an ack
        and a nak of one number in one cycle (ignored), an ack a with a nak
-       a+1 in one cycle (replays), naks and acks outside the window
+       a+1 in one cycle (replays), a nak of the oldest flit followed by an
+       ack halfway through the window (the replay skips ahead) and an ack
+       of the last received flit, naks and acks outside the window
        (ignored), then 128 unacknowledged flits (new flits must stop at
        exactly 128), 300 credit pulses of 255 while stalled (the next new
        flit must return 65,535), an acknowledgement request and a nak with
@@ -147,7 +173,10 @@ about 150 us and take close to 1.2 s after the build, well inside the
      - With traffic, CTRL writes 64 to 32 and back, a write of 32 then 64
        back to back (the second acknowledgement must come after the first
        32 GT/s cycle), a rewrite of the rate in effect (no change allowed),
-       and STATUS reads.
+       and STATUS reads. At 32 GT/s, a nak of about 100 flits whose replay
+       fills the FIFO while new traffic waits, then eight bursts that fill
+       the pool with DRS entries in scattered order, each drained to
+       empty.
      - rate switch; R16
      -
    * - ``+test=resets``
@@ -165,7 +194,9 @@ about 150 us and take close to 1.2 s after the build, well inside the
      - From idle with the core clock stopped: a credit pulse (one new flit
        with the 5 credits), an acknowledgement request (sent), a FLIT_COUNT
        read (acknowledged, right value), a nak of the one unacknowledged
-       flit (replayed), a nak naming next (no flit sent, and the next new
+       flit (replayed), the same nak at eight offsets from -3 to +4 cycles
+       around the acceptance of a lone NDR, so that the replay starts while
+       that flit is being launched, a nak naming next (no flit sent, and the next new
        flit is SEQ), tx_rst_n with everything acknowledged (no flit at all)
        and with one flit unacknowledged (that flit alone is sent again).
      - Idle and clock gating; R2, R14
@@ -236,6 +267,44 @@ Where the specification leaves a choice, the bench takes the reading below.
   number where the FIFO is known to hold launched flits. It stops
   acknowledging while it is behind a replay.
 - FLIT_COUNT counts a flit once even if it is drained and replayed.
+- An acknowledgement carried by a flit answers the oldest request with that
+  number, since carried numbers follow the requests in order.
+- The NDR that a half can take is any NDR accepted two or more cycles
+  before its choice at S, and a half that carries a DRS accepted at edge e
+  was chosen at edge e+3 or later (Latency).
+
+Mutants left alive
+------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic. The ones the bench does not catch change nothing that the
+specification defines at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no port test can see it
+   * - staging line counter, low bit stuck at 1
+     - The counter then cycles through 64 odd lines. DRS entries leave in
+       arrival order and never number more than ``POOL_ENTRIES`` (40), so
+       a line is read before 64 later lines are written and is never
+       overwritten.
+   * - ``pick_second_q`` without its reset
+     - It copies the half B flag of stage S every cycle and both are
+       reset together, so it differs for one cycle inside the reset, when
+       stages B to W are held and nothing reaches the FIFO.
+   * - ``sending_q`` left out of the launch condition
+     - While a replay is sent, launches are already held by the replay
+       halves in flight, and once the replay waits for FIFO room the
+       room for a whole new flit is missing too. The 32 GT/s replay in the
+       rate run shows no change at the ports.
+   * - FIFO room accounting at the in-flight retire (two mutants)
+     - They shift launches near a full FIFO by a cycle, one towards fewer
+       flits queued and one towards earlier launches after a replay.
+       Neither overflows the FIFO, and the specification bounds the queue
+       only from above.
 
 Weaknesses
 ----------
