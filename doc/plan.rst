@@ -586,6 +586,60 @@ tx side, at its next flit boundary, stops reading and steps its read pointer
 one flit per tx_clk cycle until it equals the synchronized write pointer,
 sending idle flits meanwhile, then raises ``drain_done``.
 
+Floorplan
+---------
+
+The core is sized so that the synthesized cells, every flop counted at its
+scan twin's area, and the 28 macros fill 62% of it, with a height of 1.3
+times the width. At 40 pool entries that is (9,415 + 17,164) um2 / 0.62 =
+42,900 um2, a core of 181.4 x 236.5 um and a die of 183.5 x 238.7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - east
+     - TX FIFO in two columns of eight 64x64 macros, row r holding lanes 2r and
+       2r+1 with lane 0 at the south, even lanes facing west and odd lanes
+       east; a 15 um strip of output flops between the FIFO and the east pins
+   * - north
+     - the four replay macros in a row along the top edge, facing alternately
+       west and east, with the ``rxl_`` pins above them
+   * - west
+     - staging in two columns of four 128x64 macros below the replay row,
+       with a 15 um ingress strip between them and the ``mc_`` pins
+   * - centre
+     - pool, slot choice, crossbar, CRC and FEC
+   * - south
+     - register file, reset synchronizers, scan ports
+
+Macros are never turned by 90 degrees, so their M4 pin faces stay vertical
+and face the logic they talk to. Each keeps a 1.08 um halo and a strip in
+front of its pin face for hold buffers. The replay row and the FIFO columns
+leave 16.5 um of the core width for the three channels between the replay
+macros, so the channels are 6.5, 6.5 and 3.5 um wide, and their short rows
+get a tap cell at each end.
+
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5 straps at a
+7.824 um pitch (a whole supply pair over the M4 pins of the narrowest macro)
+and M6 straps at 10.752 um, which are the block's supply pins. A hand
+estimate at a pessimistic 6 uW/um2 gives 0.74% of rail and strap drop for
+the cells and 0.6% more under a 64x64 macro, a third of the 3% limit, and
+the rest is left for the level above.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+Insertion delay is at most 380 ps on core_clk and 450 ps on tx_clk from its
+pin at the slow corner, and skew at most 60 ps in each domain. Port budgets
+count from the mean clock arrival at the registers, so the insertion delay
+itself costs a west port only its OCV share (5% of 380 ps, 19 ps) and the
+skew. A west output then has 952 - 430 - 30 - 19 - 30 = 443 ps for
+clock-to-output, the output buffer and the wire to the pin. At 32 GT/s the
+divider's clock-to-output and the slow gate come before the tx_clk tree, so
+the 450 ps are shared between them and the tree.
+
 Sizes
 -----
 
