@@ -53,24 +53,21 @@ puts [format "Core clock root at %.2f %.2f um, %d gated and %d free sinks" \
   [expr { double($core_x) / $dbu }] [expr { double($core_y) / $dbu }] [llength $gated] [expr { [llength $ungated] - 1 }]]
 
 # LINE-RATE CLOCK ROOT
-# All of the line-rate clock unit stands beside the pclk pin: its test mux,
-# divider, gates, rate mux and forwarding buffer, and the few registers that
-# drive them, so that the tx_clk tree starts on the east edge and runs along
-# the output strip.
+# The line-rate clock unit is placed in its box by the pclk pin. Its test mux,
+# divider, gates, rate mux and forwarding buffer move up to the pin itself, so
+# that the tx_clk tree starts on the east edge and runs along the output strip.
 set pin_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
 set die [$block getDieArea]
 set tx_x [expr { [$die xMax] - round(6.0 * $dbu) }]
 set tx_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-set moved 0
-foreach inst [$block getInsts] {
-  if { [string match u_txclk/* [$inst getName]] } {
-    $inst setLocation $tx_x $tx_y
-    $inst setPlacementStatus PLACED
-    incr moved
-  }
+foreach name {
+  u_txclk/u_test_mux/u_cell u_txclk/u_fast_gate/u_cell u_txclk/u_rate_mux/u_cell
+  u_txclk/u_forward_buffer/u_cell u_txclk/u_slow_gate/u_cell u_txclk/u_divider_buffer/u_cell
+  u_txclk/u_divider_test_mux/u_cell u_txclk/divider_q$_SDFF_PP0_
+} {
+  move_cell $name $tx_x $tx_y
 }
-puts [format "Line-rate clock root at %.2f %.2f um, %d cells" \
-  [expr { double($tx_x) / $dbu }] [expr { double($tx_y) / $dbu }] $moved]
+puts [format "Line-rate clock root at %.2f %.2f um" [expr { double($tx_x) / $dbu }] [expr { double($tx_y) / $dbu }]]
 
 detailed_placement
 

@@ -48,3 +48,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pin_faces.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_finish.tcl

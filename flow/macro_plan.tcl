@@ -86,6 +86,28 @@ proc macros_of { name } {
 set macro_plan [dict create]
 set strip_width [on_sites [expr { $min_row + $halo_x }]]
 
+# Macros placed back to back keep a gap between them. Their widths round up to
+# whole sites, which left their blockages and supply pins 10 nm apart, and M4
+# wants 72 nm beside wide metal. The gap is a whole number of sites and of the
+# M3, M4 and M5 track pitches (432 nm), so the second macro's pins stand on the
+# tracks as they would if it abutted, and the router reaches them alike.
+proc on_all_pitches { length pitches } {
+  foreach pitch $pitches {
+    if { abs($length / $pitch - round($length / $pitch)) > 1e-6 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set pitches [lmap layer_name {M3 M4 M5} {
+  expr { double([[[[ord::get_db] getTech] findLayer $layer_name] getPitch]) / $dbu }
+}]
+set back_gap $site_width
+while { ![on_all_pitches $back_gap $pitches] } {
+  set back_gap [expr { $back_gap + $site_width }]
+}
+
 # TX FIFO
 # Lanes fill rows from the south, two to a row when eight rows fit on the east
 # edge. The west column faces the packer and the east column the output strip.
@@ -96,13 +118,13 @@ set fifo_pitch [on_rows [expr { double([$fifo_master getHeight]) / $dbu }]]
 set rows_fit [expr { int(($core_y1 - $core_y0) / $fifo_pitch) }]
 set fifo_columns [expr { max(2, int(ceil([llength $fifo] / double($rows_fit)))) }]
 set fifo_x1 [expr { $core_x1 - $strip_width }]
-set fifo_x0 [expr { $fifo_x1 - $fifo_columns * $fifo_width }]
+set fifo_x0 [expr { $fifo_x1 - $fifo_columns * $fifo_width - ($fifo_columns - 1) * $back_gap }]
 set y [on_track $core_y0 $fifo_master 1]
 set lane 0
 foreach inst $fifo {
   set column [expr { $lane % $fifo_columns }]
   set orient [expr { $column == $fifo_columns - 1 ? "MY" : "R0" }]
-  dict set macro_plan [$inst getName] [list [expr { $fifo_x0 + $column * $fifo_width }] $y $orient]
+  dict set macro_plan [$inst getName] [list [expr { $fifo_x0 + $column * ($fifo_width + $back_gap) }] $y $orient]
   incr lane
   if { $lane % $fifo_columns == 0 } {
     set y [on_track [expr { $y + $fifo_pitch }] $fifo_master 1]
@@ -120,7 +142,8 @@ set replay_width [on_sites [expr { double([$replay_master getWidth]) / $dbu }]]
 set replay_height [expr { double([$replay_master getHeight]) / $dbu }]
 set replay_y [on_track [expr { $core_y0 + floor(($core_y1 - $core_y0 - $replay_height) / $row_height) * $row_height }] \
   $replay_master -1]
-set free_width [expr { $fifo_x0 - $core_x0 - [llength $replay] * $replay_width }]
+set free_width [expr { $fifo_x0 - $core_x0 - [llength $replay] * $replay_width \
+  - ([llength $replay] / 2 - 1) * $back_gap }]
 set face_width [expr { floor($free_width / 5.0 / $site_width) * $site_width }]
 set channel_width [expr { 2 * $face_width }]
 if { $face_width < $halo_x } {
@@ -134,6 +157,8 @@ foreach inst $replay {
   set x [expr { $x + $replay_width }]
   if { $slice % 2 == 0 } {
     set x [expr { $x + $channel_width }]
+  } else {
+    set x [expr { $x + $back_gap }]
   }
   incr slice
 }
@@ -151,7 +176,7 @@ set y [on_track $core_y0 $staging_master 1]
 set slice 0
 foreach inst $staging {
   set column [expr { $slice % 2 }]
-  dict set macro_plan [$inst getName] [list [expr { $staging_x0 + $column * $staging_width }] $y \
+  dict set macro_plan [$inst getName] [list [expr { $staging_x0 + $column * ($staging_width + $back_gap) }] $y \
     [expr { $column == 0 ? "R0" : "MY" }]]
   incr slice
   if { $slice % 2 == 0 } {

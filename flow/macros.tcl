@@ -50,3 +50,5 @@ dict for {name place} $macro_plan {
   set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
   $blockage setSoft
 }
+
+source [file join [file dirname [info script]] regions.tcl]

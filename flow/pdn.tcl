@@ -34,13 +34,56 @@ foreach inst [$block getInsts] {
 }
 set m5_pitch [expr { floor(($pin_span - 2 * $m5_width - $m5_spacing) / $m5_track) * $m5_track }]
 set m6_pitch 10.752
-puts [format "Power grid: M5 pitch %.3f um, M6 pitch %.3f um" $m5_pitch $m6_pitch]
+
+# STRAP OFFSET
+# The macros' signal pins are 24 nm squares on M4 at one edge, beside their
+# M4 supply rails. An M5 strap over that edge leaves the router no way down to
+# them, so the straps start where every pair keeps clear of every pin face.
+set core [$block getCoreArea]
+set core_x0 [expr { double([$core xMin]) / $dbu }]
+set faces {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    continue
+  }
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] == "SIGNAL" } {
+      set left [expr { 2 * [[$mterm getBBox] xMin] < [$master getWidth] }]
+      break
+    }
+  }
+  set mirrored [expr { [$inst getOrient] == "MY" || [$inst getOrient] == "R180" }]
+  set box [$inst getBBox]
+  lappend faces [expr { double($left != $mirrored ? [$box xMin] : [$box xMax]) / $dbu }]
+}
+set pair_width [expr { 2 * $m5_width + $m5_spacing }]
+set clearance 0.5
+set m5_offset ""
+for { set offset 0.3 } { $offset < 0.3 + $m5_pitch } { set offset [expr { $offset + $m5_track }] } {
+  set clear 1
+  foreach face $faces {
+    set phase [expr { fmod($face - $core_x0 - $offset + 10 * $m5_pitch, $m5_pitch) }]
+    if { $phase < $pair_width + $clearance || $phase > $m5_pitch - $clearance } {
+      set clear 0
+      break
+    }
+  }
+  if { $clear } {
+    set m5_offset $offset
+    break
+  }
+}
+if { $m5_offset == "" } {
+  utl::error FLW 931 "Every M5 strap offset covers a macro pin face"
+}
+puts [format "Power grid: M5 pitch %.3f um from %.3f um, M6 pitch %.3f um" $m5_pitch $m5_offset $m6_pitch]
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

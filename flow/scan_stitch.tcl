@@ -232,7 +232,9 @@ foreach members $chains {
     set scan_net $previous_net
 
     # A latch open in the low phase of the launching clock holds the bit for
-    # half a cycle where the chain passes to another clock tree.
+    # half a cycle where the chain passes to another clock tree. It starts
+    # beside the launching flop, whose tree clocks it, so a small tree does not
+    # stretch to another unit for it.
     if { $previous != "" && [tree_of $previous] != [tree_of $flop] } {
       set name "scan_lockup_${chain}_$lockups"
       set latch [odb::dbInst_create $block $lockup_master $name]
@@ -240,7 +242,7 @@ foreach members $chains {
       [$latch findITerm CLK] connect [[clock_pin $previous] getNet]
       set scan_net [odb::dbNet_create $block $name]
       [$latch findITerm Q] connect $scan_net
-      $latch setLocation {*}[$flop getLocation]
+      $latch setLocation {*}[$previous getLocation]
       $latch setPlacementStatus PLACED
       $latch setDoNotTouch 1
       puts $report "chain $chain lockup $name"
