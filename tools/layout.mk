@@ -48,7 +48,8 @@ endef
 $(eval $(call layout_stage,1_synth,$(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc))
 $(eval $(call layout_stage,2_1_floorplan,$(LAYOUT_RESULTS)/1_synth.odb flow/config.mk flow/die.tcl \
   flow/scan_cells.tcl flow/scan_swap.tcl flow/macro_plan.tcl flow/pins.tcl flow/pin_order.cfg))
-$(eval $(call layout_stage,2_2_floorplan_macro,$(LAYOUT_RESULTS)/2_1_floorplan.odb flow/macro_plan.tcl flow/macros.tcl))
+$(eval $(call layout_stage,2_2_floorplan_macro,$(LAYOUT_RESULTS)/2_1_floorplan.odb flow/macro_plan.tcl flow/macros.tcl \
+  flow/regions.tcl))
 $(eval $(call layout_stage,2_3_floorplan_tapcell,$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb flow/taps.tcl))
 $(eval $(call layout_stage,2_4_floorplan_pdn,$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl))
 $(eval $(call layout_stage,3_1_place_gp_skip_io,$(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_cells.tcl flow/scan_stitch.tcl))
@@ -69,7 +70,7 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/4_1_cts.odb
 	$(LAYOUT_FLOW) do-4_cts
 
 $(eval $(call layout_stage,5_1_grt,$(LAYOUT_RESULTS)/4_cts.odb))
-$(eval $(call layout_stage,5_2_route,$(LAYOUT_RESULTS)/5_1_grt.odb))
+$(eval $(call layout_stage,5_2_route,$(LAYOUT_RESULTS)/5_1_grt.odb flow/pin_faces.tcl flow/route_finish.tcl))
 $(eval $(call layout_stage,5_3_fillcell,$(LAYOUT_RESULTS)/5_2_route.odb))
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb
