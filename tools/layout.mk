@@ -126,6 +126,14 @@ $(LAYOUT_DIR)/final_report.log: $(LAYOUT_RESULTS)/6_final.odb flow/timing_report
 	REPORT_STAGE=6_final REPORT_PARASITICS=extraction \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=6_final_report > $@ 2>&1
 
+# The picture in the documents is drawn coarser, to stay small.
+.PHONY: layout-picture
+layout-picture: doc/layout.png
+doc/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.4 \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=layout_picture \
+	  OPENROAD_EXE=$$(command -v openroad) > $(LAYOUT_DIR)/layout_picture.log 2>&1
+
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=$*_picture \
