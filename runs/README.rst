@@ -48,3 +48,23 @@ decided something has a short record beside this file.
      - --
      - 10,529
      - placement.rst
+   * - route 1
+     - 178dc43
+     - detailed route
+     - +24.4
+     - 0
+     - +10.8
+     - 7,862 tracks
+     - 478
+     - --
+     - routing.rst
+   * - route final
+     - 147740e
+     - GDS
+     - +13.2
+     - 0
+     - +10.2
+     - 7,860 tracks
+     - 0
+     - 10,836
+     - routing.rst
