@@ -7,9 +7,9 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench function early signoff ci clean
+.PHONY: all lint bench function early layout-signoff signoff ci clean
 
-all: place
+all: final
 
 # TOOL STEPS
 -include tools/synth.mk
@@ -36,15 +36,24 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def -j 8 --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Router markers and slack on the routed design, held against signoff/pending.
+layout-signoff: final
+	signoff run $(SIGNOFF_CONFIG) --only routing,slack -j 6 --out $(BUILD)/signoff/layout-ci
+
+# Every sign-off check in every mode, then the project's own checks.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # OWN CHECKS
 .PHONY: own-checks
 own-checks: slvt-share idle-power scan-flush clock-tree gray-spread
 
 # CONTINUOUS INTEGRATION
-ci: lint function xcheck synth place layout-check early eqcheck slvt-share
+ci: lint function xcheck synth final layout-check early layout-signoff slvt-share scan-flush gray-spread
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/layout/final.v
 
 clean:
 	rm -rf $(BUILD)/*
