@@ -240,7 +240,7 @@ foreach members $chains {
       set latch [odb::dbInst_create $block $lockup_master $name]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect [[clock_pin $previous] getNet]
-      set scan_net [odb::dbNet_create $block $name]
+      set scan_net [odb::dbNet_create $block ${name}_q]
       [$latch findITerm Q] connect $scan_net
       $latch setLocation {*}[$previous getLocation]
       $latch setPlacementStatus PLACED
@@ -286,7 +286,7 @@ while { [llength $sinks] > $fanout } {
     set group [lrange $sorted $first [expr { $first + $fanout - 1 }]]
     set name "scan_enable_${level}_[llength $buffers]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     [$buffer findITerm Y] connect $net
     set x_sum 0
     set y_sum 0
