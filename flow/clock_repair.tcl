@@ -25,10 +25,45 @@ if { $scan_loads != {} } {
     -net_name divider_scan
 }
 
+# Nets from a port through its buffers and inverters, and those cells
+proc port_tree { port } {
+  set tree_nets {}
+  set tree_cells {}
+  set nets [get_nets -of_objects [get_ports $port]]
+  while { [llength $nets] > 0 } {
+    set next_nets {}
+    foreach net $nets {
+      lappend tree_nets $net
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if { [regexp {^(BUF|INV)} [get_property $cell ref_name]] } {
+          lappend tree_cells $cell
+          lappend next_nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  list $tree_nets $tree_cells
+}
+
+# SCAN MODE NETS
+# scan_mode is held by case analysis in every mode, so repair leaves its nets
+# alone, and sign-off still checks their slew. It is freed for one repair
+# before the constraints are read again, and its nets then stay as built, as
+# gate copies on them took the slew to 494 ps.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+lassign [port_tree scan_mode] scan_mode_nets scan_mode_cells
+set_dont_touch $scan_mode_nets
+set_dont_touch $scan_mode_cells
+
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the mean arrival at the registers once the tree
 # stands, so the constraints are read again.
 set ::clock_tree_built 1
+set_mode func_64g
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 
 # tx_clk is traced only through the gates of the rate mux. Traced through the
@@ -37,6 +72,51 @@ read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 create_generated_clock -name tx_clk -combinational -source [get_ports pclk] -master_clock pclk \
   -divide_by 1 [get_pins u_txclk/u_rate_mux/u_cell/Y]
 set_propagated_clock [all_clocks]
+
+# OTHER MODES
+# Sign-off times func_32g and scan_shift too, whose hold misses func_64g
+# does not show, so each is read as a mode of its own at both corners and
+# repair works on all six scenes. A mode's scenes stand before its SDC is
+# read, so that the port budgets find the tree's arrivals.
+foreach sdc $::env(EXTRA_MODE_SDC_FILES) {
+  set mode [file rootname [file tail $sdc]]
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# At 32 GT/s pclk stops at the fast gate, and the timer here then checks the
+# gate's output at the rate mux as a clock enable, which sign-off does not.
+# Hold repair would pad that pin, which carries the clock in the other modes.
+set_mode func_32g
+set_disable_inferred_clock_gating [get_pins u_txclk/u_rate_mux/u_cell/A]
+set_mode func_64g
+
+# SCAN CLOCK AHEAD OF THE TEST MUXES
+# scan_clk is a clock in scan_shift alone. Repair took its nets ahead of the
+# test muxes for data and buffered them, which put the core tree 30 ps behind
+# the line-rate tree in shift, so those nets and their buffers stay as built.
+lassign [port_tree scan_clk] scan_clock_nets scan_clock_cells
+
+# In shift the forwarded clock is data, timed against the mean arrival at
+# the core registers, and the line-rate tree reached it 20 ps early at the
+# fast corner. Three buffers on the scan input of the line-rate test mux hold
+# it back, and hold repair then pads the paths into the line-rate flops.
+set tx_scan_pin {}
+foreach pin [get_pins u_txclk/u_test_mux/u_cell/*] {
+  if { [lsearch -exact $scan_clock_nets [get_nets -of_objects $pin]] >= 0 } {
+    set tx_scan_pin $pin
+  }
+}
+foreach index {0 1 2} {
+  lappend scan_clock_cells [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $tx_scan_pin \
+    -buffer_name tx_scan_delay -net_name tx_scan_delay]
+  lappend scan_clock_nets [get_nets -of_objects $tx_scan_pin]
+}
+set_dont_touch $scan_clock_nets
+set_dont_touch $scan_clock_cells
 
 # REPAIR
 estimate_parasitics -placement

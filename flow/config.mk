@@ -46,6 +46,7 @@ export CTS_ARGS = -max_skew 40 -max_sink_slew 60 -root_buf BUFx24_ASAP7_75t_SL \
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export EXTRA_MODE_SDC_FILES = $(abspath $(FLOW_DIR)/../constraints/func_32g.sdc $(FLOW_DIR)/../constraints/scan_shift.sdc)
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
