@@ -126,6 +126,16 @@ $(LAYOUT_DIR)/final_report.log: $(LAYOUT_RESULTS)/6_final.odb flow/timing_report
 	REPORT_STAGE=6_final REPORT_PARASITICS=extraction \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=6_final_report > $@ 2>&1
 
+# Each mode and corner of the final layout in a session of its own, on
+# extracted parasitics, as sign-off times them.
+LAYOUT_SCENES := $(foreach mode,func_64g func_32g scan_shift,$(mode)_slow $(mode)_fast)
+.PHONY: mode-reports
+mode-reports: $(foreach scene,$(LAYOUT_SCENES),$(LAYOUT_DIR)/final_$(scene).log)
+$(LAYOUT_DIR)/final_%.log: $(LAYOUT_RESULTS)/6_final.odb flow/mode_report.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
+	REPORT_STAGE=6_final REPORT_SCENE=$* REPORT_SDC_DIR=$(abspath constraints) \
+	  $(LAYOUT_FLOW) CORNERS=$(lastword $(subst _, ,$*)) run RUN_SCRIPT=$(abspath flow/mode_report.tcl) \
+	  RUN_LOG_NAME_STEM=6_final_$* > $@ 2>&1
+
 # The picture in the documents is drawn coarser, to stay small.
 .PHONY: layout-picture
 layout-picture: doc/layout.png
