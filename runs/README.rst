@@ -68,3 +68,13 @@ decided something has a short record beside this file.
      - 0
      - 10,836
      - routing.rst
+   * - all modes
+     - 7e6c54c
+     - GDS
+     - +7.5
+     - 0
+     - +10.5
+     - 8,651 tracks
+     - 0
+     - 10,912
+     - modes.rst
