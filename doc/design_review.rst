@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and got only the requirements and the plan. Each finding came with a failing
-case that they worked through the plan. A second round read the plan and the
-requirements again and found cases R12 to R16. The table keeps the result and
-names the test or run that covers each case. The runs are listed in the
-verification plan (doc/verification.rst).
+Each row is a fault found in the specification before design work, with a
+failing case worked through it; cases R12 to R16 came from a second reading
+of the specification against the requirements. The table keeps the result
+and names the test or run that checks each case. The runs are listed in the
+Verification plan, Runs.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +15,7 @@ verification plan (doc/verification.rst).
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Checked by
    * - R1
      - From a random start the flops that form the root clock gate's enable
        are unknown or 0, so the gated branch never sees its reset. One NDR at
@@ -44,7 +43,8 @@ verification plan (doc/verification.rst).
      - The pointers reset only while both resets are asserted. A reset of
        one side alone empties the FIFO by the drain, which steps the read
        pointer one flit at a time.
-     - bench ``test=cdc`` and ``test=resets``; sign-off crossings
+     - bench ``test=cdc`` and ``test=resets``; sign-off crossings (not yet
+       judged)
    * - R4
      - Flits queued in the FIFO when tx_rst_n pulses are never sent and
        never replayed, because the receiver sees no gap. A pre-reset ack
@@ -62,7 +62,7 @@ verification plan (doc/verification.rst).
      - The read address comes from a register that holds the oldest ready
        DRS a cycle ahead, and the read data is taken by stage B.
      - placed slow-corner timing of the loop and the staging address paths
-       (runs/)
+       (First placement, Results)
    * - R6
      - Two lines starting in one half need two staging reads in one cycle.
        Waiting a cycle each flit gives 0.70 lines per ns against 1.0.
@@ -86,6 +86,7 @@ verification plan (doc/verification.rst).
      - The rate is held in the pclk domain, loaded by a level handshake and
        reset only by tx_rst_n.
      - bench ``test=regs`` (cfg_rst_n alone at 32 GT/s); sign-off crossings
+       (not yet judged)
    * - R9
      - Each macro clock pin loads as much as 52 flop pins. Hung on a leaf
        after the tree, one staging macro adds 30 ps of skew.

@@ -3,8 +3,8 @@ fpk_top interface
 
 This is what is seen at the ports and registers of ``fpk_top``. The flit
 format, CRC, FEC and packing rules are in the specification
-(doc/plan.rst, Flit layout), and the two documents together are enough to
-verify the block from its ports.
+(Lifeline-FPK transmit flit packer, Flit layout), and the two documents
+together are enough to verify the block from its ports.
 
 Ports
 -----
@@ -288,12 +288,12 @@ Resets
 
 Each reset is asserted asynchronously and may be asserted at any time. Its
 effect alone and its minimum length are given in the specification
-(doc/plan.rst, Resets). In every case, no port accepts a transfer while
-the logic behind it is in reset: ``mc_ndr_ready`` and ``mc_drs_ready`` fall
-when ``core_rst_n`` falls, ``cfg_ack`` stays low while ``cfg_rst_n`` is low,
-and ``rxl_`` events during ``core_rst_n`` are ignored. The first transfer
-after a reset can take place in the first cycle in which ready is high
-again.
+(Lifeline-FPK transmit flit packer, Resets). In every case, no port accepts
+a transfer while the logic behind it is in reset: ``mc_ndr_ready`` and
+``mc_drs_ready`` fall when ``core_rst_n`` falls, ``cfg_ack`` stays low while
+``cfg_rst_n`` is low, and ``rxl_`` events during ``core_rst_n`` are
+ignored. The first transfer after a reset can take place in the first cycle
+in which ready is high again.
 
 A reset of ``core_rst_n`` alone is a link-layer reset: the far end must
 reset its receiver too, and sequence numbers restart at 0. A reset of

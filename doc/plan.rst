@@ -7,7 +7,7 @@ expander and sends them to the PHY as latency-optimized 256-byte flits, one
 It is one hardened level in ASAP7 with core_clk at 1.05 GHz, about 85,000
 placed cells and 28 SRAM macros. This document is the specification. What is
 seen at the ports and registers is in the interface specification
-(doc/interface.rst), which the testbench is written from.
+(fpk_top interface), which the testbench is written from.
 
 Units
 -----
@@ -402,13 +402,15 @@ field. New flits wait until the last replayed half has been written.
 After ``core_rst_n`` the window is empty and every ack or nak is ignored until
 the first drain has completed. The receive link layer must be reset with the
 core, so that no ack or nak that the far end sent before the link-layer reset
-reaches ``fpk_top`` after that drain. The replay model found that such a
-message, accepted against the new window, frees or replays the wrong flits.
+reaches ``fpk_top`` after that drain. The replay model (Replay protocol
+models, Rules added) found that such a message, accepted against the new
+window, frees or replays the wrong flits.
 
 The far end's receiver is expected to send nak(E) for every corrupted flit,
 also while it already waits for a replay, and to drop SEQ flits numbered
-ahead of E while it waits. The replay model shows that a receiver that sends
-only one nak can hang the link when the replayed flit is corrupted again.
+ahead of E while it waits. The replay model (Replay protocol models,
+Decisions) shows that a receiver that sends only one nak can hang the link
+when the replayed flit is corrupted again.
 
 The acknowledgement that the receive side asks for (``rxl_txack_valid``) and
 the credits it returns (``rxl_crd_valid``) are captured on the free clock.
@@ -417,7 +419,7 @@ up, saturating at 65,535, and each new flit carries all credits waiting at
 its launch. A waiting acknowledgement or waiting credits cause a flit to be
 built even with no header to send.
 
-The replay model (doc/replay_model.rst) checks these rules.
+The Replay protocol models check these rules.
 
 Idle and clock gating
 ---------------------
@@ -625,8 +627,8 @@ Signals route on M2 to M7. The grid has M1 and M2 rails, M5 straps at a
 7.824 um pitch (a whole supply pair over the M4 pins of the narrowest macro)
 and M6 straps at 10.752 um, which are the block's supply pins. A hand
 estimate at a pessimistic 6 uW/um2 gives 0.74% of rail and strap drop for
-the cells and 0.6% more under a 64x64 macro, a third of the 3% limit, and
-the rest is left for the level above.
+the cells and 0.6% more under a 64x64 macro, a third of the
+specification's 3% limit, and the rest is left for the level above.
 
 Clock budgets
 ~~~~~~~~~~~~~
@@ -643,6 +645,7 @@ the 450 ps are shared between them and the tree.
 Sizes
 -----
 
-``POOL_ENTRIES`` is 32 in the plan and may be set from 8 to 40. It is chosen
-at the first synthesis to come nearest 85,000 placed cells, and the value
-and its cell count are recorded in runs/.
+``POOL_ENTRIES`` starts at 32 and may be set from 8 to 40. It is chosen at
+the first synthesis to come nearest 85,000 placed cells, and the value and
+its cell count are recorded in First full synthesis (Complete RTL and the
+pool size).

@@ -199,7 +199,7 @@ Rules added
 
 Each of these is needed for the checks to pass. Each was found as a
 counterexample against the rules as written. The directed tests for them are
-described in the test-case list for replay counterexamples.
+described in Replay counterexamples.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +271,7 @@ window of two.
 Broken variants
 ---------------
 
-Each model was run once by hand with one rule deliberately broken, to see it
+Each model was run once with one rule deliberately broken, to see it
 fail. These variants are not part of ``make model``.
 
 ``replay_link`` with replayed flits sent as ACK without a number (the known
@@ -296,7 +296,8 @@ What the models leave out
 
 ``replay_link``:
 
-* Cycle timing, half flits and the pipeline (covered by ``replay_pipeline``).
+* Cycle timing, half flits and the pipeline (modelled by ``replay_pipeline``
+  at a window of two).
 * The ack number that an ACK flit carries for the reverse direction.
 * Flow control by the receiver's user.
 * Forward flits surviving a core reset, which we exclude by decision.
@@ -305,7 +306,7 @@ What the models leave out
 
 * The receiver. Acks and naks are abstract, so delivery order and the
   receiver-side rules (``NAK_NEXT_FORCES_SEQ``, ``HOLD_NEW_AFTER_RESET``) are
-  covered by ``replay_link`` only.
+  checked by ``replay_link`` only.
 * Acks and naks from before a core reset. The reset clears the capture
   register and the model has no return channel.
 * CRC and FEC content. Only the command and number in the header are kept.
@@ -313,6 +314,5 @@ What the models leave out
 * Windows above two flits, which did not finish in time (see Results).
 
 Neither model covers timing, the RTL itself, or the real FIFO and buffer
-depths. The RTL must be checked against these rules in simulation. The
-test-case list for replay counterexamples gives one directed test for each
-rule added.
+depths. The RTL must be checked against these rules in simulation. Replay
+counterexamples gives one directed test for each rule added.

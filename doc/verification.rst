@@ -1,7 +1,7 @@
 Verification plan
 =================
 
-``fpk_top`` is verified at its ports by one self-checking testbench,
+``fpk_top`` is tested at its ports by one self-checking testbench,
 ``fpk_tb``, written from the specification (Lifeline-FPK transmit flit
 packer) and the interface specification (fpk_top interface) alone. The
 bench plays every neighbour of the block:
