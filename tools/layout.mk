@@ -64,7 +64,8 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_4_floorplan_pdn.odb
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_5_place_dp.odb
 	$(LAYOUT_FLOW) do-3_place do-3_place.sdc
 
-$(eval $(call layout_stage,4_1_cts,$(LAYOUT_RESULTS)/3_place.odb flow/clock_roots.tcl flow/clock_repair.tcl))
+$(eval $(call layout_stage,4_1_cts,$(LAYOUT_RESULTS)/3_place.odb flow/clock_roots.tcl flow/clock_repair.tcl \
+  flow/scan_cells.tcl))
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/4_1_cts.odb
 	$(LAYOUT_FLOW) do-4_cts
