@@ -10,6 +10,73 @@ set root_net [[[$block findInst u_txclk/u_test_mux/u_cell] findITerm Y] getNet]
 $divider_clock disconnect
 $divider_clock connect $root_net
 
+# LINE-RATE ROOT WITHOUT A TREE
+# The pclk pin, the line-rate test mux and the divider stand together in the
+# line-rate unit's box, with that unit's ten pclk flops and the two gates.
+# The tree builder padded the pclk flops with a chain of seven buffers, to
+# meet the tx_clk sinks behind the fast gate, which put them 156 ps after the
+# divider at the slow corner, and gave the pin and the divided clock's two
+# sinks buffers of their own. Those nets are driven straight, so pclk's sinks
+# arrive together and the divided clock reaches the rate mux sooner.
+proc tree_leaves { net } {
+  set leaves {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match clkbuf_* [$inst getName]] && [[$inst getMaster] getType] == "CORE" } {
+      lappend buffers $inst
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lassign [tree_leaves [$output getNet]] below_leaves below_buffers
+          lappend leaves {*}$below_leaves
+          lappend buffers {*}$below_buffers
+        }
+      }
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  list $leaves $buffers
+}
+
+proc drive_straight { net } {
+  lassign [tree_leaves $net] leaves buffers
+  set block [ord::get_db_block]
+  foreach iterm $leaves {
+    if { [$iterm getNet] != $net } {
+      # Lockup latches are kept from repair, but not from their clock.
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $kept
+    }
+  }
+  set nets {}
+  foreach inst $buffers {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach below $nets {
+    if { [llength [$below getITerms]] == 0 && [llength [$below getBTerms]] == 0 } {
+      odb::dbNet_destroy $below
+    }
+  }
+  puts "[$net getName]: [llength $leaves] sinks driven straight, [llength $buffers] tree buffers removed"
+}
+
+drive_straight [[$block findBTerm pclk] getNet]
+drive_straight $root_net
+drive_straight [[[$block findInst u_txclk/u_divider_buffer/u_cell] findITerm Y] getNet]
+
 # The divider's output also feeds the next flop of its scan chain, and repair
 # pads no net that carries a clock, so that scan input gets a buffer of its own
 # for hold repair to work on.

@@ -67,7 +67,35 @@ foreach name {
 } {
   move_cell $name $tx_x $tx_y
 }
+
+# The divided clock's path from the pin to the rate mux counts twice in the
+# tx_clk insertion at 32 GT/s: through the test mux, the divider flop, the
+# divided branch's test mux, its buffer and the slow gate. Those cells take
+# the fastest threshold voltage, and the divided branch's test mux the
+# stronger of the two sizes.
+set db [ord::get_db]
+foreach name {
+  u_txclk/u_test_mux/u_cell u_txclk/divider_q$_SDFF_PP0_ u_txclk/u_divider_test_mux/u_cell
+  u_txclk/u_divider_buffer/u_cell u_txclk/u_slow_gate/u_cell u_txclk/u_fast_gate/u_cell
+  u_txclk/u_rate_mux/u_cell u_txclk/u_forward_buffer/u_cell
+} {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  regsub {^AO22x1_} $master {AO22x2_} fast
+  regsub {_ASAP7_75t_[RL]$} $fast {_ASAP7_75t_SL} fast
+  if { $fast != $master } {
+    set fast_master [$db findMaster $fast]
+    if { $fast_master == "NULL" } {
+      utl::error FLW 922 "No cell $fast for $name"
+    }
+    $inst swapMaster $fast_master
+  }
+}
 puts [format "Line-rate clock root at %.2f %.2f um" [expr { double($tx_x) / $dbu }] [expr { double($tx_y) / $dbu }]]
+
+# SCAN ENABLE TREE
+source [file join [file dirname [info script]] scan_cells.tcl]
+rebuild_scan_enable_tree $block
 
 detailed_placement
 

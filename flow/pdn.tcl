@@ -10,7 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # span less one pair.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set m5_width 0.12
+# The line-rate FIFO macros each draw about 10 mA from the one pair that
+# crosses them, and at 0.12 um that pair's M5 gave a static drop of 3.5% at
+# their pins. At 0.312 um, a width of the layer's table, its resistance per
+# micron is 2.6 times lower.
+set m5_width 0.312
 set m5_spacing 0.072
 set m5_track [expr { double([[[[ord::get_db] getTech] findLayer M5] getPitch]) / $dbu }]
 set pin_span ""

@@ -132,3 +132,136 @@ proc scan_candidates { } {
   }
   return $candidates
 }
+
+# PLACEMENT CURVE
+# Position of a cell along a Hilbert curve over the core, which keeps cells
+# that are near on the curve near on the die.
+proc hilbert { x y } {
+  set d 0
+  for { set s 512 } { $s > 0 } { set s [expr { $s / 2 }] } {
+    set rx [expr { ($x & $s) > 0 }]
+    set ry [expr { ($y & $s) > 0 }]
+    incr d [expr { $s * $s * ((3 * $rx) ^ $ry) }]
+    if { $ry == 0 } {
+      if { $rx == 1 } {
+        set x [expr { 1023 - $x }]
+        set y [expr { 1023 - $y }]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $d
+}
+
+proc curve_position { inst } {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [$inst getLocation] x y
+  set u [expr { int(1023.0 * ($x - [$core xMin]) / [$core dx]) }]
+  set v [expr { int(1023.0 * ($y - [$core yMin]) / [$core dy]) }]
+  hilbert [expr { min(max($u, 0), 1023) }] [expr { min(max($v, 0), 1023) }]
+}
+
+# SCAN ENABLE TREE
+# The scan-enable pins are cut into groups along the curve, each group gets a
+# buffer at its centre, and the buffers are grouped again until the port can
+# drive them. Placement and repair keep their hands off the tree. Returns the
+# number of levels.
+proc scan_enable_tree { block sinks } {
+  set db [ord::get_db]
+  set fanout 24
+  set entries {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend entries [list [curve_position $inst] $iterm $x $y]
+  }
+  set tree {}
+  set level 0
+  while { [llength $entries] > $fanout } {
+    # The lowest level drives scan-enable pins over a few microns; the levels
+    # above cross the die and take a stronger buffer.
+    set master [$db findMaster [expr { $level == 0 ? "BUFx4_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R" }]]
+    set buffers {}
+    set sorted [lsort -integer -index 0 $entries]
+    for { set first 0 } { $first < [llength $sorted] } { incr first $fanout } {
+      set group [lrange $sorted $first [expr { $first + $fanout - 1 }]]
+      set name "scan_enable_${level}_[llength $buffers]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_y]
+      [$buffer findITerm Y] connect $net
+      set x_sum 0
+      set y_sum 0
+      foreach entry $group {
+        set iterm [lindex $entry 1]
+        if { [$iterm getNet] != "NULL" } {
+          $iterm disconnect
+        }
+        $iterm connect $net
+        incr x_sum [lindex $entry 2]
+        incr y_sum [lindex $entry 3]
+      }
+      $buffer setLocation [expr { $x_sum / [llength $group] }] [expr { $y_sum / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      lappend tree $buffer $net
+      lassign [$buffer getLocation] x y
+      lappend buffers [list [curve_position $buffer] [$buffer findITerm A] $x $y]
+    }
+    set entries $buffers
+    incr level
+  }
+  set enable [[$block findBTerm scan_en] getNet]
+  foreach entry $entries {
+    set iterm [lindex $entry 1]
+    if { [$iterm getNet] != "NULL" } {
+      $iterm disconnect
+    }
+    $iterm connect $enable
+  }
+  foreach object $tree {
+    $object setDoNotTouch 1
+  }
+  return $level
+}
+
+# The tree is built when the chains are stitched, before the placer has
+# spread the cells; it is built again on the placed cells, so that no group
+# spans the die. The old buffers and nets are removed first.
+proc rebuild_scan_enable_tree { block } {
+  set sinks {}
+  set old_buffers {}
+  set port_net [[$block findBTerm scan_en] getNet]
+  foreach inst [$block getInsts] {
+    if { [string match scan_enable_* [$inst getName]] } {
+      lappend old_buffers $inst
+    } elseif { [string match SDF* [[$inst getMaster] getName]] } {
+      set se [$inst findITerm SE]
+      set net [$se getNet]
+      if { $net != "NULL" && ([string match scan_enable_* [$net getName]] || $net == $port_net) } {
+        lappend sinks $se
+      }
+    }
+  }
+  foreach inst $old_buffers {
+    $inst setDoNotTouch 0
+    set net [[$inst findITerm Y] getNet]
+    if { $net != "NULL" } {
+      $net setDoNotTouch 0
+    }
+  }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch $kept
+  }
+  foreach inst $old_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if { $net != "NULL" } {
+      odb::dbNet_destroy $net
+    }
+  }
+  set level [scan_enable_tree $block $sinks]
+  puts "Scan enable tree built again on the placed cells: [llength $sinks] pins, $level levels"
+}

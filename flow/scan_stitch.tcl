@@ -19,31 +19,6 @@ if { ![[lindex $flops 0] isPlaced] } {
   global_placement -density [place_density_with_lb_addon]
 }
 
-proc hilbert { x y } {
-  set d 0
-  for { set s 512 } { $s > 0 } { set s [expr { $s / 2 }] } {
-    set rx [expr { ($x & $s) > 0 }]
-    set ry [expr { ($y & $s) > 0 }]
-    incr d [expr { $s * $s * ((3 * $rx) ^ $ry) }]
-    if { $ry == 0 } {
-      if { $rx == 1 } {
-        set x [expr { 1023 - $x }]
-        set y [expr { 1023 - $y }]
-      }
-      lassign [list $y $x] x y
-    }
-  }
-  return $d
-}
-
-proc curve_position { inst } {
-  upvar core core
-  lassign [$inst getLocation] x y
-  set u [expr { int(1023.0 * ($x - [$core xMin]) / [$core dx]) }]
-  set v [expr { int(1023.0 * ($y - [$core yMin]) / [$core dy]) }]
-  hilbert [expr { min(max($u, 0), 1023) }] [expr { min(max($v, 0), 1023) }]
-}
-
 proc upstream_register { net } {
   if { $net == "NULL" } {
     return NULL
@@ -204,6 +179,38 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 set chains $ordered
 
+# A lockup latch is a second load on the flop that launches it, and a
+# synchronizer's first stage may feed its second stage alone. Where a chain
+# leaves a clock tree on such a flop, it trades places with the nearest
+# earlier flop of the same tree that is not one and is not followed by
+# another tree.
+set swapped {}
+foreach members $chains {
+  for { set index 0 } { $index < [llength $members] - 1 } { incr index } {
+    set flop [lindex $members $index]
+    set tree [tree_of $flop]
+    if { $tree == [tree_of [lindex $members [expr { $index + 1 }]]] || ![is_first_sync_stage $flop] } {
+      continue
+    }
+    set other [expr { $index - 1 }]
+    while { $other >= 0 } {
+      set candidate [lindex $members $other]
+      if { [tree_of $candidate] == $tree && ![is_first_sync_stage $candidate] \
+        && [tree_of [lindex $members [expr { $other + 1 }]]] == $tree } {
+        break
+      }
+      incr other -1
+    }
+    if { $other < 0 } {
+      utl::error FLW 912 "No flop can take the place of [$flop getName] ahead of a lockup latch"
+    }
+    lset members $index [lindex $members $other]
+    lset members $other $flop
+  }
+  lappend swapped $members
+}
+set chains $swapped
+
 # STITCHING
 proc output_net { inst } {
   upvar block block
@@ -268,50 +275,11 @@ foreach members $chains {
 close $report
 
 # SCAN ENABLE TREE
-# Loads are cut into groups along the same curve, each group gets a buffer at
-# its centre, and the buffers are grouped again until the port can drive them.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set fanout 24
 set sinks {}
 foreach flop $flops {
-  lassign [$flop getLocation] x y
-  lappend sinks [list [curve_position $flop] [$flop findITerm SE] $x $y]
+  lappend sinks [$flop findITerm SE]
 }
-set tree {}
-set level 0
-while { [llength $sinks] > $fanout } {
-  set buffers {}
-  set sorted [lsort -integer -index 0 $sinks]
-  for { set first 0 } { $first < [llength $sorted] } { incr first $fanout } {
-    set group [lrange $sorted $first [expr { $first + $fanout - 1 }]]
-    set name "scan_enable_${level}_[llength $buffers]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block ${name}_y]
-    [$buffer findITerm Y] connect $net
-    set x_sum 0
-    set y_sum 0
-    foreach sink $group {
-      [lindex $sink 1] connect $net
-      incr x_sum [lindex $sink 2]
-      incr y_sum [lindex $sink 3]
-    }
-    $buffer setLocation [expr { $x_sum / [llength $group] }] [expr { $y_sum / [llength $group] }]
-    $buffer setPlacementStatus PLACED
-    lappend tree $buffer $net
-    lappend buffers [list [curve_position $buffer] [$buffer findITerm A] {*}[$buffer getLocation]]
-  }
-  set sinks $buffers
-  incr level
-}
-set enable [[$block findBTerm scan_en] getNet]
-foreach sink $sinks {
-  [lindex $sink 1] connect $enable
-}
-
-# Placement and repair keep their hands off the tree and the latches.
-foreach object $tree {
-  $object setDoNotTouch 1
-}
+set level [scan_enable_tree $block $sinks]
 
 puts "Scan chains: $chain_count chains of [llength $flops] flops, $lockups lockup latches,\
   scan enable tree of $level levels"
