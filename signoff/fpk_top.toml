@@ -55,3 +55,63 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout; scan_out is tied low in the RTL"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a chain passes from one clock tree to another; transparent in the low phase, they hold the shifted bit for half a cycle, and are not used in functional mode"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[1]", "cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the registers are 32-bit words at word-aligned addresses, so the two byte-offset bits are not decoded, and the only writable field is CTRL bit 0 (RATE), so the other write-data bits are not stored (fpk_top interface, Register port)"
+
+# CLOCK-DOMAIN CROSSINGS
+# core_clk, pclk (with pclk_div2 and tx_clk) and cfg_clk are asynchronous to
+# each other. Each crossing below is bounded by a maximum delay in the
+# constraints and exercised by the bench runs of the Verification plan (Runs).
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "cfg_rst_n"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain; the functional flops reset synchronously from the synchronizer's output"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_txfifo.write_gray_q", "u_txfifo.read_gray_q"]
+reason = "FIFO pointers in Gray code, one bit changing per write or read; two-stage synchronizer per bit; the arrival spread between bits is held under 400 ps by the project's Gray spread check"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_replay.status_acknowledge_q"]
+to = ["u_regs.u_status_acknowledge_sync.stage1_q"]
+gated_by = ["u_core_reset_sync.stage2_q"]
+reason = "status-read acknowledge, a level of a four-phase handshake; it is forced low by the core's synchronized reset, which changes only with the core clock, so that a read cut by core reset completes after it (test=regs, test=resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2_q", "u_tx_reset_sync.stage2_q"]
+reason = "the reset state of one domain, already synchronized there, passed to the other as a level for the drain handshake (test=resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.rate_request", "u_regs.status_request", "u_txclk.rate_acknowledge", "u_pipe_tx.pipe_tx_rate", "u_replay.drain_request_q", "u_txfifo.drain_done_q"]
+reason = "levels of four-phase handshakes (rate load, status read, drain) and the rate in effect for STATUS, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rate_value"]
+to = ["u_txclk.rate_target_q"]
+reason = "CTRL.RATE is held by the register block while its request is high, and is loaded in the pclk domain only on the synchronized request's rising edge (test=rate)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.address_q"]
+to = ["u_replay.status_data_q"]
+reason = "the read address is held by the register block while its status request is high, and is sampled in the core domain only on the synchronized request (test=regs)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_replay.status_data_q"]
+to = ["u_regs.cfg_rdata"]
+reason = "the status word is held in the core domain while the acknowledge is high, and is taken into cfg_rdata only on the synchronized acknowledge (test=regs)"
