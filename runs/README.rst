@@ -27,7 +27,7 @@ decided something has a short record beside this file.
      - 1,941 tracks
      - --
      - 10,504
-     - placement.rst
+     - First placement
    * - placement 2
      - b1e64f4
      - placement
@@ -37,7 +37,7 @@ decided something has a short record beside this file.
      - 4,120 tracks
      - --
      - --
-     - placement.rst
+     - First placement
    * - placement 3
      - 4f3dd29
      - placement
@@ -47,7 +47,7 @@ decided something has a short record beside this file.
      - 7,265 tracks
      - --
      - 10,529
-     - placement.rst
+     - First placement
    * - route 1
      - 178dc43
      - detailed route
@@ -57,7 +57,7 @@ decided something has a short record beside this file.
      - 7,862 tracks
      - 478
      - --
-     - routing.rst
+     - Clock tree and routing
    * - route final
      - 147740e
      - GDS
@@ -67,7 +67,7 @@ decided something has a short record beside this file.
      - 7,860 tracks
      - 0
      - 10,836
-     - routing.rst
+     - Clock tree and routing
    * - all modes
      - 7e6c54c
      - GDS
@@ -77,4 +77,4 @@ decided something has a short record beside this file.
      - 8,651 tracks
      - 0
      - 10,912
-     - modes.rst
+     - Hold in every mode

@@ -62,7 +62,7 @@ reads 58 mW at 20% input activity at the fast corner), at 0.70 V:
 
 That is 5.2 mV (0.74%) for the cells. A 64x64 macro on one M5 pair draws
 2.1 mA along its 28 um, which adds 4.2 mV (0.6%) at the same pitch. Both stay
-under a third of the 3% limit, which leaves the rest to the grid above the
+under a third of the specification's 3% limit, which leaves the rest to the grid above the
 block. The 10.752 um pitch keeps the straps to about 6% of the M6 tracks.
 
 Scan

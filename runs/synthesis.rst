@@ -7,7 +7,7 @@ point, so its logic and its four 256x256 macros are missing from every count bel
 and the status read path has no source yet. The netlist was built at the slow corner
 (SS) against the ``func_64g`` constraints, with every module kept and all three
 threshold voltages allowed. ``make synth`` rebuilds it, and ``make synth-pool-N``
-builds other pool sizes beside it (``tools/README.rst``).
+builds other pool sizes beside it (Tools, in ``tools/``).
 
 Cells by unit
 -------------
@@ -37,10 +37,10 @@ area (um2)             12,328      13,697      14,547
 
 The pool, the slot choice and the crossbar follow ``POOL_ENTRIES``, and the CRC and
 FEC trees do not, though their counts move by about a tenth from run to run as their
-timing changes. Going from 32 to 16 entries takes a fifth of the cells off, as the plan
+timing changes. Going from 32 to 16 entries takes a fifth of the cells off, as the specification
 expected. At 32 entries the design is about 56,000 cells without the replay unit. We
 set the pool size once that unit is in, counting it and about a tenth more for scan,
-repair and the clock tree against the planned 85,000 placed cells.
+repair and the clock tree against the specification's 85,000 placed cells.
 
 Threshold voltages
 ------------------
@@ -114,10 +114,10 @@ With every unit in place (commit 11641b6), the design synthesizes to 62,960 cell
 at 40 pool entries and 55,812 at 32, of which the replay unit is about 1,400 cells
 and its four macros. Placement with scan, repair and port buffers brings the 40-entry
 netlist to 75,002 placed cells (placement 3 in the run table). Even the top of the
-accepted range stays about 10,000 cells under the planned 85,000 placed cells, because
+accepted range stays about 10,000 cells under the specification's 85,000 placed cells, because
 each half carries at most one line, so the data crossbar is static and smaller than the
-plan's estimate. We set ``POOL_ENTRIES`` to 40, the value that comes nearest, and add
-no logic to reach the planned size.
+specification's estimate. We set ``POOL_ENTRIES`` to 40, the value that comes nearest, and add
+no logic to reach the specification's size.
 
 =================  ==========  ==========
 Unit               32 entries  40 entries
