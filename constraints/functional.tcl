@@ -64,8 +64,9 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # A lockup latch carries shift data from one clock tree to the next. Shift
 # happens only in scan_shift, where every flop runs on scan_clk, so in the
 # functional modes the scan input behind a lockup latch is bounded like a
-# synchronizer and not timed against its own clock. The latches exist only
-# after the chains are stitched.
+# synchronizer and not timed against its own clock. Repair may put buffers
+# or inverter pairs after a latch, so the bound is set on the loads behind
+# them. The latches exist only after the chains are stitched.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs] > 0} {
     set lockup_loads {}
@@ -74,7 +75,7 @@ if {[llength $lockup_outputs] > 0} {
         set next_nets {}
         foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
             set cell [get_cells -of_objects $pin]
-            if {[string match BUF* [get_property $cell ref_name]]} {
+            if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
                 lappend next_nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
             } else {
                 lappend lockup_loads $pin
