@@ -52,7 +52,7 @@ signoff: final
 own-checks: slvt-share idle-power scan-flush clock-tree gray-spread
 
 # CONTINUOUS INTEGRATION
-ci: lint function xcheck synth final layout-check early layout-signoff slvt-share scan-flush gray-spread
+ci: lint function xcheck synth final layout-check early layout-signoff slvt-share scan-flush clock-tree gray-spread idle-power
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/layout/final.v
 
 clean:
