@@ -78,3 +78,13 @@ decided something has a short record beside this file.
      - 0
      - 10,912
      - Hold in every mode
+   * - clock roots
+     - 3478942
+     - GDS
+     - +11.7
+     - 0
+     - +11.0
+     - 8,621 tracks
+     - 0
+     - 11,088
+     - Clock roots, scan enable and grid
