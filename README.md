@@ -78,6 +78,7 @@ commit message.
   in func_32g sessions only; sign-off does not report it.
 - Five mutants survive, explained as equivalent at the ports in the
   Verification plan.
+- `signoff run --release` has not been run.
 - Macro power and the static drop rest on the fake macros' Liberty power, as
   the power check notes.
 
@@ -92,8 +93,10 @@ coverage, mutants), the four-state reset check, synthesis, the layout through
 detailed routing and GDS with the floorplan rules, the early sign-off on the placed
 design, the sign-off command's routing and slack checks on the routed design, the
 SLVT share, the scan flush, the clock tree skew and insertion, the Gray pointer
-spread, the idle power and equivalence of the routed netlist with the RTL. Other
-targets:
+spread, the idle power and equivalence of the routed netlist with the RTL. From a
+clean clone of commit ad51108, with an empty HOME, `.ci/run` passed in 30 minutes on
+this machine, and the final DEF that it built is the signed-off one, byte for byte.
+Other targets:
 
 | Target | Result |
 |---|---|
