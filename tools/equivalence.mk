@@ -1,7 +1,7 @@
 # EQUIVALENCE
 # scan_out is tied low in the RTL and driven by the chains in the layout, so it is
-# taken off both sides. EQCHECK_NETLIST points the check at a layout netlist.
-EQCHECK_NETLIST ?= $(BUILD)/synth/$(TOP).v
+# taken off both sides. EQUIVALENCE_NETLIST points the check at a layout netlist.
+EQUIVALENCE_NETLIST ?= $(BUILD)/synth/$(TOP).v
 EQCHECK_DIR ?= $(BUILD)/eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL_S ?= 1800
@@ -16,7 +16,7 @@ EQCHECK_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SE
 eqcheck_comma := ,
 eqcheck_space := $(subst x, ,x)
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # REFERENCE
 $(EQCHECK_DIR)/in/ref.v: $(RTL_FILES) design.json
@@ -28,13 +28,13 @@ $(EQCHECK_DIR)/in/ref.v: $(RTL_FILES) design.json
 # PROOF
 # eqcheck refuses a path through a symbolic link and an input in its own working
 # folder, so it runs in the real folder behind build/ and reads its inputs from in/.
-# The netlist is copied on every call, because another EQCHECK_NETLIST can be older
+# The netlist is copied on every call, because another EQUIVALENCE_NETLIST can be older
 # than the last copy. Taps and fill connect nothing and are left out of the copy, so
 # any instance that eqcheck still drops fails the check.
-eqcheck: $(EQCHECK_DIR)/in/ref.v $(EQCHECK_NETLIST) tools/eqcheck.yaml tools/eqcheck_netlist.py
+equivalence: $(EQCHECK_DIR)/in/ref.v $(EQUIVALENCE_NETLIST) tools/eqcheck.yaml tools/eqcheck_netlist.py
 	rm -f $(EQCHECK_DIR)/in/net.v $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)/eqcheck.log
-	$(PYTHON) tools/eqcheck_netlist.py --top $(TOP) --port scan_out $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v
-	sha256sum $$(realpath $(EQCHECK_NETLIST)) > $(EQCHECK_DIR)/netlist.sha256
+	$(PYTHON) tools/eqcheck_netlist.py --top $(TOP) --port scan_out $(EQUIVALENCE_NETLIST) $(EQCHECK_DIR)/in/net.v
+	sha256sum $$(realpath $(EQUIVALENCE_NETLIST)) > $(EQCHECK_DIR)/netlist.sha256
 	@sed -e 's|@TOP@|$(TOP)|' -e 's|@LIBRARIES@|$(subst $(eqcheck_space),$(eqcheck_comma) ,$(strip $(EQCHECK_LIBS)))|' \
 	  -e 's|@CLOCKS@|$(subst $(eqcheck_space),$(eqcheck_comma) ,$(EQCHECK_CLOCKS))|' \
 	  -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL_S@|$(EQCHECK_WALL_S)|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
