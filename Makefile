@@ -16,7 +16,7 @@ all: final
 -include tools/layout.mk
 -include tools/sim.mk
 -include model/model.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include tools/checks.mk
 -include flow/checks/slvt_share.mk
 -include flow/checks/idle_power.mk
@@ -53,7 +53,7 @@ own-checks: slvt-share idle-power scan-flush clock-tree gray-spread
 
 # CONTINUOUS INTEGRATION
 ci: lint function xcheck synth final layout-check early layout-signoff slvt-share scan-flush clock-tree gray-spread idle-power
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/layout/final.v
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/layout/final.v
 
 clean:
 	rm -rf $(BUILD)/*
