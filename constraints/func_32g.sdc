@@ -15,4 +15,11 @@ create_generated_clock -name tx_clk -source [get_pins u_txclk/u_divider_buffer/u
 set_sense -type clock -stop_propagation -clocks [get_clocks pclk] \
     [get_pins u_txclk/u_fast_gate/u_cell/GCLK]
 
+# With pclk stopped there, the fast gate's output at the rate mux looks like an
+# enable of tx_clk, and a timer infers a clock-gating check on it. That pin is
+# a clock at 64 GT/s and idle at 32 GT/s, so the inferred check is disabled.
+# The switch is covered by the gating setup and hold checks on the enables of
+# both gates, timed in func_64g and func_32g, and by the bench's rate run.
+set_disable_inferred_clock_gating [get_pins u_txclk/u_rate_mux/u_cell/A]
+
 source $constraints/functional.tcl

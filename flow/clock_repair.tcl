@@ -154,11 +154,6 @@ foreach sdc $::env(EXTRA_MODE_SDC_FILES) {
   set_propagated_clock [all_clocks]
 }
 
-# At 32 GT/s pclk stops at the fast gate, and the timer here then checks the
-# gate's output at the rate mux as a clock enable, which sign-off does not.
-# Hold repair would pad that pin, which carries the clock in the other modes.
-set_mode func_32g
-set_disable_inferred_clock_gating [get_pins u_txclk/u_rate_mux/u_cell/A]
 set_mode func_64g
 
 # SCAN CLOCK AHEAD OF THE TEST MUXES
