@@ -20,6 +20,7 @@ all: final
 -include tools/checks.mk
 -include flow/checks/slvt_share.mk
 -include flow/checks/idle_power.mk
+-include flow/pictures.mk
 
 # RTL LINT
 lint:
