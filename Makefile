@@ -21,6 +21,7 @@ all: final
 -include flow/checks/slvt_share.mk
 -include flow/checks/idle_power.mk
 -include flow/pictures.mk
+-include flow/integration.mk
 
 # RTL LINT
 lint:
@@ -42,9 +43,10 @@ layout-signoff: final
 	signoff run $(SIGNOFF_CONFIG) --only routing,slack -j 6 --out $(BUILD)/signoff/layout-ci
 
 # Every sign-off check in every mode, then the project's own checks.
+SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -1,0 +1,523 @@
+fpk_top integration notes
+=========================
+
+``fpk_top`` is delivered to the chip as a hard macro: one ASAP7 block with
+its own clock trees, power grid and scan chains, 28 SRAM macros inside, and
+pins on all four edges. These notes give what the parent level needs to place,
+clock, power, reset and test it. The functions behind the ports are in the
+interface specification (fpk_top interface), and the limits quoted are the
+specification's (Lifeline-FPK transmit flit packer).
+
+Unless a figure says otherwise, it comes from the baseline routed layout in
+``build/layout`` (layout of commit 3478942, the signed-off one). Each figure
+names the make target or sign-off run that made it, so after a layout change
+the figures are refreshed by running that target again. The abstract views
+for the parent (GDS, LEF, Liberty and SDC per mode) are written by
+``make handoff`` into ``build/handoff``.
+
+Outline and pins
+----------------
+
+The die is 183.546 x 238.680 um, with the core 1.08 um inside it on every
+side (181.386 x 236.520 um). It was sized from the synthesized cells, every
+flop counted at its scan twin's area, and the macros at 62% of the core with
+a height of 1.3 times the width (specification, Floorplan). Signals route on
+M2 to M7. The block's supply pins are its M6 straps.
+
+Pins sit at the die boundary on M4 on the west and east edges and on M5 on
+the north and south edges. Their order is set by ``flow/pin_order.cfg`` and
+the pins of each edge are spread evenly over a span that faces the logic
+they serve:
+
+- West, ``mc_`` ports, from the south edge to the bottom of the replay macro
+  row, so every pin faces the ingress strip. ``core_clk`` stands between the
+  DRS header and the DRS data.
+- North, ``rxl_`` ports, over the replay macro row.
+- East, the PIPE lanes over the TX FIFO columns, lane 0 at the south and
+  lane 15 at the north. The FIFO row r holds lanes 2r and 2r+1, so the 64
+  pins of each lane face their own macro and its output flops.
+- East, ``pclk``, ``pipe_tx_clk``, ``pipe_tx_start`` and ``pipe_tx_rate``
+  in the middle of the edge, between lane 7 and lane 8. The line-rate clock
+  unit is placed next to ``pclk``, and the forwarded clock leaves beside it,
+  so its wire to the pin is short and the lanes lie on both sides of it at
+  no more than half the edge.
+- South, the register port, the three resets and the scan ports.
+
+The table below is generated from the routed DEF by ``make pin-table``
+(``flow/pin_table.py``). The script also fails when a pin's name, direction
+or width differs from the interface specification, or when the order on an
+edge differs from ``flow/pin_order.cfg``, so it is rerun on every new layout.
+Exact pin shapes for the parent are in the LEF of the hand-off.
+
+.. include:: pins.rst
+
+The scan ports carry the scan_clk budget of 2,000 ps in scan_shift only. In
+the functional modes ``scan_in`` reaches only the scan inputs of flops, which
+``scan_en`` deselects, and every chain starts and ends on a core_clk flop, so
+the scan ports get the west port's core_clk budget of 430 ps there.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - func_64g
+     - func_32g
+     - scan_shift
+   * - core_clk
+     - west pin
+     - 952 ps
+     - 952 ps
+     - off (scan_clk)
+   * - pclk
+     - east pin
+     - 1,000 ps
+     - 1,000 ps
+     - off (scan_clk)
+   * - pclk_div2
+     - divider buffer output in ``u_txclk``
+     - 2,000 ps, stopped at the slow gate
+     - 2,000 ps
+     - --
+   * - tx_clk
+     - rate mux output in ``u_txclk``
+     - 1,000 ps (pclk)
+     - 2,000 ps (pclk_div2)
+     - scan_clk
+   * - pipe_tx_clk
+     - forwarded tx_clk on its east pin
+     - 1,000 ps
+     - 2,000 ps
+     - scan_clk, timed as data
+   * - cfg_clk
+     - south pin
+     - 5,000 ps
+     - 5,000 ps
+     - off (scan_clk)
+   * - scan_clk
+     - south pin
+     - --
+     - --
+     - 10,000 ps
+
+In scan_shift every test mux selects scan_clk, so each tree is driven from
+the scan_clk pin through its own test mux.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The parent must balance its trees against the arrival of each clock at the
+block's registers. The figures below are from ``make clock-tree`` on the
+routed database (``6_final.odb``) with parasitics extracted from the routing,
+each mode and corner in a session of its own. They are nominal arrivals in ps,
+measured from the clock's pin (from ``pclk`` for pclk_div2 and tx_clk),
+without the derates, which would count as skew. "Root" is the arrival at the
+source pin of a generated clock, where its tree starts. SS is the slow corner
+and FF the fast one.
+
+============  ========  ======  =====  ======  ======  ======  =====  ======
+Clock         Mode      Corner  Root   Min     Max     Mean    Skew   Sinks
+============  ========  ======  =====  ======  ======  ======  =====  ======
+core_clk      both      SS      --     278.6   305.0   287.9   26.5   6,396
+core_clk      both      FF      --     175.1   192.9   183.4   17.9   6,396
+tx_clk        func_64g  SS      87.2   187.1   198.0   189.8   10.9   1,076
+tx_clk        func_64g  FF      50.4   114.1   124.5   117.8   10.4   1,076
+tx_clk        func_32g  SS      224.6  324.4   335.4   327.2   10.9   1,076
+tx_clk        func_32g  FF      126.2  189.9   200.4   193.6   10.4   1,076
+pclk          both      SS      --     44.3    45.1    44.9    0.8    10
+pclk          both      FF      --     25.6    26.5    26.2    0.9    10
+pclk_div2     both      SS      182.1  183.7   183.7   183.7   0.0    1
+pclk_div2     both      FF      101.2  102.8   102.8   102.8   0.0    1
+cfg_clk       both      SS      --     131.5   134.2   132.9   2.7    49
+cfg_clk       both      FF      --     83.0    85.5    84.1    2.5    49
+============  ========  ======  =====  ======  ======  ======  =====  ======
+
+Sinks count register clock pins and macro clock pins (core_clk 6,384 flops
+and 12 macro pins, tx_clk 1,060 flops and 16 macro pins). core_clk, pclk and
+cfg_clk read the same in both functional modes.
+
+Against the specification's budgets at the slow corner, core_clk reaches its
+last sink at 305.0 ps (limit 380 ps) and tx_clk at 335.4 ps at 32 GT/s and
+198.0 ps at 64 GT/s (limit 450 ps). The 32 GT/s figure includes the divider's
+clock-to-output and the slow gate ahead of the tx_clk tree, which is why it
+is the larger. Skew is at most 26.5 ps in any domain (limit 60 ps).
+``make clock-tree`` times func_64g and func_32g only. The scan_clk arrivals
+in scan_shift are not reported by it.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+``pipe_tx_clk`` is tx_clk after the rate mux, driven through the forwarding
+buffer ``u_txclk/u_forward_buffer`` to its pin. It has the polarity of tx_clk
+and runs at 1.0 GHz at 64 GT/s and 500 MHz at 32 GT/s. ``pipe_tx_data``,
+``pipe_tx_start`` and ``pipe_tx_rate`` are tx_clk registers, timed against
+``pipe_tx_clk`` at its pin with a maximum output delay of half a tx_clk
+period and a minimum of 0. The data at the pins therefore settle by the
+falling edge of ``pipe_tx_clk`` and hold to the next rising edge, less the
+sign-off slack. The PHY samples them on the falling edge, as the testbench
+does (Verification plan, Readings of the specification). The arrival of
+``pipe_tx_clk`` at its pin is not reported by ``make clock-tree``. In
+scan_shift the forwarded clock toggles with scan_clk and is timed as data
+against the core registers.
+
+Port budget reference
+~~~~~~~~~~~~~~~~~~~~~
+
+The input and output delays of the west, north, south and scan ports count
+from the mean clock arrival at the block's registers, not from the clock pin.
+The constraints set each budget against the register whose clock arrival,
+midway between early and late, lies nearest the mean of its domain. The parent
+must launch and capture these ports with its own registers clocked at the
+time the block's registers see the clock. Seen from the pin, that is the
+mean in the table above (core_clk 287.9 ps at SS, 183.4 ps at FF). The east
+outputs count from ``pipe_tx_clk`` at its pin instead.
+
+Timing exceptions
+-----------------
+
+Every exception in the constraints is listed below. Each has its reason
+written beside it in ``constraints/``, and the reasons here follow them. The bounds are
+1,000 ps, the specification's largest bound on a crossing or an asynchronous
+input, always with ``-ignore_clock_latency``. scan_shift has no path
+exception. The clock definitions and derates are not exceptions and are not
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 28 32
+
+   * - Modes
+     - Constraint
+     - Paths
+     - Reason
+   * - func_64g, func_32g
+     - ``set_max_delay 1000`` and ``set_false_path -hold``, from the resets
+     - from ``core_rst_n``, ``tx_rst_n``, ``cfg_rst_n``
+     - asserted asynchronously and released through a synchronizer in each
+       domain, so they have no clock
+   * - func_64g, func_32g
+     - ``set_max_delay 1000`` and ``set_false_path -hold``, to every
+       ``*stage1_q*/D``
+     - into the first stage of every synchronizer: TX FIFO Gray pointers,
+       drain request and done, rate and status handshakes, the other side's
+       reset
+     - the first stage takes a level from an unrelated clock. The bound keeps
+       the bits of a Gray pointer within one bound of each other, and hold is
+       dropped because the clocks have no fixed phase
+   * - func_64g, func_32g
+     - ``set_max_delay 1000`` and ``set_false_path -hold``, cfg_clk to
+       ``u_txclk/rate_target_q*/D``
+     - rate value, register port to the pclk domain
+     - the value is held while its request crosses to pclk and is loaded two
+       pclk edges after the request
+   * - func_64g, func_32g
+     - ``set_max_delay 1000`` and ``set_false_path -hold``, core_clk to
+       ``u_regs/cfg_rdata*/D``
+     - status word, core to register port
+     - the core holds it from its acknowledge until the request falls, and it
+       is loaded only after the synchronized acknowledge
+   * - func_64g, func_32g
+     - ``set_max_delay 1000`` and ``set_false_path -hold``, cfg_clk to
+       ``u_replay/status_data_q*/D``
+     - status address, register port to core
+     - the address is held from the request until the acknowledge returns,
+       and the core samples only after the synchronized request
+   * - func_64g, func_32g
+     - ``set_max_delay 1000`` and ``set_false_path -hold``, to the loads of
+       ``scan_lockup_*/Q`` through buffers and inverters
+     - from each lockup latch into the scan input of the next flop
+     - shift happens only in scan_shift, where every flop runs on scan_clk.
+       Repair may put buffers or inverter pairs after a latch, so the bound
+       follows them
+   * - func_64g
+     - ``set_sense -type clock -stop_propagation`` of pclk_div2 at
+       ``u_txclk/u_slow_gate/u_cell/GCLK``
+     - pclk_div2 beyond the slow gate
+     - the slow gate is shut at 64 GT/s. Stopping the clock there, and not
+       by case analysis on the enables, keeps the gating checks of both gates
+   * - func_32g
+     - ``set_sense -type clock -stop_propagation`` of pclk at
+       ``u_txclk/u_fast_gate/u_cell/GCLK``
+     - pclk beyond the fast gate
+     - the fast gate is shut at 32 GT/s, same reason
+   * - func_32g
+     - ``set_disable_inferred_clock_gating`` on ``u_txclk/u_rate_mux/u_cell/A``
+     - the clock-gating check a timer infers at the rate mux input from the
+       fast gate
+     - with pclk stopped there the pin looks like an enable of tx_clk. It is
+       a clock at 64 GT/s and idle at 32 GT/s. The switch is covered by the
+       gating checks on both gates' enables, timed in both functional modes,
+       and by the bench's rate run
+   * - func_64g, func_32g
+     - ``set_case_analysis 0`` on ``scan_mode`` and ``scan_en``
+     - every test mux, reset synchronizer bypass and scan enable
+     - functional clocks on every test mux, reset synchronizers in use, no
+       shift
+   * - scan_shift
+     - ``set_case_analysis 1`` on ``scan_mode`` and ``scan_en``
+     - as above
+     - every test mux on scan_clk, reset synchronizers bypassed, every scan
+       flop in shift
+
+The inferred gating check at the rate mux was turned off inside the flow
+before, for repair only. It now stands in ``constraints/func_32g.sdc``, so
+every tool that reads the func_32g constraints drops it. The baseline layout
+was built with the earlier form, and the sign-off timing check does not
+report the check either way.
+
+Resets
+------
+
+The three resets are asserted asynchronously and released through a
+synchronizer in their own domain. The clock of each domain must run while
+its reset is asserted, because the functional flops reset synchronously from
+the synchronizer's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Reset
+     - Effect alone
+     - Minimum length
+   * - ``core_rst_n``
+     - Link-layer reset. Pool, staging, pipeline, sequence numbers, window
+       and replay state are lost, and the next new flit is number 0. The FIFO
+       pointers keep their values, and after release the core drains the FIFO
+       before it writes. West ready outputs fall at once and ``rxl_`` events
+       are ignored.
+     - 40 ns
+   * - ``tx_rst_n``
+     - The tx side stops, its outputs read 0 and the rate returns to 64 GT/s.
+       The FIFO pointers keep their values. After release the tx side drains
+       the FIFO, sends an idle flit first, and the core replays every
+       unacknowledged flit by itself.
+     - 40 ns
+   * - ``cfg_rst_n``
+     - Registers return to their reset values and ``cfg_ack`` stays low. The
+       rate in effect does not change.
+     - 100 ns
+
+The parent must keep these rules:
+
+- At power-up, assert all three together with core_clk, pclk and cfg_clk
+  running, and keep ``core_rst_n`` and ``tx_rst_n`` asserted together for at
+  least 40 ns. The FIFO pointers reset only while both are asserted.
+- Reset the receive link layer, and through it the far end's receiver,
+  with ``core_rst_n``, so that no ack or nak sent before the reset reaches the
+  block after its first drain.
+- After a ``tx_rst_n`` at 32 GT/s the link runs at 64 GT/s while CTRL still
+  reads 1 (Verification plan, Readings of the specification), so software
+  must write CTRL again to return to 32 GT/s.
+- A register request cut by ``cfg_rst_n`` is not acknowledged and must be
+  repeated.
+
+The minimum lengths cover the synchronizers, the cross-domain reset
+synchronizers, two gated edges and, at 32 GT/s, the slower tx_clk.
+
+The register map is in the interface specification (fpk_top interface,
+Register port).
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.7 V, with no other domain.
+
+=====  =====================  ========  ========  ===========  ===============
+Layer  Use                    Width     Spacing   Pitch        Offset
+=====  =====================  ========  ========  ===========  ===============
+M1     rails along the rows   0.018     --        0.54         0
+M2     rails along the rows   0.018     --        0.54         0
+M4     macro supply pins      --        --        --           --
+M5     straps north-south     0.312     0.072     7.440        3.996
+M6     straps east-west,      0.288     0.096     10.752       0.513
+       block supply pins
+=====  =====================  ========  ========  ===========  ===============
+
+Sizes are in um. The M5 pitch is derived in ``flow/pdn.tcl`` so that a whole
+VDD and VSS pair crosses the M4 supply pins of the narrowest macro, and the
+offset keeps every pair clear of the macros' pin faces. The figures of pitch
+and offset are from the grid step's log line of the baseline layout. The M6
+straps are the top supply layer and the block's supply pins (22 per net,
+listed under Supply pins above). M7 carries signals over the whole block, so
+the parent must reach the M6 pins through M7 only where the LEF of the
+hand-off leaves room, or bring its grid down at the straps' ends.
+
+Power and drop in the last whole sign-off run (layout of 3478942, run at
+6fc1342) and in ``make idle-power`` (two runs of sign-off's power check on the
+routed netlist with extracted parasitics, at the typical corner in func_64g):
+
+==================================  ==========  ========================================
+Figure                              Value       Run
+==================================  ==========  ========================================
+Full load, total (workload run)     270.98 mW   whole run and ``make idle-power``
+Full load, standard cells           57.02 mW    ``make idle-power``
+Full load, 28 macros                213.95 mW   ``make idle-power``
+Idle, total (idle run)              115.07 mW   ``make idle-power``
+Idle, standard cells                4.42 mW     ``make idle-power``
+Idle, 28 macros                     110.65 mW   ``make idle-power``
+Static drop, worst net              1.79%       whole run
+Static drop                         12.5 mV     whole run
+==================================  ==========  ========================================
+
+The macro figures are the fake macros' Liberty power plus the specification's
+budget added to each instance: 6 mW for each of the four 256x256 replay
+macros, 2 mW for each of the eight 128x64 staging macros and 1.5 mW for each
+of the sixteen 64x64 FIFO macros, 64 mW in all. The 12.5 mV drop is the
+block's share of the chip's IR budget (limit 3%). Sign-off's configuration
+sets no ``[power] sources``, so its drop analysis feeds each net over the
+whole length of every M6 supply pin at the ideal voltage. The parent must
+keep the M6 pins at that voltage, and its own drop comes on top.
+
+Scan
+----
+
+In scan_shift (``scan_mode`` and ``scan_en`` at 1) every flop is clocked by
+``scan_clk`` (10 ns) through the test mux at the root of its tree, the reset
+synchronizers are bypassed and the root core clock gate is held open by its
+test enable. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, both on the
+south edge and budgeted at 2,000 ps from the mean scan_clk arrival. In functional mode ``scan_mode`` and ``scan_en`` must be
+tied to 0.
+
+The 16 chains hold 7,496 scan flops. The eight reset synchronizer stages
+have an asynchronous clear and no scan twin, so they are not scanned. Chain
+lengths are from the stitch report (``scan_chains.txt`` in the layout's
+reports) as ``flow/checks/scan_lengths.py`` reads it against the routed
+netlist, and ``make scan-flush`` shifts every chain on the routed netlist.
+
+=====  ======  ==============  ===============================================
+Chain  Flops   Lockup latches  Clock trees crossed, in shift order
+=====  ======  ==============  ===============================================
+0-12   468 or  0               core_clk only
+       469
+13     469     2               core_clk, tx_clk, core_clk
+14     468     2               core_clk, tx_clk, core_clk
+15     469     5               core_clk, tx_clk, cfg_clk, pclk, pclk_div2,
+                               core_clk
+=====  ======  ==============  ===============================================
+
+Even chains hold 468 flops and odd chains 469. A lockup latch
+(``scan_lockup_C_N``) stands wherever a chain passes from one clock tree to
+another. It is transparent in the low phase and holds the shifted bit for
+half a cycle. Every chain starts and ends on a core_clk flop, and none ends
+on a synchronizer's first stage. Only shift is constrained and checked.
+There is no capture mode in the constraints, and no fault coverage has been
+measured.
+
+Idle and rate-switch results
+----------------------------
+
+Idle
+~~~~
+
+The idle run of the testbench (``+test=idle``) brings the link up and then
+sends no traffic and no acknowledgement for 2 us. The power check takes its
+window from the figures that the run prints, ``bench_idle_start_ns`` =
+326.2 ns and ``bench_idle_end_ns`` = 2326.2 ns. In the gate-level run of the
+routed netlist that the power check makes, the root clock gate
+``u_core_gate`` has its enable low and its gated output at 0 with no toggle
+over the whole window, so the core clock is stopped, while the line-rate
+side sends 1,093 idle flits.
+
+``make idle-power IDLE_POWER_CORES=4``, run on the baseline layout with the
+committed sources of d1cc999, ends in
+
+::
+
+    run          total mW  macros mW   cells mW
+    workload      270.977    213.954     57.024
+    idle          115.070    110.649      4.421
+    idle standard-cell power 7.8% of the workload's, limit 15%: PASS
+
+=========================  ============  ============  =====================
+Figure                     Workload run  Idle run      Run
+=========================  ============  ============  =====================
+Window (ns)                946.2-3382.2  326.2-2326.2  bench figures
+Standard-cell power (mW)   57.02         4.42          ``make idle-power``
+Clock network (mW)         5.99          1.65          ``make idle-power``
+Leakage (mW)               3.81          3.92          ``make idle-power``
+Idle share of workload     --            7.8%          ``make idle-power``
+=========================  ============  ============  =====================
+
+The idle share is 7.8% against the specification's 15%. Most of the idle
+standard-cell power is leakage. A first attempt in a working tree failed
+because a source file changed between its two power runs, which the check
+rejects, so the figures above come from a clean copy of the commit.
+
+Rate switch
+~~~~~~~~~~~
+
+The rate run (``+test=rate``) switches the rate six times with traffic
+flowing: 64 to 32 GT/s and back, a write of 32 then 64 back to back, a
+rewrite of the rate in effect, and one more switch each way. It also
+replays about 100 flits at 32 GT/s after a nak. The bench checks every half
+that it receives. The sequence check and the scoreboard accept no lost or
+repeated half, except the replay that the nak asked for, and the pulse check
+rejects any ``pipe_tx_clk`` pulse under 500 ps. The run prints a line for
+each switch with the shortest pulses and the longest low time in the two
+cycles before and the three cycles after the first pulse of the new rate.
+
+The RTL figures below are from ``signoff run signoff/fpk_top.toml --only
+lock,design,bench,gatesim -j 4`` (log ``bench/run.test=rate.log`` in its
+output folder), with the testbench's summary lines added.
+
+======  ============  ===========  ==============  =============  =============
+Switch  Time (ns)     To           Shortest high   Shortest low   Longest low
+======  ============  ===========  ==============  =============  =============
+1       572.9         32 GT/s      500 ps          500 ps         2,500 ps
+2       6,670.4       64 GT/s      500 ps          500 ps         1,000 ps
+3       7,226.9       32 GT/s      500 ps          500 ps         1,500 ps
+4       7,266.4       64 GT/s      500 ps          500 ps         1,000 ps
+5       8,062.9       32 GT/s      500 ps          500 ps         2,500 ps
+6       8,736.4       64 GT/s      500 ps          500 ps         1,000 ps
+======  ============  ===========  ==============  =============  =============
+
+Switches 3 and 4 are the back-to-back writes. The shortest pulses at every
+switch are the 500 ps pulses of the 64 GT/s side, against the limit of
+500 ps. The long low times are the gap while one gate has closed and the
+other not yet opened.
+
+The run checked 5,334 halves: 2,438 new flits, 102 replayed after the nak,
+124 idle flits, 1,717 NDR and 4,739 DRS headers delivered, and no error. In
+the same run no pulse of ``pipe_tx_clk`` was under 500 ps.
+
+The simulations have no cell or wire delays, neither the RTL nor the
+gate-level bench, so a pulse there is never shorter than a half period of
+pclk or pclk/2. That shows the switching order of the two gates, not the
+silicon pulse widths. Those rest on the gating setup and hold checks of
+both enables in func_64g and func_32g, which sign-off times.
+
+The same run's gatesim check ran every bench run on the synthesized netlist
+and on the routed netlist (``build/layout/final.v`` of the baseline), each
+from three random start states and from all ones, and passed all 20 items.
+All eight rate runs on the netlists print the same six switch lines and the
+same summary as the RTL run (5,334 halves, no error), so the switching order
+is the same in RTL and gates.
+
+The testbench and RTL were those of the working tree at d1cc999, which held
+an added Gray code assertion in ``rtl/fpk_txfifo.sv`` not yet committed. It
+adds only assertions.
+
+Estimates and what was not checked
+-----------------------------------
+
+- The SRAM macros are fakes with a typical timing view only. The constraints
+  give them twice the cells' derate (10% late, 10% early), but their timing at
+  the slow and fast corners is an estimate.
+- Macro power, and with it the total power and the static drop, rests on the
+  fake macros' Liberty power plus the specification's budgets. The power
+  check says so in its own notes. Activity comes from a simulation without
+  cell delays, so glitch power is left out.
+- The drop figure assumes ideal supply along every M6 pin, and the parent's
+  own grid is not modelled.
+- Insertion delays are nominal and taken without derates. The scan_clk trees
+  in scan_shift and the arrival of ``pipe_tx_clk`` at its pin are not
+  reported by ``make clock-tree``, and slack per east port is not given here.
+- Only shift is constrained for test. No capture timing, fault coverage or
+  at-speed test has been checked.
+- ``signoff run --release`` has not been run, and the layout will change with
+  the post-route ECO stage, after which every figure here must be refreshed
+  by its target.
