@@ -4,7 +4,7 @@ Lifeline-FPK transmit flit packer
 ``fpk_top`` takes S2M responses from the DRAM controller of a CXL 3 memory
 expander and sends them to the PHY as latency-optimized 256-byte flits, one
 128-byte half per core cycle, on one x16 PIPE TX port at 64 GT/s or 32 GT/s.
-It is one hardened level in ASAP7 with core_clk at 1.05 GHz, about 85,000
+It is one hardened level in ASAP7 with core_clk at 1.05 GHz, about 80,300
 placed cells and 28 SRAM macros. This document is the specification. What is
 seen at the ports and registers is in the interface specification
 (fpk_top interface), which the testbench is written from.
@@ -645,7 +645,166 @@ the 450 ps are shared between them and the tree.
 Sizes
 -----
 
-``POOL_ENTRIES`` starts at 32 and may be set from 8 to 40. It is chosen at
-the first synthesis to come nearest 85,000 placed cells, and the value and
-its cell count are recorded in First full synthesis (Complete RTL and the
-pool size).
+``POOL_ENTRIES`` may be set from 8 to 40 and is 40. The routed design then has
+80,315 placed cells. As in sign-off, every standard cell is counted except
+taps, end caps, fill and decap, and the macros are left out. The pool, the
+slot choice and part of the crossbar follow ``POOL_ENTRIES``. The CRC, the FEC,
+the replay unit and the PIPE side do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized, 8
+     - Synthesized, 32
+     - Synthesized, 40
+     - Placed, 8
+     - Placed, 32
+     - Placed, 40
+   * - ``u_fec``
+     - 11,921
+     - 12,812
+     - 12,329
+     - 13,002
+     - 14,284
+     - 13,600
+   * - ``u_crc``
+     - 11,208
+     - 11,831
+     - 11,822
+     - 12,206
+     - 12,630
+     - 12,783
+   * - ``u_build``
+     - 8,171
+     - 10,637
+     - 12,211
+     - 8,291
+     - 10,897
+     - 12,340
+   * - ``u_pool``
+     - 1,874
+     - 9,006
+     - 12,034
+     - 1,888
+     - 9,263
+     - 12,325
+   * - ``u_select``
+     - 496
+     - 4,890
+     - 6,994
+     - 499
+     - 4,946
+     - 7,073
+   * - ``u_pipe_tx``
+     - 3,091
+     - 3,092
+     - 3,092
+     - 3,167
+     - 3,162
+     - 3,153
+   * - ``u_ingress``
+     - 1,946
+     - 2,311
+     - 2,396
+     - 3,714
+     - 4,382
+     - 4,462
+   * - ``u_replay``
+     - 1,391
+     - 1,346
+     - 1,407
+     - 1,749
+     - 1,694
+     - 1,689
+   * - ``u_txfifo``
+     - 227
+     - 234
+     - 234
+     - 1,370
+     - 1,403
+     - 1,458
+   * - ``u_staging``
+     - 33
+     - 33
+     - 33
+     - 619
+     - 577
+     - 616
+   * - other units and the top's own cells
+     - 281
+     - 293
+     - 380
+     - 318
+     - 358
+     - 407
+   * - cells the flow adds at the top
+     - --
+     - --
+     - --
+     - 9,132
+     - 10,015
+     - 10,409
+   * - **standard cells**
+     - 40,639
+     - 56,485
+     - 62,932
+     - 55,955
+     - 73,611
+     - 80,315
+   * - macros
+     - 28
+     - 28
+     - 28
+     - 28
+     - 28
+     - 28
+
+A unit's placed count holds every cell under its instance, so it includes the
+repair, hold and tie cells that the flow puts there (the tie cells at the
+macro pins are most of ``u_txfifo`` and ``u_staging``). Going from 40 to 8
+entries takes 30% of the placed cells off, and from the planned 32 to 8 it
+takes 24% off. The CRC and FEC trees move by up to 7% from one netlist to the
+next as their timing changes.
+
+We keep 40 entries because it is the top of the accepted range and the
+nearest to the 85,000 placed cells that were first planned. Each half carries
+at most one line, so the data crossbar is static and smaller than that first
+estimate, and no logic is added to reach it.
+
+The outline follows the Floorplan section at 40 entries. For a smaller pool
+the 62% rule gives a core in which the macro arrangement does not fit, so the
+macros set the outline there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Core at 62% (um)
+     - Core used (um)
+     - Utilization
+     - Die area (um2)
+   * - 8
+     - 170.640 x 222.480, no room for the replay channels
+     - 179.604 x 234.090
+     - 56%
+     - 42,942
+   * - 32
+     - 177.984 x 232.200, every M5 strap offset on a macro pin face
+     - 179.442 x 234.090
+     - 61%
+     - 42,903
+   * - 40
+     - 181.386 x 236.520
+     - 181.386 x 236.520
+     - 62%
+     - 43,809
+
+For 8 and 32 entries the utilization is the first whole percent below 62 at
+which the floorplan builds. The figures come from ``make synth-pool-8
+synth-pool-32 synth`` and a layout of each netlist (``make final`` with
+``LAYOUT_NETLIST`` set to it and ``CORE_UTILIZATION`` at 56 or 61), on the
+RTL of commit 11641b6 and the flow of commit cd8c40b. Placed counts are read
+from the routed and filled database. At 40 entries that layout is the
+signed-off one, DEF for DEF. The runs are recorded in First full synthesis
+(Cells by pool size).

@@ -62,20 +62,20 @@ These are the ten worst setup paths of the 32-entry netlist at the slow corner, 
 ideal clocks and wires estimated from fan-out. Synthesis's own layout estimate, which
 adds buffering, met core_clk and tx_clk.
 
-====  ====================================  ====================  ==========
-Rank  Endpoint                              Startpoint            Slack (ps)
-====  ====================================  ====================  ==========
-1     ``cfg_ack`` (output)                  ``cfg_rst_n``            -1393.8
-2     ``u_build/c_half_q[1004]``            ``u_build/b_second_q``     -47.0
-3     ``u_build/c_half_q[989]``             ``u_build/b_second_q``     -38.0
-4     ``u_build/c_half_q[998]``             ``u_build/b_second_q``     -35.2
-5     ``u_build/c_half_q[978]``             ``u_build/b_second_q``     -34.0
-6     ``u_build/c_half_q[982]``             ``u_build/b_second_q``     -32.4
-7     ``u_build/c_half_q[999]``             ``u_build/b_second_q``     -30.7
-8     ``u_build/c_half_q[1020]``            ``u_build/b_second_q``     -30.1
-9     ``u_build/c_half_q[1023]``            ``u_build/b_second_q``     -30.1
-10    ``u_build/c_half_q[1001]``            ``u_build/b_second_q``     -29.9
-====  ====================================  ====================  ==========
+====  ====================================  ======================  ==========
+Rank  Endpoint                              Startpoint              Slack (ps)
+====  ====================================  ======================  ==========
+1     ``cfg_ack`` (output)                  ``cfg_rst_n``              -1393.8
+2     ``u_build/c_half_q[1004]``            ``u_build/b_second_q``       -47.0
+3     ``u_build/c_half_q[989]``             ``u_build/b_second_q``       -38.0
+4     ``u_build/c_half_q[998]``             ``u_build/b_second_q``       -35.2
+5     ``u_build/c_half_q[978]``             ``u_build/b_second_q``       -34.0
+6     ``u_build/c_half_q[982]``             ``u_build/b_second_q``       -32.4
+7     ``u_build/c_half_q[999]``             ``u_build/b_second_q``       -30.7
+8     ``u_build/c_half_q[1020]``            ``u_build/b_second_q``       -30.1
+9     ``u_build/c_half_q[1023]``            ``u_build/b_second_q``       -30.1
+10    ``u_build/c_half_q[1001]``            ``u_build/b_second_q``       -29.9
+====  ====================================  ======================  ==========
 
 - Rank 1 is not a functional path. The reset synchronizer's test bypass
   (``scan_mode ? rst_n : stage2_q``) is built from plain gates with a redundant term
@@ -135,3 +135,67 @@ others                    654         671
 registers               6,700       7,504
 SLVT share               7.6%        9.7%
 =================  ==========  ==========
+
+Cells by pool size
+------------------
+
+We synthesized the RTL of commit 11641b6 at 8, 32 and 40 entries with
+``make synth-pool-8 synth-pool-32 synth`` in a build folder of its own, and
+laid out each netlist with the flow of commit cd8c40b (``make final`` with
+``LAYOUT_NETLIST`` set to the netlist and four threads). The 40-entry netlist
+is the same file as the one signed off, and its layout gave the signed-off
+DEF again, byte for byte. At 32 entries synthesis now gives 56,513 cells on
+the same RTL, against 55,812 in the section above.
+
+The 62% rule of the outline does not give a floorplan that builds at 8 or 32
+entries, because the replay row, the FIFO columns and the M5 straps need a
+core about 179 um wide whatever the pool size. The floorplan stopped with
+
+::
+
+    8 entries, 62%:  [ERROR FLW-0901] No room for replay channels: -3.94 um free
+    32 entries, 62%: [ERROR FLW-0931] Every M5 strap offset covers a macro pin face
+    8 entries, 57%:  [ERROR FLW-0931] Every M5 strap offset covers a macro pin face
+
+We lowered ``CORE_UTILIZATION`` in steps of one percent until the floorplan
+built, which it did at 61% for 32 entries and at 56% for 8. The outline then
+shrinks by only 2% from 40 entries to 8.
+
+Counts are read from the DEF component names. A cell belongs to the unit of
+its first hierarchy level, and a cell whose name is not in the synthesized
+netlist was added by the flow. Placed cells are counted as sign-off counts
+them, without taps, end caps, fill, decap and macros, which gives exactly the
+signed-off 80,315 at 40 entries. The routed figures are those of the routed
+and filled database (``5_3_fillcell``).
+
+====================================  ==========  ==========  ==========
+Figure                                8 entries   32 entries  40 entries
+====================================  ==========  ==========  ==========
+synthesized cells, macros included        40,667      56,513      62,960
+registers                                  4,672       6,700       7,504
+SLVT share in synthesis                    12.1%       10.7%        9.7%
+standard cells after placement            51,535      67,851      75,935
+placed cells, routed                      55,955      73,611      80,315
+of which synthesized                      39,560      55,520      61,513
+repair buffers                             8,317       9,127      10,436
+hold buffers                               4,267       5,048       4,419
+port buffers                               1,741       1,742       1,741
+tie cells                                  1,543       1,543       1,542
+clock tree buffers                           312         331         328
+scan-enable tree                             204         291         327
+scan lockup latches                           11           9           9
+taps and end caps                          6,863       6,863       6,898
+fill and decap                            89,025      92,854      99,959
+core utilization                             56%         61%         62%
+die area (um2)                            42,942      42,903      43,809
+====================================  ==========  ==========  ==========
+
+From 40 to 8 entries synthesis loses 35% of its cells and the routed design
+30%, because the flow adds 16,000 to 19,000 cells at every size. From 32 to
+8 the routed design loses 24%. The tie cells sit at the macro pins, one for
+each tied pin, and a little under half of the repair buffers are inside the
+units. The cells by unit are in the specification (Sizes).
+
+Not checked here: timing and sign-off of the 8- and 32-entry layouts, whose
+detailed routes ended with no violations, and utilizations between whole
+percents.
