@@ -53,3 +53,14 @@ export SKIP_REPORT_METRICS = 1
 # ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pin_faces.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_finish.tcl
+
+# ROUTE ECO
+# Hold is repaired on the extracted routing, with every mode and corner in one
+# session. On the routed layout before this stage, sign-off found 8.1 ps on
+# the worst hold path at the fast corner (u_build/c_half_q[629] into
+# u_replay/u_buffer_2) where that session finds 11.4 ps. A 20 ps margin
+# leaves sign-off about 15 ps, with 1.7 ps for the new wires. Margins in ps.
+export ECO_MODE_SDC_FILES = $(abspath $(FLOW_DIR)/../constraints/func_64g.sdc) $(EXTRA_MODE_SDC_FILES)
+export ECO_HOLD_MARGIN = 20
+# Raised to the worst setup slack before the stage where that is higher
+export ECO_SETUP_MARGIN = 0

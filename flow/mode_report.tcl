@@ -19,7 +19,8 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
