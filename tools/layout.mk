@@ -17,7 +17,7 @@ LAYOUT_TIME = /usr/bin/time -f "$$stage: %e s, %M kB" -a -o $(LAYOUT_DIR)/stage_
 
 LAYOUT_FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 LAYOUT_PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
-LAYOUT_ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
+LAYOUT_ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell 5_4_eco
 
 .PHONY: floorplan place cts route final
 floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/floorplan.png \
@@ -74,8 +74,19 @@ $(eval $(call layout_stage,5_1_grt,$(LAYOUT_RESULTS)/4_cts.odb))
 $(eval $(call layout_stage,5_2_route,$(LAYOUT_RESULTS)/5_1_grt.odb flow/pin_faces.tcl flow/route_finish.tcl))
 $(eval $(call layout_stage,5_3_fillcell,$(LAYOUT_RESULTS)/5_2_route.odb))
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb
-	$(LAYOUT_FLOW) do-5_route do-5_route.sdc
+# The timing ECO on the routed and filled database runs in every build, and
+# its result stands in for the stock flow's routed database.
+$(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/pin_faces.tcl \
+  flow/route_finish.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
+	rm -f $@ $(LAYOUT_DIR)/eco_report.log
+	stage=5_4_eco; ECO_REPORT=$(abspath $(LAYOUT_DIR)/eco_report.log) $(LAYOUT_TIME) $(LAYOUT_FLOW) run \
+	  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null 2>&1 && test -f $@ \
+	  || { tail -20 $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/5_4_eco.log; exit 1; }
+	sed -n '1,/^Router markers/p' $(LAYOUT_DIR)/eco_report.log
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_4_eco.odb
+	cp $< $@
+	$(LAYOUT_FLOW) do-5_route.sdc
 
 $(eval $(call layout_stage,6_1_fill,$(LAYOUT_RESULTS)/5_route.odb))
 
@@ -151,8 +162,12 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	  OPENROAD_EXE=$$(command -v openroad) > $@.log 2>&1
 
 # FLOORPLAN AND SCAN RULES
+# No layout file is a prerequisite, because that would let make rebuild the
+# layout in a copy whose file dates differ.
 .PHONY: layout-check
-layout-check: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/3_place.odb
+layout-check:
+	@for stage in 2_floorplan 3_place; do test -f $(LAYOUT_RESULTS)/$$stage.odb \
+	  || { echo "layout check: no $$stage.odb in $(LAYOUT_RESULTS)"; exit 1; }; done
 	CHECK_STAGE=floorplan CHECK_DATABASE=$(abspath $(LAYOUT_RESULTS)/2_floorplan.odb) \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/checks/layout_rules.tcl) RUN_LOG_NAME_STEM=check_floorplan
 	CHECK_STAGE=place CHECK_DATABASE=$(abspath $(LAYOUT_RESULTS)/3_place.odb) \
