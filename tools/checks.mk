@@ -84,3 +84,11 @@ clock-tree:
 
 gray-spread:
 	$(call timing_check,gray spread,flow/checks/gray_spread.tcl,gray_spread)
+
+# DATABASE EDITS
+# The faults of the own checks damage a copied database with a script from
+# tests/cases.
+.PHONY: database-edit
+database-edit:
+	@test -f "$(EDIT_SCRIPT)" || { echo "database edit: no script '$(EDIT_SCRIPT)'"; exit 1; }
+	$(LAYPNR) -exit -no_init $(EDIT_SCRIPT)
