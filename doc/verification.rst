@@ -306,6 +306,88 @@ specification defines at the ports.
        Neither overflows the FIFO, and the specification bounds the queue
        only from above.
 
+Planted faults
+--------------
+
+Sign-off's faults check plants each fault of the configuration's FAULTS
+section in a copy of the tree and its build. It first runs the command on a
+clean copy, where it must pass, then on the damaged copy, where it must fail
+and print the expected message. The damage scripts and patches are in
+tests/cases. Every own check has at least one fault, and two faults come from
+the design itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - Planted as
+     - Caught by, with the message seen
+   * - ``slvt_cells_swapped``
+     - every third RVT cell of the routed DEF swapped for its SLVT twin
+     - ``make slvt-share``: SLVT share 38.7%, limit 25%: FAIL
+   * - ``scan_flop_skipped``
+     - in the routed netlist, the eleventh flop of chain 0
+       (``ndr_header_q[12]``) is bypassed, so the chain is one flop shorter
+       than the stitch report
+     - ``make scan-flush``: 36 of 1048 bits wrong
+   * - ``scan_flop_unchained``
+     - the same bypass in the placed database, with the skipped flop's scan
+       input left open
+     - ``make layout-check``: every scan flop on a chain, 1 of 7496 left out
+       (and chains of 467 to 469 flops)
+   * - ``macro_turned``
+     - the first macro of the floorplan database turned to R90
+     - ``make layout-check``: u_replay/u_buffer_0/u_macro turned R90
+   * - ``late_clock_sink``
+     - four buffers before the clock pin of ``write_gray_q[0]`` in the final
+       database
+     - ``make clock-tree``: core_clk skew 102.6 ps at func_64g, slow corner,
+       over 60
+   * - ``gray_bit_delayed``
+     - 24 buffers before the first synchronizer stage of write pointer bit 2
+     - ``make gray-spread``: spread 685.5 ps at func_64g, slow corner, limit
+       400
+   * - ``phase_register_without_reset``
+     - patch that removes the reset of the flit phase register of the PIPE
+       output
+     - ``make xcheck``: XCHECK FAIL, 1030 unknown control output samples
+   * - ``root_clock_gate_open``
+     - enable of the root clock gate moved to a tie-high net in the routed DEF
+     - ``make idle-power``, at a release only: idle standard-cell power
+       28.1% of the workload's (7.8% when clean), limit 15%
+   * - ``txfifo_pointers_binary``
+     - patch in which the TX FIFO pointers cross in binary
+     - bench, nine of the ten runs (all but ``test=idle``): the Gray code
+       assertion in ``fpk_txfifo``
+   * - ``fec_check_bytes_r12``
+     - patch that puts codeword c's check bytes at flit bytes 250+c and
+       253+c, the layout before design review R12
+     - bench, nine of the ten runs (all but ``test=idle``, whose idle flit
+       is a constant of the PIPE output): the receiver model's FEC check of
+       codeword 0
+
+The figures come from two runs of ``signoff run signoff/fpk_top.toml --only
+faults -j 4`` on the build of the routed layout. The first planted every
+fault, the idle power one included before it was marked for releases, and
+took 1490 s, most of it in the two power runs of each copy. The second ran
+on the final section, without the idle power fault, in 289 s. In both, the
+clean copies passed every command and every fault was caught.
+
+Nothing caught the binary pointers at first. Sign-off does not judge Gray
+coding, and the zero-delay bench passed all 16 items with the patch, because
+both sides of the crossing agree on the code. We added an immediate assertion
+to ``fpk_txfifo`` that each crossing pointer changes in at most one bit at
+every advance. Synthesis ignores it (the netlist with and without it is
+identical), and the bench, coverage (100% of lines and branches) and mutant
+figures (29 of 30, 16 of 20 in control logic) are unchanged in the run
+``--only lock,design,bench,coverage,mutants -j 6``.
+
+The clock tree and Gray spread faults read the flow's extracted parasitics
+(``CHECKS_SPEF``), because the extractor refuses a routed database with
+unrouted nets, and the inserted buffers have no wires. These faults therefore
+do not exercise the extraction step of the two checks.
+
 Weaknesses
 ----------
 
@@ -319,3 +401,5 @@ Weaknesses
   an unexplained replay shortly after a harmless nak could pass.
 - The random start state of the design comes from the simulator, not from
   the bench.
+- The idle power fault is planted only at a release, because its two power
+  runs take about 12 minutes in each copy.

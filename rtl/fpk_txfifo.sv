@@ -381,4 +381,18 @@ module fpk_txfifo (
     end
   end
 
+  // GRAY CODE CHECKS
+  // A pointer that crosses changes in one bit at most per edge.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && write_advance) begin
+      assert ($countones(write_gray_q ^ to_gray(write_next)) <= 1);
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst_n && read_advance) begin
+      assert ($countones(read_gray_q ^ to_gray(read_next)) <= 1);
+    end
+  end
+
 endmodule

@@ -115,3 +115,74 @@ scheme = "qualified"
 from = ["u_replay.status_data_q"]
 to = ["u_regs.cfg_rdata"]
 reason = "the status word is held in the core domain while the acknowledge is high, and is taken into cfg_rdata only on the synchronized acknowledge (test=regs)"
+
+# FAULTS
+# The own checks, each on a damaged copy of the built file it reads. The timing
+# checks read the flow's extracted parasitics, because the extractor refuses
+# the unrouted nets of the inserted buffers.
+[[fault]]
+name = "slvt_cells_swapped"
+build = "python3 tests/cases/slvt_swap.py"
+command = "make slvt-share"
+says = "limit 25%: FAIL"
+needs = ["build/layout/final.def"]
+
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/cases/scan_skip_flop.py"
+command = "make scan-flush"
+says = "bits wrong"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "late_clock_sink"
+build = "EDIT_INSTANCE='u_txfifo/write_gray_q[0]' EDIT_PIN=CLK EDIT_BUFFERS=4 make database-edit EDIT_SCRIPT=tests/cases/late_pin.tcl"
+command = "make clock-tree CHECKS_SPEF=build/layout/results/asap7/fpk_top/base/6_final.spef"
+says = "skew over 60"
+needs = ["build/layout/results/asap7/fpk_top/base/6_final.odb", "build/layout/results/asap7/fpk_top/base/6_final.spef"]
+
+[[fault]]
+name = "gray_bit_delayed"
+build = "EDIT_INSTANCE='u_txfifo/u_write_pointer_sync/stage1_q[2]' EDIT_PIN=D EDIT_BUFFERS=24 make database-edit EDIT_SCRIPT=tests/cases/late_pin.tcl"
+command = "make gray-spread CHECKS_SPEF=build/layout/results/asap7/fpk_top/base/6_final.spef"
+says = "limit 400: FAIL"
+needs = ["build/layout/results/asap7/fpk_top/base/6_final.odb", "build/layout/results/asap7/fpk_top/base/6_final.spef"]
+
+[[fault]]
+name = "macro_turned"
+build = "make database-edit EDIT_SCRIPT=tests/cases/turn_macro.tcl"
+command = "make layout-check"
+says = "turned R90"
+needs = ["build/layout/results/asap7/fpk_top/base/2_floorplan.odb", "build/layout/results/asap7/fpk_top/base/3_place.odb"]
+
+[[fault]]
+name = "scan_flop_unchained"
+build = "make database-edit EDIT_SCRIPT=tests/cases/place_scan_skip.tcl"
+command = "make layout-check"
+says = "every scan flop on a chain: 1 of"
+needs = ["build/layout/results/asap7/fpk_top/base/2_floorplan.odb", "build/layout/results/asap7/fpk_top/base/3_place.odb"]
+
+[[fault]]
+name = "phase_register_without_reset"
+patch = "tests/cases/pipe_phase_no_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "root_clock_gate_open"
+build = "python3 tests/cases/clock_gate_open.py"
+command = "make idle-power"
+says = "limit 15%: FAIL"
+release = true
+needs = ["build/layout/final.def", "build/synth/fpk_top.v"]
+
+# Faults of the design
+[[fault]]
+name = "txfifo_pointers_binary"
+patch = "tests/cases/txfifo_binary_pointers.patch"
+fails = "bench"
+
+[[fault]]
+name = "fec_check_bytes_r12"
+patch = "tests/cases/fec_check_bytes_r12.patch"
+fails = "bench"
