@@ -17,6 +17,7 @@ all: final
 -include tools/sim.mk
 -include model/model.mk
 -include tools/equivalence.mk
+-include tools/handoff.mk
 -include tools/checks.mk
 -include flow/checks/slvt_share.mk
 -include flow/checks/idle_power.mk
@@ -42,9 +43,10 @@ early: place
 layout-signoff: final
 	signoff run $(SIGNOFF_CONFIG) --only routing,slack -j 6 --out $(BUILD)/signoff/layout-ci
 
-# Every sign-off check in every mode, then the project's own checks.
+# The hand-off views, every sign-off check in every mode, then the project's
+# own checks.
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -52,10 +54,13 @@ signoff: final
 
 # OWN CHECKS
 .PHONY: own-checks
-own-checks: slvt-share idle-power scan-flush clock-tree gray-spread
+own-checks: xcheck layout-check slvt-share scan-flush clock-tree gray-spread idle-power liberty-check
 
 # CONTINUOUS INTEGRATION
-ci: lint function xcheck synth final layout-check early layout-signoff slvt-share scan-flush clock-tree gray-spread idle-power
+# The clock tree, Gray spread and idle power checks need only the routed
+# design, which CI builds too, but they run with make signoff, so that CI
+# stays near half an hour.
+ci: lint function xcheck synth final layout-check early layout-signoff slvt-share scan-flush
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/layout/final.v
 
 clean:

@@ -186,3 +186,20 @@ fails = "bench"
 name = "fec_check_bytes_r12"
 patch = "tests/cases/fec_check_bytes_r12.patch"
 fails = "bench"
+
+[[fault]]
+name = "liberty_model_underated"
+build = "sh tests/cases/liberty_model_underated.sh && make handoff"
+command = "make liberty-check LIBERTY_CHECK_SCENES='func_64g_ss func_64g_ff'"
+says = "liberty check: FAIL func_64g"
+needs = ["build/layout/results/asap7/fpk_top/base/6_final.odb", "build/layout/final.gds"]
+release = true
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/fpk_top.lef"
+built = "build/handoff/fpk_top.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
