@@ -8,12 +8,12 @@ clock, power, reset and test it. The functions behind the ports are in the
 interface specification (fpk_top interface), and the limits quoted are the
 specification's (Lifeline-FPK transmit flit packer).
 
-Unless a figure says otherwise, it comes from the baseline routed layout in
-``build/layout`` (layout of commit 3478942, the signed-off one). Each figure
-names the make target or sign-off run that made it, so after a layout change
-the figures are refreshed by running that target again. The abstract views
-for the parent (GDS, LEF, Liberty and SDC per mode) are written by
-``make handoff`` into ``build/handoff``.
+Unless a figure says otherwise, it comes from the routed layout with the
+route ECO stage, built from commit 05b6f3a. Later commits up to the release
+build the same netlist and the same DEF. Each figure names the make target
+or sign-off run that made it, so after a layout change the figures are
+refreshed by running that target again. The views for the parent are
+written by ``make handoff`` into ``build/handoff`` (Hand-off views).
 
 Outline and pins
 ----------------
@@ -132,7 +132,7 @@ pclk          both      FF      --     25.6    26.5    26.2    0.9    10
 pclk_div2     both      SS      182.1  183.7   183.7   183.7   0.0    1
 pclk_div2     both      FF      101.2  102.8   102.8   102.8   0.0    1
 cfg_clk       both      SS      --     131.5   134.2   132.9   2.7    49
-cfg_clk       both      FF      --     83.0    85.5    84.1    2.5    49
+cfg_clk       both      FF      --     83.1    85.5    84.1    2.4    49
 ============  ========  ======  =====  ======  ======  ======  =====  ======
 
 Sinks count register clock pins and macro clock pins (core_clk 6,384 flops
@@ -158,10 +158,13 @@ and runs at 1.0 GHz at 64 GT/s and 500 MHz at 32 GT/s. ``pipe_tx_data``,
 period and a minimum of 0. The data at the pins therefore settle by the
 falling edge of ``pipe_tx_clk`` and hold to the next rising edge, less the
 sign-off slack. The PHY samples them on the falling edge, as the testbench
-does (Verification plan, Readings of the specification). The arrival of
-``pipe_tx_clk`` at its pin is not reported by ``make clock-tree``. In
-scan_shift the forwarded clock toggles with scan_clk and is timed as data
-against the core registers.
+does (Verification plan, Readings of the specification). ``make clock-tree``
+does not report the arrival of ``pipe_tx_clk`` at its pin. The hand-off
+sessions time it from the ``pclk`` pin, with the derates, at 212.5 to
+251.8 ps at SS and 133.1 to 156.1 ps at FF in func_64g, and 336.9 to
+395.8 ps at SS and 201.9 to 235.5 ps at FF in func_32g (rising edge, early
+to late). In scan_shift the forwarded clock toggles with scan_clk and is
+timed as data against the core registers.
 
 Port budget reference
 ~~~~~~~~~~~~~~~~~~~~~
@@ -262,11 +265,8 @@ listed.
      - every test mux on scan_clk, reset synchronizers bypassed, every scan
        flop in shift
 
-The inferred gating check at the rate mux was turned off inside the flow
-before, for repair only. It now stands in ``constraints/func_32g.sdc``, so
-every tool that reads the func_32g constraints drops it. The baseline layout
-was built with the earlier form, and the sign-off timing check does not
-report the check either way.
+The hand-off SDC of each mode carries the same exceptions with these
+reasons as comments (Hand-off views).
 
 Resets
 ------
@@ -346,8 +346,8 @@ listed under Supply pins above). M7 carries signals over the whole block, so
 the parent must reach the M6 pins through M7 only where the LEF of the
 hand-off leaves room, or bring its grid down at the straps' ends.
 
-Power and drop in the last whole sign-off run (layout of 3478942, run at
-6fc1342) and in ``make idle-power`` (two runs of sign-off's power check on the
+Power and drop in the whole sign-off run of the layout of 05b6f3a and in
+``make idle-power`` (two runs of sign-off's power check on the
 routed netlist with extracted parasitics, at the typical corner in func_64g):
 
 ==================================  ==========  ========================================
@@ -501,6 +501,76 @@ The testbench and RTL were those of the working tree at d1cc999, which held
 an added Gray code assertion in ``rtl/fpk_txfifo.sv`` not yet committed. It
 adds only assertions.
 
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the final routed database into
+``build/handoff``, each timing view in a session of its own mode and corner
+with parasitics extracted from the routing. ``make signoff`` builds them
+first. The LEF and the six Liberty models are also committed in ``views/``
+(``make views`` copies them), and sign-off's rebuilt check holds the
+committed ones to those just built.
+
+=============================  ==============================================
+View                           Contents
+=============================  ==============================================
+``fpk_top.gds``                the block's layout, 183.546 x 238.680 um
+``fpk_top.lef``                abstract: size, 1,803 pins on their layers and
+                               edges, VDD and VSS on the M6 straps, M1 to M7
+                               blocked over the die
+``fpk_top_MODE_ss.lib``,       timing model of func_64g, func_32g and
+``fpk_top_MODE_ff.lib``        scan_shift at SS (0.63 V, 100 C) and FF
+``fpk_top.v``,                 netlist without and with the physical cells
+``fpk_top_physical.v``         (fill, taps, decap) and supply connections
+``fpk_top_ss.spef``,           parasitics of every net at each corner
+``fpk_top_ff.spef``
+``fpk_top_MODE.sdc``           the mode's constraints as the parent sees the
+                               block
+=============================  ==============================================
+
+The GDS refers to the three SRAM macros as empty structures named after
+their masters (``fakeram7_256x256``, 4 instances, ``fakeregfile_128x64``,
+8, and ``fakeregfile_64x64``, 16). The chip's GDS merge must replace these
+three cells, by name, with the memories' layouts.
+
+The Liberty models hold setup and hold arcs of every input to its clock,
+clock-to-output arcs, the clock pins with their minimum and maximum tree
+delays, pin capacitances, transition and capacitance limits, the die area and
+the block's leakage at that corner (4.77 mW at SS, 3.72 mW at FF, most of it
+in the macros). Their check arcs carry the constraints' 5% derates. The
+delay arcs and the clock tree paths are written without them, so the parent
+applies its own derates to those. The models were written from constraints
+without driving cells, so no driver's delay is counted into an arc.
+
+In func_32g the model has no arc from ``pclk`` to ``pipe_tx_clk``. That
+clock is pclk divided by the register in ``u_txclk``, and the timer's model
+writer follows no register's clock-to-output for a clock. Left alone, it
+wrote the 64 GT/s arc through the fast gate, which is stopped at 32 GT/s, and
+that arc was 144 ps early at SS. The func_32g sessions therefore disable the
+stopped gate's arc, and the hand-off SDC of func_32g defines ``pipe_tx_clk``
+at its port as ``pclk`` divided by 2, with its source latency for each edge,
+early and late, at the corner named by ``fpk_top_corner`` (rising edge 336.9
+to 395.8 ps at SS, 201.9 to 235.5 ps at FF). These latencies count from the
+block's ``pclk`` pin, so the parent adds its own pclk latency at that pin.
+
+The hand-off SDC of each mode defines the block's clocks on its ports, the
+case analysis of ``scan_mode`` and ``scan_en`` and the port budgets, and
+carries every exception of the mode with its reason from the constraints as a
+comment. A budget that counts from a register clock of the block is written
+with that clock's arrival at each corner, chosen by the Tcl variable
+``fpk_top_corner`` (``slow`` or ``fast``, slow when unset). For example, the
+west inputs have a maximum delay of 708.7 ps at SS (430 ps after core_clk
+reaches the reference register, 278.7 ps after the pin). Uncertainty, loads
+and drivers are the parent's and are not written.
+
+``make liberty-check`` times each mode and corner of the routed block and
+compares, for each port group (``mc_``, ``rxl_``, ``pipe_``, ``cfg_``,
+``scan_``), the worst setup, hold and output delay and the forwarded clock's
+rising edge with the model's, which must agree within 1% or 0.5 ps. On the
+layout of 05b6f3a it passes func_64g (18 figures) and scan_shift (16
+figures) at both corners, and fails func_32g at both for the missing
+``pipe_tx_clk`` arc alone. That miss is an open item (``signoff/pending``).
+
 Estimates and what was not checked
 -----------------------------------
 
@@ -518,6 +588,8 @@ Estimates and what was not checked
   reported by ``make clock-tree``, and slack per east port is not given here.
 - Only shift is constrained for test. No capture timing, fault coverage or
   at-speed test has been checked.
-- ``signoff run --release`` has not been run, and the layout will change with
-  the post-route ECO stage, after which every figure here must be refreshed
-  by its target.
+- The Liberty check compares one point of each table (the arcs at zero input
+  slew and the constraints' load), not the whole tables, the limits or the
+  pin capacitances. Timing exceptions with ``-to`` or ``-through`` are left
+  out of the models by the model writer, so the arcs they cover are tighter
+  in the models than in the block.

@@ -4,7 +4,7 @@ Lifeline-FPK transmit flit packer
 ``fpk_top`` takes S2M responses from the DRAM controller of a CXL 3 memory
 expander and sends them to the PHY as latency-optimized 256-byte flits, one
 128-byte half per core cycle, on one x16 PIPE TX port at 64 GT/s or 32 GT/s.
-It is one hardened level in ASAP7 with core_clk at 1.05 GHz, about 80,300
+It is one hardened level in ASAP7 with core_clk at 1.05 GHz, about 83,500
 placed cells and 28 SRAM macros. This document is the specification. What is
 seen at the ports and registers is in the interface specification
 (fpk_top interface), which the testbench is written from.
@@ -646,7 +646,8 @@ Sizes
 -----
 
 ``POOL_ENTRIES`` may be set from 8 to 40 and is 40. The routed design then has
-80,315 placed cells. As in sign-off, every standard cell is counted except
+83,527 placed cells, 80,315 of them before the route ECO stage adds its hold
+buffers. As in sign-off, every standard cell is counted except
 taps, end caps, fill and decap, and the macros are left out. The pool, the
 slot choice and part of the crossbar follow ``POOL_ENTRIES``. The CRC, the FEC,
 the replay unit and the PIPE side do not.
@@ -759,6 +760,13 @@ the replay unit and the PIPE side do not.
      - 28
      - 28
      - 28
+   * - standard cells after the route ECO stage
+     - --
+     - --
+     - --
+     - 59,724
+     - 76,645
+     - 83,527
 
 A unit's placed count holds every cell under its instance, so it includes the
 repair, hold and tie cells that the flow puts there (the tie cells at the
@@ -805,6 +813,8 @@ which the floorplan builds. The figures come from ``make synth-pool-8
 synth-pool-32 synth`` and a layout of each netlist (``make final`` with
 ``LAYOUT_NETLIST`` set to it and ``CORE_UTILIZATION`` at 56 or 61), on the
 RTL of commit 11641b6 and the flow of commit cd8c40b. Placed counts are read
-from the routed and filled database. At 40 entries that layout is the
-signed-off one, DEF for DEF. The runs are recorded in First full synthesis
+from the routed and filled database ahead of the route ECO stage, and the last
+row from the final database, with the stage at its 20 ps hold margin. At 40
+entries that row is the placed cell count of the whole sign-off run of the
+layout of 05b6f3a. The runs are recorded in First full synthesis
 (Cells by pool size).

@@ -88,3 +88,65 @@ decided something has a short record beside this file.
      - 0
      - 11,088
      - Clock roots, scan enable and grid
+   * - route ECO
+     - 05b6f3a
+     - GDS
+     - +18.4
+     - 0
+     - +20.1
+     - 8,621 tracks
+     - 0
+     - 11,327
+     - Route ECO
+
+Whole sign-off runs
+-------------------
+
+One row per whole run of the sign-off command on a routed layout. Setup is
+the worst over every mode at SS, hold the worst over every mode at FF, the
+static drop the worse of the two rails, and cells the placed cells of the
+placement check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout of
+     - Verdict
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Static drop
+     - Placed cells
+     - Record
+   * - first routed
+     - c8ce830
+     - FAIL (crossings, structure, electrical, ir; listed as pending)
+     - +24.7
+     - --
+     - 3.48%
+     - 79,358
+     - Clock roots, scan enable and grid
+   * - clock roots
+     - 3478942 (run at 06be877)
+     - FAIL (constrained)
+     - +27.4
+     - +8.1
+     - 1.79%
+     - 80,315
+     - Clock roots, scan enable and grid
+   * - clock roots, constraints mended
+     - 3478942 (run at 6fc1342)
+     - PASS
+     - +27.4
+     - +8.1
+     - 1.79%
+     - 80,315
+     - Clock roots, scan enable and grid
+   * - route ECO
+     - 05b6f3a
+     - PASS
+     - +27.8
+     - +19.5
+     - 1.79%
+     - 83,527
+     - Route ECO
