@@ -340,7 +340,7 @@ M6     straps east-west,      0.288     0.096     10.752       0.513
 Sizes are in um. The M5 pitch is derived in ``flow/pdn.tcl`` so that a whole
 VDD and VSS pair crosses the M4 supply pins of the narrowest macro, and the
 offset keeps every pair clear of the macros' pin faces. The figures of pitch
-and offset are from the grid step's log line of the baseline layout. The M6
+and offset are from the grid step's log line of the layout. The M6
 straps are the top supply layer and the block's supply pins (22 per net,
 listed under Supply pins above). M7 carries signals over the whole block, so
 the parent must reach the M6 pins through M7 only where the LEF of the
@@ -353,11 +353,11 @@ routed netlist with extracted parasitics, at the typical corner in func_64g):
 ==================================  ==========  ========================================
 Figure                              Value       Run
 ==================================  ==========  ========================================
-Full load, total (workload run)     270.98 mW   whole run and ``make idle-power``
-Full load, standard cells           57.02 mW    ``make idle-power``
+Full load, total (workload run)     271.46 mW   whole run and ``make idle-power``
+Full load, standard cells           57.50 mW    ``make idle-power``
 Full load, 28 macros                213.95 mW   ``make idle-power``
-Idle, total (idle run)              115.07 mW   ``make idle-power``
-Idle, standard cells                4.42 mW     ``make idle-power``
+Idle, total (idle run)              115.09 mW   ``make idle-power``
+Idle, standard cells                4.44 mW     ``make idle-power``
 Idle, 28 macros                     110.65 mW   ``make idle-power``
 Static drop, worst net              1.79%       whole run
 Static drop                         12.5 mV     whole run
@@ -422,30 +422,28 @@ routed netlist that the power check makes, the root clock gate
 over the whole window, so the core clock is stopped, while the line-rate
 side sends 1,093 idle flits.
 
-``make idle-power IDLE_POWER_CORES=4``, run on the baseline layout with the
-committed sources of d1cc999, ends in
+``make idle-power``, run by ``make signoff`` in a clean checkout of commit
+5543918 on the layout that it built, ends in
 
 ::
 
     run          total mW  macros mW   cells mW
-    workload      270.977    213.954     57.024
-    idle          115.070    110.649      4.421
-    idle standard-cell power 7.8% of the workload's, limit 15%: PASS
+    workload      271.458    213.954     57.504
+    idle          115.088    110.649      4.439
+    idle standard-cell power 7.7% of the workload's, limit 15%: PASS
 
 =========================  ============  ============  =====================
 Figure                     Workload run  Idle run      Run
 =========================  ============  ============  =====================
 Window (ns)                946.2-3382.2  326.2-2326.2  bench figures
-Standard-cell power (mW)   57.02         4.42          ``make idle-power``
+Standard-cell power (mW)   57.50         4.44          ``make idle-power``
 Clock network (mW)         5.99          1.65          ``make idle-power``
 Leakage (mW)               3.81          3.92          ``make idle-power``
-Idle share of workload     --            7.8%          ``make idle-power``
+Idle share of workload     --            7.7%          ``make idle-power``
 =========================  ============  ============  =====================
 
-The idle share is 7.8% against the specification's 15%. Most of the idle
-standard-cell power is leakage. A first attempt in a working tree failed
-because a source file changed between its two power runs, which the check
-rejects, so the figures above come from a clean copy of the commit.
+The idle share is 7.7% against the specification's 15%. Most of the idle
+standard-cell power is leakage.
 
 Rate switch
 ~~~~~~~~~~~
@@ -460,9 +458,9 @@ rejects any ``pipe_tx_clk`` pulse under 500 ps. The run prints a line for
 each switch with the shortest pulses and the longest low time in the two
 cycles before and the three cycles after the first pulse of the new rate.
 
-The RTL figures below are from ``signoff run signoff/fpk_top.toml --only
-lock,design,bench,gatesim -j 4`` (log ``bench/run.test=rate.log`` in its
-output folder), with the testbench's summary lines added.
+The RTL figures below are from the whole sign-off run that ``make signoff``
+made in a clean checkout of commit 5543918 (log ``bench/run.test=rate.log``
+in its output folder).
 
 ======  ============  ===========  ==============  =============  =============
 Switch  Time (ns)     To           Shortest high   Shortest low   Longest low
@@ -491,15 +489,11 @@ silicon pulse widths. Those rest on the gating setup and hold checks of
 both enables in func_64g and func_32g, which sign-off times.
 
 The same run's gatesim check ran every bench run on the synthesized netlist
-and on the routed netlist (``build/layout/final.v`` of the baseline), each
+and on the routed netlist (``build/layout/final.v``), each
 from three random start states and from all ones, and passed all 20 items.
 All eight rate runs on the netlists print the same six switch lines and the
 same summary as the RTL run (5,334 halves, no error), so the switching order
 is the same in RTL and gates.
-
-The testbench and RTL were those of the working tree at d1cc999, which held
-an added Gray code assertion in ``rtl/fpk_txfifo.sv`` not yet committed. It
-adds only assertions.
 
 Hand-off views
 --------------

@@ -150,3 +150,19 @@ placement check.
      - 1.79%
      - 83,527
      - Route ECO
+   * - clean rebuild, make signoff
+     - 5543918 (clean checkout)
+     - PASS
+     - +27.8
+     - +19.5
+     - 1.79%
+     - 83,527
+     - Clean rebuild and release
+   * - release bars
+     - 5543918 (clean checkout)
+     - PASS (release)
+     - +27.8
+     - +19.5
+     - 1.79%
+     - 83,527
+     - Clean rebuild and release
