@@ -17,7 +17,8 @@ after 5543918 change only documents. Both results of the hand-back meet
 their targets: idle standard-cell power is 7.7% of full load (limit 15%),
 and the rate switch loses or repeats no half with no `pipe_tx_clk` pulse
 under 500 ps. The project's own checks pass but one, which stays open in
-`signoff/pending`, so the hand-off is not complete: the timing model of
+`signoff/pending`, so the block is not signed off as a whole and its hand-off
+is not complete: the timing model of
 func_32g has no arc for the forwarded clock `pipe_tx_clk`, because the
 timer's model writer does not follow the clock divider, and the hand-off
 SDC carries that clock's latency instead (Open items). The release runs are
@@ -27,8 +28,8 @@ recorded in `runs/release.rst` (Clean rebuild and release).
 
 The floorplan of the routed layout of commit 05b6f3a, drawn by
 `make floorplan-picture`: macros by group, standard cells coloured by unit,
-clock roots marked, routing left out. The routed layout with its wires is in
-`doc/layout.png` (`make layout-picture`, layout of 3478942).
+clock roots marked, routing left out. The routed layout with its wires, of
+the same commit, is in `doc/layout.png` (`make layout-picture`).
 
 ## Targets and results
 
