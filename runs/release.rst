@@ -82,7 +82,7 @@ open item, the Liberty check of func_32g, stands beside this verdict. It
 concerns the func_32g timing model of the hand-off, not the block's own
 timing, which sign-off passes in every mode.
 
-Release 1.0 is tagged ``v1.0`` on the commit that adds this record and the
-README's release notes. Every commit after 5543918 up to it changes only
-documents (``git diff --stat 5543918 v1.0``), so the runs above stand for
-it.
+Release 1.0 is tagged ``v1.0`` on the last commit of this record, the
+README's release notes and the pictures of this layout. Every commit after
+5543918 up to it changes only documents and pictures (``git diff --stat
+5543918 v1.0``), so the runs above stand for it.
