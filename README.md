@@ -136,8 +136,9 @@ bench, coverage, mutants), the four-state reset check, synthesis, the layout
 through detailed routing, the route ECO stage and GDS with the floorplan
 rules, the early sign-off on the placed design, the sign-off command's
 routing and slack checks on the routed design, the SLVT share, the scan flush
-and equivalence of the routed netlist with the RTL. From a clean clone of commit 42999e6, with an empty
-HOME, `.ci/run` passed in 20 minutes (1,229 s) on this machine.
+and equivalence of the routed netlist with the RTL. From a clean clone of commit 3ee24ce (tag `v1.0`), with
+an empty HOME, `.ci/run` passed in 20 minutes (1,207 s) on this machine,
+and built the released DEF byte for byte.
 
 | Target | Result |
 |---|---|
