@@ -147,10 +147,14 @@ set cells_moved 0
 # one corner.
 set setup_floor [tcl::mathfunc::max $::env(ECO_SETUP_MARGIN) [worst_setup $before]]
 set setup_target [expr { $setup_floor + 1 }]
-set sequence unbuffer,sizeup,swap,buffer,vt_swap
+
+proc repair_setup { } {
+  repair_timing -setup -setup_margin $::setup_target -sequence unbuffer,sizeup,swap,buffer,vt_swap \
+    -skip_pin_swap -skip_gate_cloning -skip_last_gasp -verbose
+}
+
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_target -sequence $sequence -skip_pin_swap -skip_gate_cloning \
-  -skip_last_gasp -verbose
+repair_setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_target -verbose
 legalize_and_route
 set after [scene_timing]
@@ -162,8 +166,7 @@ if { [worst_setup $after] < $setup_floor } {
   set recovery "run"
   snapshot
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_target -sequence $sequence -skip_pin_swap -skip_gate_cloning \
-    -skip_last_gasp -verbose
+  repair_setup
   legalize_and_route
   set after [scene_timing]
 }
