@@ -21,6 +21,7 @@ all: final
 -include tools/checks.mk
 -include flow/checks/slvt_share.mk
 -include flow/checks/idle_power.mk
+-include flow/checks/abstract_check.mk
 -include flow/pictures.mk
 -include flow/integration.mk
 
@@ -54,13 +55,14 @@ signoff: final handoff
 
 # OWN CHECKS
 .PHONY: own-checks
-own-checks: xcheck layout-check slvt-share scan-flush clock-tree gray-spread idle-power liberty-check
+own-checks: xcheck layout-check abstract-check slvt-share scan-flush clock-tree gray-spread idle-power liberty-check
 
 # CONTINUOUS INTEGRATION
 # The clock tree, Gray spread and idle power checks need only the routed
 # design, which CI builds too, but they run with make signoff, so that CI
 # stays near half an hour.
-ci: lint function xcheck synth final layout-check early layout-signoff slvt-share scan-flush
+ci: lint function xcheck synth final layout-check early layout-signoff slvt-share scan-flush \
+  $(BUILD)/handoff/$(TOP).lef abstract-check
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/layout/final.v
 
 clean:

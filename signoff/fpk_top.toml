@@ -176,6 +176,20 @@ says = "limit 15%: FAIL"
 release = true
 needs = ["build/layout/final.def", "build/synth/fpk_top.v"]
 
+[[fault]]
+name = "supply_pins_on_m6"
+build = "python3 tests/cases/abstract_pins_m6.py"
+command = "make abstract-check"
+says = "has no shape on M7"
+needs = ["build/handoff/fpk_top.lef"]
+
+[[fault]]
+name = "supply_pins_covered"
+build = "python3 tests/cases/abstract_pins_covered.py"
+command = "make abstract-check"
+says = "covered by an obstruction"
+needs = ["build/handoff/fpk_top.lef"]
+
 # Faults of the design
 [[fault]]
 name = "txfifo_pointers_binary"
