@@ -187,32 +187,24 @@ foreach call $calls fast_call [dict get $records fast] {
       set name [word_after $words -name]
       lassign [root_clock $name] root divide
       set source [dict get $port_clocks $root]
-      add clocks $comments "create_generated_clock -name $name -source \[get_ports $source\] -divide_by $divide [object_text [lindex $target 1]]"
       foreach corner {slow fast} {
         if { ![dict exists $forwarded $corner $name] } {
-          error "no arrival of the forwarded clock $name in the $corner record"
+          error "no record of the forwarded clock $name in the $corner model"
+        }
+        if { [dict get $forwarded $corner $name model_arcs] == 0 } {
+          error "the $corner model has no arc from $source to [dict get $forwarded $corner $name port]"
         }
       }
-      set slow_clock [dict get $forwarded slow $name]
-      set fast_clock [dict get $forwarded fast $name]
-      if { [dict get $slow_clock model_arcs] != [dict get $fast_clock model_arcs] } {
-        error "the corners' models differ in their arcs to $name"
+      set text "create_generated_clock -name $name -source \[get_ports $source\] -divide_by $divide [object_text [lindex $target 1]]"
+      if { $divide > 1 } {
+        set port [dict get $forwarded slow $name port]
+        set lines [comment_lines "The timing model has the arcs from $source to $port through the\
+          divide-by-$divide register, and the parent's timer propagates the clock through them. The timer\
+          ignores a generated_clock group in Liberty, so the division is defined here. In the parent it\
+          stands on the block instance's $port pin."]
+        set text "[join $lines \n]\n$text"
       }
-      if { [dict get $slow_clock model_arcs] == 0 } {
-        set port [dict get $slow_clock port]
-        set reason [expr { $divide > 1 ? ", because its writer does not follow $source through the divide-by-$divide register" : "" }]
-        set lines [comment_lines "The timing model has no arc from $source to $port$reason.\
-          The source latency is the block's arrival at $port from its $source pin, derated,\
-          at the corner named by fpk_top_corner. The parent adds the latency of $source at that pin."]
-        foreach edge {rise fall} {
-          foreach side {early late} index {0 1} {
-            set values [format {slow %.1f fast %.1f} [lindex [dict get $slow_clock $edge] $index] \
-              [lindex [dict get $fast_clock $edge] $index]]
-            lappend lines "set_clock_latency -source -$edge -$side \[dict get {$values} \$fpk_top_corner\] \[get_clocks {$name}\]"
-          }
-        }
-        add clocks $comments [join $lines \n]
-      }
+      add clocks $comments $text
     }
     set_case_analysis {
       add controls $comments [call_text $command $words]
