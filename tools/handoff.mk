@@ -23,8 +23,10 @@ HANDOFF_SCENES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_LIBERTY := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/$(TOP)_$(scene).lib)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_FORWARDED_MODE := func_32g
+HANDOFF_FORWARDED_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/forwarded_clock_$(HANDOFF_FORWARDED_MODE)_$(corner).log)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
-  $(HANDOFF_DIR)/$(TOP)_physical.v $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) $(HANDOFF_SDC)
+  $(HANDOFF_DIR)/$(TOP)_physical.v $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) $(HANDOFF_SDC) $(HANDOFF_FORWARDED_REPORTS)
 
 HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(HANDOFF_DIR)/work) \
@@ -67,7 +69,7 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DATABASE_FILE) flow/handoff/parasitics.t
 # A session writes the model of its mode and corner, and the record of the
 # mode's constraints with the reference arrivals of that corner.
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/records/%.tcl: $(HANDOFF_DATABASE_FILE) \
-  flow/handoff/load_mode.tcl flow/handoff/timing_view.tcl $(HANDOFF_CONSTRAINTS)
+  flow/handoff/load_mode.tcl flow/handoff/timing_view.tcl flow/handoff/forwarded_clock.tcl $(HANDOFF_CONSTRAINTS)
 	mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/records
 	rm -f $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/records/$*.tcl
 	HANDOFF_DATABASE=$(abspath $<) HANDOFF_SDC_DIR=$(abspath constraints) \
@@ -85,6 +87,18 @@ HANDOFF_RECORDS := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/records/$(sc
 # Each mode's SDC joins the records of both corners.
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DIR)/records/%_ss.tcl $(HANDOFF_DIR)/records/%_ff.tcl flow/handoff/write_sdc.tcl
 	tclsh flow/handoff/write_sdc.tcl $@ $(wordlist 1,2,$^)
+
+# FORWARDED CLOCK
+# The models of the mode whose divided clock arcs are added are read back into
+# sta, in a parent with the hand-off SDC's clock lines, and the arcs reported.
+$(HANDOFF_DIR)/forwarded_clock_$(HANDOFF_FORWARDED_MODE)_%.log: $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_FORWARDED_MODE)_%.lib \
+  $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_FORWARDED_MODE).sdc flow/handoff/forwarded_clock_report.tcl
+	HANDOFF_LIBERTY=$(abspath $<) HANDOFF_SDC=$(abspath $(word 2,$^)) \
+	  HANDOFF_WORK=$(abspath $(HANDOFF_DIR)/work/forwarded_clock) DESIGN_NAME=$(TOP) \
+	  sta -no_splash -exit flow/handoff/forwarded_clock_report.tcl > $@.partial 2>&1 \
+	  || { tail -5 $@.partial; exit 1; }
+	mv $@.partial $@
+	@grep "^arc\|^clock" $@
 
 # LIBERTY CHECK
 # Each model against the block's own timing in its mode and corner, timed in a
