@@ -134,7 +134,7 @@ set loads [dict create]
 set case_ports {}
 set bounded_ports {}
 set clock_ports {}
-set forwarded_ports {}
+set forwarded_clocks [dict create]
 foreach call $::constraint_record {
   set words [dict get $call words]
   set objects {}
@@ -176,7 +176,9 @@ foreach call $::constraint_record {
       lappend clock_ports {*}$ports
     }
     create_generated_clock {
-      lappend forwarded_ports {*}[lmap object [lindex $words end 1] { expr { [lindex $object 0] == "Port" ? [lindex $object 1] : [continue] } }]
+      foreach port [lmap object [lindex $words end 1] { expr { [lindex $object 0] == "Port" ? [lindex $object 1] : [continue] } }] {
+        dict set forwarded_clocks $port [lindex $words [expr { [lsearch -exact $words {text -name}] + 1 }] 1]
+      }
     }
   }
 }
@@ -280,7 +282,7 @@ foreach group {mc_ rxl_ pipe_ cfg_ scan_} {
       incr failures
     } elseif { [dict get $model_pins $port direction] == "input" } {
       lappend inputs $port
-    } elseif { $port in $forwarded_ports } {
+    } elseif { [dict exists $forwarded_clocks $port] } {
       lappend forwarded $port
     } else {
       lappend outputs $port
@@ -345,43 +347,56 @@ foreach group {mc_ rxl_ pipe_ cfg_ scan_} {
       $difference $verdict [expr { $exceptions ? ", $exceptions paths under an exception left out" : "" }][expr { $feedthroughs ? ", $feedthroughs paths from input to output left out" : "" }]]
   }
 
-  # The forwarded clock's rising edge, against its arrival at the port.
+  # Each edge of a forwarded clock against its arrival at the port, after the
+  # clock's own edge. The arc is combinational where the source clock passes
+  # through, and rising_edge where a register divides it.
   foreach port $forwarded {
+    set clock [dict get $forwarded_clocks $port]
+    with_output_to_variable text { report_clock_properties $clock }
+    if { ![regexp -line "^$clock\\s+\\S+\\s+(\\S+)\\s+(\\S+)" $text -> rise_edge fall_edge] } {
+      error "no waveform of $clock"
+    }
     with_output_to_variable text { report_arrival -digits 3 [get_ports $port] }
-    if { ![regexp -line {\(\S+ \^\) r (\S+):(\S+)} $text -> early late] } {
-      error "no rising arrival at $port"
+    if { ![regexp -line "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> rise_early rise_late]
+         || ![regexp -line "\\($clock v\\) r \\S+ f (\\S+):(\\S+)" $text -> fall_early fall_late] } {
+      error "no rising and falling arrival of $clock at $port"
     }
     set pin [dict get $model_pins $port]
-    foreach kind {late early} timer [list $late $early] {
-      set model {}
-      foreach arc [dict get $pin arcs] {
-        if { [dict get $arc type] != "combinational" || [dict get $arc early] != ($kind == "early") } {
+    foreach kind {late early} {
+      foreach edge {rise fall} name {rising falling} {
+        set timer [expr { [set ${edge}_$kind] - [set ${edge}_edge] }]
+        set model {}
+        foreach arc [dict get $pin arcs] {
+          if { [dict get $arc type] ni {combinational rising_edge} || [dict get $arc related] ni $clock_ports
+               || [dict get $arc early] != ($kind == "early") } {
+            continue
+          }
+          set clock_slew [port_slew [dict get $arc related]]
+          set load [expr { ([dict exists $loads $port] ? [dict get $loads $port] : 0.0) + [dict get $pin capacitance] }]
+          set variables [dict create input_net_transition $clock_slew total_output_net_capacitance $load]
+          lappend model [expr { [lookup $templates [dict get $arc template_cell_$edge] [dict get $arc tables cell_$edge] $variables] \
+            * [set ${kind}_derate] }]
+        }
+        if { [llength $model] == 0 } {
+          puts [format "%-6s %-8s %5d %10s %10.3f %8s  FAIL (clock %s %s), no %s arc in the model" \
+            $group $kind 1 none $timer "" $clock $name $kind]
+          incr failures
           continue
         }
-        set clock_slew [port_slew [dict get $arc related]]
-        set load [expr { ([dict exists $loads $port] ? [dict get $loads $port] : 0.0) + [dict get $pin capacitance] }]
-        set variables [dict create input_net_transition $clock_slew total_output_net_capacitance $load]
-        lappend model [expr { [lookup $templates [dict get $arc template_cell_rise] [dict get $arc tables cell_rise] $variables] \
-          * [set ${kind}_derate] }]
+        if { [llength $model] != 1 } {
+          puts "FAIL $port: [llength $model] $kind arcs in the model, not one"
+          incr failures
+          continue
+        }
+        set difference [expr { $model - $timer }]
+        set verdict [expr { abs($difference) <= max(0.5, 0.01 * abs($timer)) ? "PASS" : "FAIL" }]
+        if { $verdict == "FAIL" } {
+          incr failures
+        }
+        incr compared
+        puts [format "%-6s %-8s %5d %10.3f %10.3f %8.3f  %s (clock %s %s)" $group $kind 1 $model $timer $difference \
+          $verdict $clock $name]
       }
-      if { [llength $model] == 0 } {
-        puts [format "%-6s %-8s %5d %10s %10.3f %8s  FAIL (clock %s), no %s rising arc in the model" \
-          $group $kind 1 none $timer "" $port $kind]
-        incr failures
-        continue
-      }
-      if { [llength $model] != 1 } {
-        puts "FAIL $port: [llength $model] $kind rising arcs in the model, not one"
-        incr failures
-        continue
-      }
-      set difference [expr { $model - $timer }]
-      set verdict [expr { abs($difference) <= max(0.5, 0.01 * abs($timer)) ? "PASS" : "FAIL" }]
-      if { $verdict == "FAIL" } {
-        incr failures
-      }
-      incr compared
-      puts [format "%-6s %-8s %5d %10.3f %10.3f %8.3f  %s (clock %s)" $group $kind 1 $model $timer $difference $verdict $port]
     }
   }
   dict for {port related} $through {
