@@ -209,6 +209,13 @@ says = "liberty check: FAIL func_64g"
 needs = ["build/layout/results/asap7/fpk_top/base/6_final.odb", "build/layout/final.gds"]
 release = true
 
+[[fault]]
+name = "forwarded_clock_arc_removed"
+build = "python3 tests/cases/forwarded_arc_removed.py"
+command = "make liberty-check LIBERTY_CHECK_SCENES='func_32g_ss func_32g_ff'"
+says = "liberty check: FAIL func_32g"
+needs = ["build/layout/results/asap7/fpk_top/base/6_final.odb", "build/handoff/fpk_top_func_32g_ss.lib", "build/handoff/fpk_top_func_32g_ff.lib"]
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/fpk_top.lef"
