@@ -163,7 +163,9 @@ does not report the arrival of ``pipe_tx_clk`` at its pin. The hand-off
 sessions time it from the ``pclk`` pin, with the derates, at 212.5 to
 251.8 ps at SS and 133.1 to 156.1 ps at FF in func_64g, and 336.9 to
 395.8 ps at SS and 201.9 to 235.5 ps at FF in func_32g (rising edge, early
-to late). In scan_shift the forwarded clock toggles with scan_clk and is
+to late). At 32 GT/s that path runs through the divider register, and the
+func_32g timing models carry it as arcs from ``pclk`` of their own (Hand-off
+views). In scan_shift the forwarded clock toggles with scan_clk and is
 timed as data against the core registers.
 
 Port budget reference
@@ -536,16 +538,36 @@ delay arcs and the clock tree paths are written without them, so the parent
 applies its own derates to those. The models were written from constraints
 without driving cells, so no driver's delay is counted into an arc.
 
-In func_32g the model has no arc from ``pclk`` to ``pipe_tx_clk``. That
-clock is pclk divided by the register in ``u_txclk``, and the timer's model
-writer follows no register's clock-to-output for a clock. Left alone, it
-wrote the 64 GT/s arc through the fast gate, which is stopped at 32 GT/s, and
-that arc was 144 ps early at SS. The func_32g sessions therefore disable the
-stopped gate's arc, and the hand-off SDC of func_32g defines ``pipe_tx_clk``
-at its port as ``pclk`` divided by 2, with its source latency for each edge,
-early and late, at the corner named by ``fpk_top_corner`` (rising edge 336.9
-to 395.8 ps at SS, 201.9 to 235.5 ps at FF). These latencies count from the
-block's ``pclk`` pin, so the parent adds its own pclk latency at that pin.
+In func_32g ``pipe_tx_clk`` is pclk divided by the register in ``u_txclk``,
+and the timer's model writer follows no register's clock-to-output for a
+clock. Left alone, it wrote the 64 GT/s arc through the fast gate, which is
+stopped at 32 GT/s, and that arc was 144 ps early at SS. The func_32g
+sessions therefore disable the stopped gate's arc, and
+``flow/handoff/forwarded_clock.tcl`` adds the arcs from ``pclk`` to
+``pipe_tx_clk`` in the same session. They are ``rising_edge`` arcs, because
+the divider toggles on the rising edge of pclk and both edges of
+``pipe_tx_clk`` follow one. Their tables are timed on the block without the
+derates, at the five pclk slews of the model's other pclk arcs (0 to
+319.7 ps) and at seven loads from the pin's own 0.57 fF to its limit of
+92.16 fF. As in the writer's arcs, the early figures stand in the group with
+an ``sdf_cond``. At zero slew and the constraints' load of 10 fF they read:
+
+======  ==========  =========  ==========  =========
+Corner  Rise early  Rise late  Fall early  Fall late
+======  ==========  =========  ==========  =========
+SS      354.6       376.9      368.4       393.9
+FF      212.5       224.3      217.0       230.9
+======  ==========  =========  ==========  =========
+
+Figures are in ps from the rising edge of ``pclk`` at the block's pin. The
+parent's timer ignores a ``generated_clock`` group in Liberty, so the
+hand-off SDC of func_32g defines ``pipe_tx_clk`` as ``pclk`` divided by 2 on
+the port, which the parent writes on the block instance's pin. With the
+clock propagated, the parent's timer takes its latency from these arcs and
+adds its own pclk latency at the block's pin and its derates. ``make
+handoff`` reads both func_32g models back into OpenSTA with the SDC's clock
+lines and reports the arcs and the clock's arrival in
+``forwarded_clock_func_32g_ss.log`` and ``forwarded_clock_func_32g_ff.log``.
 
 The hand-off SDC of each mode defines the block's clocks on its ports, the
 case analysis of ``scan_mode`` and ``scan_en`` and the port budgets, and
@@ -559,11 +581,10 @@ and drivers are the parent's and are not written.
 
 ``make liberty-check`` times each mode and corner of the routed block and
 compares, for each port group (``mc_``, ``rxl_``, ``pipe_``, ``cfg_``,
-``scan_``), the worst setup, hold and output delay and the forwarded clock's
-rising edge with the model's, which must agree within 1% or 0.5 ps. On the
-layout of 05b6f3a it passes func_64g (18 figures) and scan_shift (16
-figures) at both corners, and fails func_32g at both for the missing
-``pipe_tx_clk`` arc alone. That miss is an open item (``signoff/pending``).
+``scan_``), the worst setup, hold and output delay, and both edges of the
+forwarded clock, early and late, with the model's. They must agree within 1%
+or 0.5 ps. On the layout of 05b6f3a it passes every mode at both corners,
+func_64g and func_32g with 20 figures and scan_shift with 16.
 
 Estimates and what was not checked
 -----------------------------------
@@ -587,3 +608,6 @@ Estimates and what was not checked
   pin capacitances. Timing exceptions with ``-to`` or ``-through`` are left
   out of the models by the model writer, so the arcs they cover are tighter
   in the models than in the block.
+- The forwarded clock arcs of func_32g are timed by the same timer that the
+  Liberty check runs, so there the check shows that the arcs were written
+  and read as timed, not that the timer's figures are right.
