@@ -41,5 +41,7 @@ equivalence: $(EQCHECK_DIR)/in/ref.v $(EQUIVALENCE_NETLIST) tools/eqcheck.yaml t
 	cd $$(realpath $(EQCHECK_DIR)) && /usr/bin/time -f "eqcheck: %e s, %M kB" -o time.log \
 	  eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  cat netlist.sha256 time.log; grep -h "Verdict" run.log || tail -5 run.log; \
+	  case $$status in 0) result=PASS ;; 1) result="FAIL, a difference was found" ;; *) result="FAIL, no answer (exit $$status)" ;; esac; \
 	  if [ $$status -eq 0 ]; then $(PYTHON) -c "import json, sys; dropped = json.load(open('report.json'))['counted']['instances_dropped']; \
-	    sys.exit(0 if dropped == [0, 0] else f'instances dropped: {dropped}')" || status=1; fi; exit $$status
+	    sys.exit(0 if dropped == [0, 0] else f'instances dropped: {dropped}')" || { status=1; result="FAIL, instances dropped"; }; fi; \
+	  echo "equivalence: $$result"; exit $$status
