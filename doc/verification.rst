@@ -356,6 +356,11 @@ the design itself.
      - enable of the root clock gate moved to a tie-high net in the routed DEF
      - ``make idle-power``, at a release only: idle standard-cell power
        28.1% of the workload's (7.8% when clean), limit 15%
+   * - ``crc_gate_inverted``
+     - one XOR gate of the CRC tree (``u_crc``) in the synthesized netlist
+       turned into an XNOR
+     - ``make equivalence``: FAIL, a difference was found, at the data pin of
+       a replay macro that stores stage C bit 1018 (a CRC byte of half A)
    * - ``txfifo_pointers_binary``
      - patch in which the TX FIFO pointers cross in binary
      - bench, nine of the ten runs (all but ``test=idle``): the Gray code
@@ -373,6 +378,10 @@ fault, the idle power one included before it was marked for releases, and
 took 1490 s, most of it in the two power runs of each copy. The second ran
 on the final section, without the idle power fault, in 289 s. In both, the
 clean copies passed every command and every fault was caught.
+
+The equivalence fault came later. Its row is from the target run by hand on
+the clean synthesized netlist (pass, 17 s) and on the damaged one (fail, 79 s),
+and the faults check has not yet run it.
 
 Nothing caught the binary pointers at first. Sign-off does not judge Gray
 coding, and the zero-delay bench passed all 16 items with the patch, because

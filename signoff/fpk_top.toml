@@ -190,6 +190,13 @@ command = "make abstract-check"
 says = "covered by an obstruction"
 needs = ["build/handoff/fpk_top.lef"]
 
+[[fault]]
+name = "crc_gate_inverted"
+build = "python3 tests/cases/crc_gate_inverted.py"
+command = "make -o build/synth/fpk_top.v equivalence"
+says = "a difference was found"
+needs = ["build/synth/fpk_top.v"]
+
 # Faults of the design
 [[fault]]
 name = "txfifo_pointers_binary"
