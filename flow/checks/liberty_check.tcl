@@ -198,21 +198,27 @@ proc port_slew { port } {
 # TIMER
 # Worst figure of each path group, from the paths of a report: setup and hold
 # against the capturing clock at its port, and arrival after the launching
-# edge at an output.
+# edge at an output. Rising and falling outputs are reported apart, since the
+# model's tables hold both, and a clock passed through to a port falls after
+# the other edge of its source.
 # Paths to an output start at register clock pins or clock ports, as the
 # model's arcs from clock ports do. Otherwise an input that reaches the output
 # later (core_rst_n at the ready outputs in scan_shift) hides the register path.
 proc timer_figures { kind ports } {
   set side [expr { $kind in {setup late} ? "max" : "min" }]
   if { $kind in {setup hold} } {
-    set selection [list -from [get_ports $ports]]
+    set selections [list [list -from [get_ports $ports]]]
   } else {
     set starts [concat [all_registers -clock_pins] [get_ports $::clock_ports]]
-    set selection [list -from $starts -to [get_ports $ports]]
+    set selections [list [list -from $starts -rise_to [get_ports $ports]] [list -from $starts -fall_to [get_ports $ports]]]
   }
-  with_output_to_variable text {
-    report_checks {*}$selection -path_delay $side -group_path_count 2000 \
-      -endpoint_path_count 1 -format full -digits 3
+  set text ""
+  foreach selection $selections {
+    with_output_to_variable report {
+      report_checks {*}$selection -path_delay $side -group_path_count 2000 \
+        -endpoint_path_count 1 -format full -digits 3
+    }
+    append text $report
   }
   set figures {}
   set exceptions 0
