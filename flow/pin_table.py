@@ -319,14 +319,19 @@ def main():
     rows = []
     for name, shapes in sorted(supplies.items()):
         layers = sorted({shape[0] for shape in shapes})
-        centres = sorted((shape[1] + shape[2]) / 2 for shape in shapes)
-        widths = sorted({round(shape[2] - shape[1], 3) for shape in shapes})
-        spans = sorted({(round(shape[3], 3), round(shape[4], 3)) for shape in shapes})
+        upright = all(shape[4] - shape[3] < shape[2] - shape[1] for shape in shapes)
+        across = [(shape[3], shape[4]) if upright else (shape[1], shape[2]) for shape in shapes]
+        along = [(shape[1], shape[2]) if upright else (shape[3], shape[4]) for shape in shapes]
+        centres = sorted((a + b) / 2 for a, b in across)
+        widths = sorted({round(b - a, 3) for a, b in across})
+        spans = sorted({(round(a, 3), round(b, 3)) for a, b in along})
         steps = sorted({round(b - a, 3) for a, b in zip(centres, centres[1:])})
-        rows.append([name, str(len(shapes)), ", ".join(layers), ", ".join(f"{w:.3f}" for w in widths),
-                     f"{centres[0]:.3f} to {centres[-1]:.3f}", ", ".join(f"{s:.3f}" for s in steps),
-                     ", ".join(f"{a:.3f} to {b:.3f}" for a, b in spans)])
-    out += table(["Net", "Straps", "Layer", "Width (um)", "y (um)", "Pitch (um)", "x (um)"],
+        rows.append([name, str(len(shapes)), ", ".join(layers), "north-south" if upright else "east-west",
+                     ", ".join(f"{w:.3f}" for w in widths),
+                     f"{'x' if upright else 'y'} {centres[0]:.3f} to {centres[-1]:.3f}",
+                     ", ".join(f"{s:.3f}" for s in steps),
+                     ", ".join(f"{'y' if upright else 'x'} {a:.3f} to {b:.3f}" for a, b in spans)])
+    out += table(["Net", "Straps", "Layer", "Direction", "Width (um)", "Centres (um)", "Pitch (um)", "Extent (um)"],
                  rows)
     sys.stdout.write("\n".join(out).rstrip() + "\n")
 
