@@ -3,7 +3,8 @@ Design review
 
 Each row is a fault found in the specification before design work, with a
 failing case worked through it; cases R12 to R16 came from a second reading
-of the specification against the requirements. The table keeps the result
+of the specification against the requirements, and R17 and R18 from the
+hand-off views of the first release. The table keeps the result
 and names the test or run that checks each case. The runs are listed in the
 Verification plan, Runs.
 
@@ -151,3 +152,23 @@ Verification plan, Runs.
        unselected clock at its gate's output, and gating setup and hold are
        checked on both branches.
      - sign-off slack (gating) in func_64g and func_32g; bench ``test=rate``
+   * - R17
+     - A parent grid on M8 and above has no shape to land a via on. The
+       block's supply pins are its M6 straps, and the abstract blocks M7,
+       which carries signals over the whole die.
+     - high
+     - The block's grid adds M7 straps over its M5 pairs. They are the
+       supply pins, the abstract leaves them open on M7, and nothing of the
+       block lies above M7.
+     - ``make abstract-check`` with its two planted faults; sign-off grid and
+       ir checks fed at the M7 pins
+   * - R18
+     - At 32 GT/s the timing models have no arc to ``pipe_tx_clk``, so a
+       parent timer can't time the PIPE TX interface against its forwarded
+       clock.
+     - high
+     - The hand-off adds the pclk to ``pipe_tx_clk`` arcs through the
+       divider from the block's own timing, and the hand-off SDC defines the
+       divided clock.
+     - ``make liberty-check`` in every mode and corner, with the planted
+       fault that removes the arcs

@@ -335,18 +335,30 @@ M1     rails along the rows   0.018     --        0.54         0
 M2     rails along the rows   0.018     --        0.54         0
 M4     macro supply pins      --        --        --           --
 M5     straps north-south     0.312     0.072     7.440        3.996
-M6     straps east-west,      0.288     0.096     10.752       0.513
-       block supply pins
+M6     straps east-west       0.288     0.096     10.752       0.513
+M7     straps north-south,    0.544     0.096     7.424 or     3.864
+       block supply pins                          7.488
 =====  =====================  ========  ========  ===========  ===============
 
-Sizes are in um. The M5 pitch is derived in ``flow/pdn.tcl`` so that a whole
+Sizes are in um, offsets from the core's west or south edge to the first
+strap's centre. The M5 pitch is derived in ``flow/pdn.tcl`` so that a whole
 VDD and VSS pair crosses the M4 supply pins of the narrowest macro, and the
-offset keeps every pair clear of the macros' pin faces. The figures of pitch
-and offset are from the grid step's log line of the layout. The M6
-straps are the top supply layer and the block's supply pins (22 per net,
-listed under Supply pins above). M7 carries signals over the whole block, so
-the parent must reach the M6 pins through M7 only where the LEF of the
-hand-off leaves room, or bring its grid down at the straps' ends.
+offset keeps every pair clear of the macros' pin faces. Each M7 pair stands
+over an M5 pair, VSS over VSS and VDD over VDD, so the current of the macros
+goes down one stack of vias at each M6 crossing instead of along M6. Because
+7.440 um is not a whole number of 64 nm M7 tracks, each M7 pair is centred
+on the track nearest to its M5 pair, and the M7 pitch is 116 or 117 tracks.
+M6 is joined to M7 by arrays of 3 x 7 V6 cuts at an 80 nm pitch. The figures
+are from the grid step's log line and the routed DEF.
+
+The block's supply pins are the 24 M7 straps of each net, 0.544 um wide and
+236.538 um long (y 1.071 to 237.609 um), listed under Supply pins above. The
+LEF of the hand-off gives them as VDD and VSS pins on M7, and its M7
+obstruction covers the die except these shapes. Nothing of the block lies
+above M7, so the parent's grid must run its lowest straps on M8 east-west
+and drop V7 vias onto the M7 pins wherever it crosses them, at a pitch that
+meets its own share of the drop budget. M7 also carries the block's signals
+between the pairs, so the parent must route nothing on M7 over the block.
 
 Power and drop in the whole sign-off run of the layout of 05b6f3a and in
 ``make idle-power`` (two runs of sign-off's power check on the

@@ -625,9 +625,10 @@ get a tap cell at each end.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 straps at a
 7.824 um pitch (a whole supply pair over the M4 pins of the narrowest macro)
-and M6 straps at 10.752 um, which are the block's supply pins. A hand
-estimate at a pessimistic 6 uW/um2 gives 0.74% of rail and strap drop for
-the cells and 0.6% more under a 64x64 macro, a third of the
+and M6 straps at 10.752 um. M7 straps over every M5 pair are the block's
+supply pins, on the top signal layer, so that a parent grid on M8 reaches
+them. A hand estimate at a pessimistic 6 uW/um2 gives 0.74% of rail and
+strap drop for the cells and 0.6% more under a 64x64 macro, a third of the
 specification's 3% limit, and the rest is left for the level above.
 
 Clock budgets

@@ -361,6 +361,26 @@ the design itself.
        turned into an XNOR
      - ``make equivalence``: FAIL, a difference was found, at the data pin of
        a replay macro that stores stage C bit 1018 (a CRC byte of half A)
+   * - ``supply_pins_on_m6``
+     - the abstract's VDD and VSS shapes moved from M7 to M6, as the supply
+       pins of the first release were
+     - ``make abstract-check``: VDD has no shape on M7 (only M6), and VSS
+       the same
+   * - ``supply_pins_covered``
+     - the abstract's M7 obstruction over the whole die again, supply pins
+       included
+     - ``make abstract-check``: VDD, 24 of 24 M7 shapes covered by an
+       obstruction, and VSS the same
+   * - ``forwarded_clock_arc_removed``
+     - the arcs from pclk to ``pipe_tx_clk`` taken out of both func_32g
+       models
+     - ``make liberty-check``: FAIL func_32g slow and fast, 4 misses each,
+       no late or early arc in the model at either edge of ``pipe_tx_clk``
+   * - ``liberty_model_underated``
+     - the timing models written with the derates taken off, at a release
+       only
+     - ``make liberty-check``: FAIL func_64g, setup and hold arcs away from
+       the block's own timing
    * - ``txfifo_pointers_binary``
      - patch in which the TX FIFO pointers cross in binary
      - bench, nine of the ten runs (all but ``test=idle``): the Gray code
@@ -379,9 +399,10 @@ took 1490 s, most of it in the two power runs of each copy. The second ran
 on the final section, without the idle power fault, in 289 s. In both, the
 clean copies passed every command and every fault was caught.
 
-The equivalence fault came later. Its row is from the target run by hand on
-the clean synthesized netlist (pass, 17 s) and on the damaged one (fail, 79 s),
-and the faults check has not yet run it.
+The equivalence, abstract and forwarded clock faults came later. A third run
+of the faults check on the build of the layout with M7 supply pins planted the
+13 faults that every run plants, in 223 s, and caught each of them. The rows
+of the new faults give its messages.
 
 Nothing caught the binary pointers at first. Sign-off does not judge Gray
 coding, and the zero-delay bench passed all 16 items with the patch, because

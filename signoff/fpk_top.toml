@@ -194,7 +194,7 @@ needs = ["build/handoff/fpk_top.lef"]
 name = "crc_gate_inverted"
 build = "python3 tests/cases/crc_gate_inverted.py"
 command = "make -o build/synth/fpk_top.v equivalence"
-says = "a difference was found"
+says = "equivalence: FAIL, a difference was found"
 needs = ["build/synth/fpk_top.v"]
 
 # Faults of the design

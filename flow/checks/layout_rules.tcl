@@ -232,7 +232,7 @@ foreach net_name {VDD VSS} {
     }
   }
   set layers [lsort -unique $layers]
-  if { $layers != {M1 M2 M5 M6} } {
+  if { $layers != {M1 M2 M5 M6 M7} } {
     lappend bad "$net_name straps on $layers"
   }
   set pin_layers {}
@@ -243,7 +243,7 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  if { [lsort -unique $pin_layers] != {M6} } {
+  if { [lsort -unique $pin_layers] != {M7} } {
     lappend bad "$net_name pins on [lsort -unique $pin_layers]"
   }
   foreach inst $macros {
@@ -252,7 +252,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-check "grid on M1, M2, M5 and M6 with its pins on M6" [expr { $bad == {} }] [lrange $bad 0 3]
+check "grid on M1, M2, M5, M6 and M7 with its pins on M7" [expr { $bad == {} }] [lrange $bad 0 3]
 
 # SCAN CHAINS
 if { $stage == "place" } {
