@@ -64,3 +64,7 @@ export ECO_MODE_SDC_FILES = $(abspath $(FLOW_DIR)/../constraints/func_64g.sdc) $
 export ECO_HOLD_MARGIN = 20
 # Raised to the worst setup slack before the stage where that is higher
 export ECO_SETUP_MARGIN = 0
+# Sign-off holds every pin to a slew of 320 ps, which the constraints leave to
+# Liberty. The stage repairs to 300 ps, leaving 20 ps for the difference
+# between its extraction and sign-off's.
+export ECO_MAX_TRANSITION = 300

@@ -22,6 +22,7 @@ foreach sdc $::env(ECO_MODE_SDC_FILES) {
   }
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -153,7 +154,11 @@ proc repair_setup { } {
     -skip_pin_swap -skip_gate_cloning -skip_last_gasp -verbose
 }
 
+# Slew on the routed wires comes first, since the slew limit is not in the
+# constraints and the placed estimate left two scan enable buffers of the
+# M7-pin layout over it.
 global_route -start_incremental
+repair_design -verbose
 repair_setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_target -verbose
 legalize_and_route
