@@ -126,7 +126,79 @@ proc legalize_and_route { } {
   incr ::cells_moved $moved
 }
 
+# SLEW IN THE OPEN TIMER
+# On the same parasitics the router's timer reads the slew at the far loads of
+# a resistive net well below the open timer that sign-off runs (208 against
+# 351 ps at scan_enable_1_0/A of the M7-pin layout). So the routed design is
+# written out and timed by the open timer in every mode at the slow corner,
+# and each pin over the stage's limit is listed with its slew.
+proc open_timer_slews { tag } {
+  set directory [file join $::env(RESULTS_DIR) eco_slew]
+  file mkdir $directory
+  write_verilog $directory/$tag.v
+  write_spef $directory/$tag.spef
+  set runs {}
+  foreach sdc $::env(ECO_MODE_SDC_FILES) {
+    set stem $directory/${tag}_[file rootname [file tail $sdc]]
+    set script [open $stem.tcl w]
+    foreach library $::env(SLOW_LIB_FILES) {
+      puts $script "read_liberty $library"
+    }
+    puts $script "read_verilog $directory/$tag.v"
+    puts $script "link_design $::env(DESIGN_NAME)"
+    puts $script "read_spef $directory/$tag.spef"
+    puts $script "read_sdc $sdc"
+    puts $script "set_propagated_clock \[all_clocks\]"
+    puts $script "set_max_transition $::env(ECO_MAX_TRANSITION) \[current_design\]"
+    puts $script "report_check_types -max_slew -violators -digits 1 > $stem.rpt"
+    close $script
+    file delete $stem.rpt
+    lappend runs $stem [open "|sta -no_splash -exit $stem.tcl >& $stem.log" w]
+  }
+  set slews [dict create]
+  foreach {stem channel} $runs {
+    close $channel
+    if { ![file exists $stem.rpt] } {
+      error "the open timer wrote no slew report, see $stem.log"
+    }
+    set report [open $stem.rpt]
+    foreach line [split [read $report] \n] {
+      if { [regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> pin slew] } {
+        dict set slews $pin [tcl::mathfunc::max $slew [expr { [dict exists $slews $pin] ? [dict get $slews $pin] : 0 }]]
+      }
+    }
+    close $report
+  }
+  return $slews
+}
+
+# The driver of each listed pin's net is made the strongest buffer or
+# inverter of its threshold voltage, or, where it is no buffer or inverter,
+# gets such a buffer after it.
+proc strengthen_drivers { slews } {
+  set nets [dict create]
+  dict for {pin slew} $slews {
+    dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+  }
+  foreach name [dict keys $nets] {
+    set net [$::block findNet $name]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|INV)x\w+_ASAP7_75t_(\w+)$} $master -> kind vt] } {
+      set strong [expr { $kind == "BUF" ? "BUFx12f" : "INVx8" }]
+      $inst swapMaster [[ord::get_db] findMaster ${strong}_ASAP7_75t_$vt]
+    } else {
+      insert_buffer -net [get_nets $name] -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name eco_slew -net_name eco_slew
+    }
+  }
+}
+
 set before [scene_timing]
+set slews_before [open_timer_slews before]
 set dont_touch_before [dont_touch_count]
 
 # Fillers come out first, so that new and larger cells find room.
@@ -155,10 +227,10 @@ proc repair_setup { } {
 }
 
 # Slew on the routed wires comes first, since the slew limit is not in the
-# constraints and the placed estimate left two scan enable buffers of the
-# M7-pin layout over it.
+# constraints, and the pins that the open timer lists are mended after it.
 global_route -start_incremental
 repair_design -verbose
+strengthen_drivers $slews_before
 repair_setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_target -verbose
 legalize_and_route
@@ -176,6 +248,19 @@ if { [worst_setup $after] < $setup_floor } {
   set after [scene_timing]
 }
 
+# A second slew round, for pins that the new wires and cells took over the
+# limit
+set slews_after [open_timer_slews after]
+set slew_recovery "not needed"
+if { [dict size $slews_after] > 0 } {
+  set slew_recovery "run for [dict size $slews_after] pins"
+  snapshot
+  global_route -start_incremental
+  strengthen_drivers $slews_after
+  legalize_and_route
+  set after [scene_timing]
+  set slews_after [open_timer_slews final]
+}
 set markers [detailed_route_num_drvs]
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -205,6 +290,7 @@ set report [open $::env(ECO_REPORT) w]
 puts $report "Route ECO on 5_3_fillcell.odb with parasitics extracted from the routing, all modes and corners in one session"
 puts $report [format "Hold margin %.1f ps, setup floor %.2f ps (setup margin %.1f ps), second setup repair %s" \
   $::env(ECO_HOLD_MARGIN) $setup_floor $::env(ECO_SETUP_MARGIN) $recovery]
+puts $report "Slew limit $::env(ECO_MAX_TRANSITION) ps, second slew round $slew_recovery"
 puts $report ""
 puts $report [format "%-16s %-7s %8s %8s %8s %8s %6s" scene "" setup tns hold tns ends]
 foreach {name scene} $scenes {
@@ -224,6 +310,11 @@ puts $report "Other cells moved: $cells_moved"
 puts $report "Fillers removed and placed again: $fillers"
 puts $report "Nets routed again: $nets_routed"
 puts $report "Router markers after: $markers"
+foreach label {before after} slews [list $slews_before $slews_after] {
+  set worst [join [lmap {pin slew} $slews { format "%s %.1f" $pin $slew }] ", "]
+  puts $report [format "Pins over %s ps in the open timer %s: %d%s" $::env(ECO_MAX_TRANSITION) $label \
+    [dict size $slews] [expr { [dict size $slews] ? " ($worst)" : "" }]]
+}
 puts $report "dont_touch cells and nets: [join $dont_touch_before " and "] before, [join [dont_touch_count] " and "] after"
 puts $report ""
 foreach {name scene} $scenes {
