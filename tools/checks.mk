@@ -11,7 +11,8 @@ POPPY ?= poppy
 
 # SCAN FLUSH
 # The routed netlist is build/layout/final.v. Until it exists, the netlist of the
-# last stage database is written here. The cell models are run-time copies of the
+# last stage database is written here. The choice is made when the recipe runs,
+# since in a clean build (CI) final.v appears only after make has read this file. The cell models are run-time copies of the
 # kit's, one set for each threshold voltage. No layout file is a prerequisite,
 # because that would let make rebuild the layout.
 SCAN_FLUSH_DIR ?= $(CHECKS_DIR)/scan
@@ -30,11 +31,11 @@ $(SCAN_FLUSH_DIR)/cells/SEQ_R.v: flow/checks/sim_cells.py
 scan-flush: $(SCAN_FLUSH_DIR)/cells/SEQ_R.v tb/scan/fpk_scan_flush_tb.sv
 	@test -n "$(SCAN_FLUSH_NETLIST)" || { echo "scan flush: no netlist and no layout database in $(CHECKS_RESULTS)"; exit 1; }
 	@test -f $(SCAN_FLUSH_CHAINS) || { echo "scan flush: no chain report at $(SCAN_FLUSH_CHAINS)"; exit 1; }
-ifeq ($(SCAN_FLUSH_NETLIST),$(SCAN_FLUSH_WRITTEN))
-	CHECK_DATABASE=$(SCAN_FLUSH_DATABASE) CHECK_NETLIST=$(SCAN_FLUSH_NETLIST) \
-	  $(LAYPNR) -exit -no_init flow/checks/write_netlist.tcl > $(SCAN_FLUSH_NETLIST).log 2>&1 \
-	  || { tail -5 $(SCAN_FLUSH_NETLIST).log; rm -f $(SCAN_FLUSH_NETLIST); exit 1; }
-endif
+	if [ "$(SCAN_FLUSH_NETLIST)" = "$(SCAN_FLUSH_WRITTEN)" ]; then \
+	  CHECK_DATABASE=$(SCAN_FLUSH_DATABASE) CHECK_NETLIST=$(SCAN_FLUSH_NETLIST) \
+	    $(LAYPNR) -exit -no_init flow/checks/write_netlist.tcl > $(SCAN_FLUSH_NETLIST).log 2>&1 \
+	    || { tail -5 $(SCAN_FLUSH_NETLIST).log; rm -f $(SCAN_FLUSH_NETLIST); exit 1; }; \
+	fi
 	$(PYTHON) flow/checks/scan_lengths.py $(SCAN_FLUSH_CHAINS) $(SCAN_FLUSH_NETLIST) > $(SCAN_FLUSH_DIR)/lengths.args
 	printf '%s\n' --timescale 1ns/1ps $(SCAN_FLUSH_DIR)/cells/*.v tb/macros/*.sv $(SCAN_FLUSH_NETLIST) \
 	  tb/scan/fpk_scan_flush_tb.sv $$(cat $(SCAN_FLUSH_DIR)/lengths.args) > $(SCAN_FLUSH_DIR)/flush.f
