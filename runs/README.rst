@@ -98,6 +98,36 @@ decided something has a short record beside this file.
      - 0
      - 11,327
      - Route ECO
+   * - M7 pins at the M6 pitch
+     - not committed
+     - GDS
+     - +20.3
+     - 0
+     - +16.9
+     - 6,047 tracks
+     - 0
+     - 11,122
+     - Supply pins on M7
+   * - M7 pins over M5
+     - 0e0734a
+     - GDS
+     - +25.8
+     - 0
+     - +16.4
+     - 5,618 tracks
+     - 0
+     - --
+     - Supply pins on M7
+   * - open-timer slew repair
+     - 5900e2f
+     - GDS
+     - +26.2
+     - 0
+     - +16.4
+     - 5,618 tracks
+     - 0
+     - --
+     - Supply pins on M7
 
 Whole sign-off runs
 -------------------
@@ -165,4 +195,28 @@ placement check.
      - +19.5
      - 1.79%
      - 83,527
+     - Clean rebuild and release
+   * - M7 pins, clean rebuild
+     - b8d7ef8 (clean checkout)
+     - FAIL (electrical, two scan enable pins at 351 and 346 ps)
+     - --
+     - --
+     - --
+     - --
+     - Supply pins on M7
+   * - release 1.1, make signoff with record
+     - 0909f13 (clean checkout)
+     - PASS
+     - +38.9
+     - +15.3
+     - 2.00%
+     - 83,270
+     - Clean rebuild and release
+   * - release 1.1, release bars
+     - 0909f13 (clean checkout)
+     - PASS (release)
+     - +38.9
+     - +15.3
+     - 2.00%
+     - 83,270
      - Clean rebuild and release
