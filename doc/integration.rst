@@ -8,9 +8,9 @@ clock, power, reset and test it. The functions behind the ports are in the
 interface specification (fpk_top interface), and the limits quoted are the
 specification's (Lifeline-FPK transmit flit packer).
 
-Unless a figure says otherwise, it comes from the routed layout with the
-route ECO stage, built from commit 05b6f3a. Later commits up to the release
-build the same netlist and the same DEF. Each figure names the make target
+Unless a figure says otherwise, it comes from the routed layout with M7
+supply pins and the route ECO stage, built from commit 0909f13 in a clean
+checkout (release 1.1). Each figure names the make target
 or sign-off run that made it, so after a layout change the figures are
 refreshed by running that target again. The views for the parent are
 written by ``make handoff`` into ``build/handoff`` (Hand-off views).
@@ -22,7 +22,7 @@ The die is 183.546 x 238.680 um, with the core 1.08 um inside it on every
 side (181.386 x 236.520 um). It was sized from the synthesized cells, every
 flop counted at its scan twin's area, and the macros at 62% of the core with
 a height of 1.3 times the width (specification, Floorplan). Signals route on
-M2 to M7. The block's supply pins are its M6 straps.
+M2 to M7. The block's supply pins are its M7 straps (Power).
 
 Pins sit at the die boundary on M4 on the west and east edges and on M5 on
 the north and south edges. Their order is set by ``flow/pin_order.cfg`` and
@@ -121,18 +121,18 @@ and FF the fast one.
 ============  ========  ======  =====  ======  ======  ======  =====  ======
 Clock         Mode      Corner  Root   Min     Max     Mean    Skew   Sinks
 ============  ========  ======  =====  ======  ======  ======  =====  ======
-core_clk      both      SS      --     278.6   305.0   287.9   26.5   6,396
-core_clk      both      FF      --     175.1   192.9   183.4   17.9   6,396
-tx_clk        func_64g  SS      87.2   187.1   198.0   189.8   10.9   1,076
-tx_clk        func_64g  FF      50.4   114.1   124.5   117.8   10.4   1,076
-tx_clk        func_32g  SS      224.6  324.4   335.4   327.2   10.9   1,076
-tx_clk        func_32g  FF      126.2  189.9   200.4   193.6   10.4   1,076
-pclk          both      SS      --     44.3    45.1    44.9    0.8    10
-pclk          both      FF      --     25.6    26.5    26.2    0.9    10
-pclk_div2     both      SS      182.1  183.7   183.7   183.7   0.0    1
-pclk_div2     both      FF      101.2  102.8   102.8   102.8   0.0    1
-cfg_clk       both      SS      --     131.5   134.2   132.9   2.7    49
-cfg_clk       both      FF      --     83.1    85.5    84.1    2.4    49
+core_clk      both      SS      --     264.3   293.4   271.1   29.1   6,396
+core_clk      both      FF      --     165.2   191.3   170.9   26.1   6,396
+tx_clk        func_64g  SS      81.8   177.7   191.9   180.8   14.2   1,076
+tx_clk        func_64g  FF      47.4   109.0   120.4   111.7   11.4   1,076
+tx_clk        func_32g  SS      210.0  305.9   320.1   309.0   14.2   1,076
+tx_clk        func_32g  FF      119.1  180.7   192.1   183.4   11.4   1,076
+pclk          both      SS      --     42.6    44.1    43.7    1.5    10
+pclk          both      FF      --     24.5    26.2    25.8    1.6    10
+pclk_div2     both      SS      173.6  174.7   174.7   174.7   0.0    1
+pclk_div2     both      FF      97.6   98.8    98.8    98.8    0.0    1
+cfg_clk       both      SS      --     173.4   179.8   177.4   6.4    49
+cfg_clk       both      FF      --     113.9   117.1   116.2   3.2    49
 ============  ========  ======  =====  ======  ======  ======  =====  ======
 
 Sinks count register clock pins and macro clock pins (core_clk 6,384 flops
@@ -140,10 +140,10 @@ and 12 macro pins, tx_clk 1,060 flops and 16 macro pins). core_clk, pclk and
 cfg_clk read the same in both functional modes.
 
 Against the specification's budgets at the slow corner, core_clk reaches its
-last sink at 305.0 ps (limit 380 ps) and tx_clk at 335.4 ps at 32 GT/s and
-198.0 ps at 64 GT/s (limit 450 ps). The 32 GT/s figure includes the divider's
+last sink at 293.4 ps (limit 380 ps) and tx_clk at 320.1 ps at 32 GT/s and
+191.9 ps at 64 GT/s (limit 450 ps). The 32 GT/s figure includes the divider's
 clock-to-output and the slow gate ahead of the tx_clk tree, which is why it
-is the larger. Skew is at most 26.5 ps in any domain (limit 60 ps).
+is the larger. Skew is at most 29.1 ps in any domain (limit 60 ps).
 ``make clock-tree`` times func_64g and func_32g only. The scan_clk arrivals
 in scan_shift are not reported by it.
 
@@ -159,11 +159,11 @@ period and a minimum of 0. The data at the pins therefore settle by the
 falling edge of ``pipe_tx_clk`` and hold to the next rising edge, less the
 sign-off slack. The PHY samples them on the falling edge, as the testbench
 does (Verification plan, Readings of the specification). ``make clock-tree``
-does not report the arrival of ``pipe_tx_clk`` at its pin. The hand-off
-sessions time it from the ``pclk`` pin, with the derates, at 212.5 to
-251.8 ps at SS and 133.1 to 156.1 ps at FF in func_64g, and 336.9 to
-395.8 ps at SS and 201.9 to 235.5 ps at FF in func_32g (rising edge, early
-to late). At 32 GT/s that path runs through the divider register, and the
+does not report the arrival of ``pipe_tx_clk`` at its pin. The Liberty
+check (``make liberty-check``) times it from the ``pclk`` pin, with the
+derates, at 206.9 to 244.0 ps at SS and 127.8 to 148.8 ps at FF in func_64g,
+and 321.7 to 378.3 ps at SS and 192.1 to 223.9 ps at FF in func_32g (rising
+edge, early to late). At 32 GT/s that path runs through the divider register, and the
 func_32g timing models carry it as arcs from ``pclk`` of their own (Hand-off
 views). In scan_shift the forwarded clock toggles with scan_clk and is
 timed as data against the core registers.
@@ -177,7 +177,7 @@ The constraints set each budget against the register whose clock arrival,
 midway between early and late, lies nearest the mean of its domain. The parent
 must launch and capture these ports with its own registers clocked at the
 time the block's registers see the clock. Seen from the pin, that is the
-mean in the table above (core_clk 287.9 ps at SS, 183.4 ps at FF). The east
+mean in the table above (core_clk 271.1 ps at SS, 170.9 ps at FF). The east
 outputs count from ``pipe_tx_clk`` at its pin instead.
 
 Timing exceptions
@@ -360,31 +360,35 @@ and drop V7 vias onto the M7 pins wherever it crosses them, at a pitch that
 meets its own share of the drop budget. M7 also carries the block's signals
 between the pairs, so the parent must route nothing on M7 over the block.
 
-Power and drop in the whole sign-off run of the layout of 05b6f3a and in
-``make idle-power`` (two runs of sign-off's power check on the
-routed netlist with extracted parasitics, at the typical corner in func_64g):
+Power and drop in the whole sign-off run of a clean checkout of 0909f13 and
+in ``make idle-power`` of that build (two runs of sign-off's power check on
+the routed netlist with extracted parasitics, at the typical corner in
+func_64g):
 
 ==================================  ==========  ========================================
 Figure                              Value       Run
 ==================================  ==========  ========================================
-Full load, total (workload run)     271.46 mW   whole run and ``make idle-power``
-Full load, standard cells           57.50 mW    ``make idle-power``
-Full load, 28 macros                213.95 mW   ``make idle-power``
-Idle, total (idle run)              115.09 mW   ``make idle-power``
-Idle, standard cells                4.44 mW     ``make idle-power``
+Full load, total (workload run)     271.26 mW   whole run and ``make idle-power``
+Full load, standard cells           57.16 mW    ``make idle-power``
+Full load, 28 macros                214.09 mW   ``make idle-power``
+Idle, total (idle run)              115.12 mW   ``make idle-power``
+Idle, standard cells                4.47 mW     ``make idle-power``
 Idle, 28 macros                     110.65 mW   ``make idle-power``
-Static drop, worst net              1.79%       whole run
-Static drop                         12.5 mV     whole run
+Static drop, worst net              2.00%       whole run
+Static drop                         14.0 mV     whole run
 ==================================  ==========  ========================================
 
 The macro figures are the fake macros' Liberty power plus the specification's
 budget added to each instance: 6 mW for each of the four 256x256 replay
 macros, 2 mW for each of the eight 128x64 staging macros and 1.5 mW for each
-of the sixteen 64x64 FIFO macros, 64 mW in all. The 12.5 mV drop is the
+of the sixteen 64x64 FIFO macros, 64 mW in all. The 14.0 mV drop is the
 block's share of the chip's IR budget (limit 3%). Sign-off's configuration
 sets no ``[power] sources``, so its drop analysis feeds each net over the
-whole length of every M6 supply pin at the ideal voltage. The parent must
-keep the M6 pins at that voltage, and its own drop comes on top.
+whole length of every M7 supply pin at the ideal voltage. The parent must
+keep the M7 pins at that voltage, and its own drop comes on top. With the
+M7 pairs at the M6 pitch instead of over the M5 pairs, the drop was 3.99%,
+because the FIFO macros' current then ran along the M6 straps (run record
+Supply pins on M7).
 
 Scan
 ----
@@ -437,26 +441,26 @@ over the whole window, so the core clock is stopped, while the line-rate
 side sends 1,093 idle flits.
 
 ``make idle-power``, run by ``make signoff`` in a clean checkout of commit
-5543918 on the layout that it built, ends in
+0909f13 on the layout that it built, ends in
 
 ::
 
     run          total mW  macros mW   cells mW
-    workload      271.458    213.954     57.504
-    idle          115.088    110.649      4.439
-    idle standard-cell power 7.7% of the workload's, limit 15%: PASS
+    workload      271.255    214.093     57.162
+    idle          115.116    110.649      4.467
+    idle standard-cell power 7.8% of the workload's, limit 15%: PASS
 
 =========================  ============  ============  =====================
 Figure                     Workload run  Idle run      Run
 =========================  ============  ============  =====================
 Window (ns)                946.2-3382.2  326.2-2326.2  bench figures
-Standard-cell power (mW)   57.50         4.44          ``make idle-power``
-Clock network (mW)         5.99          1.65          ``make idle-power``
-Leakage (mW)               3.81          3.92          ``make idle-power``
-Idle share of workload     --            7.7%          ``make idle-power``
+Standard-cell power (mW)   57.16         4.47          ``make idle-power``
+Clock network (mW)         6.53          1.74          ``make idle-power``
+Leakage (mW)               3.76          3.84          ``make idle-power``
+Idle share of workload     --            7.8%          ``make idle-power``
 =========================  ============  ============  =====================
 
-The idle share is 7.7% against the specification's 15%. Most of the idle
+The idle share is 7.8% against the specification's 15%. Most of the idle
 standard-cell power is leakage.
 
 Rate switch
@@ -473,7 +477,7 @@ each switch with the shortest pulses and the longest low time in the two
 cycles before and the three cycles after the first pulse of the new rate.
 
 The RTL figures below are from the whole sign-off run that ``make signoff``
-made in a clean checkout of commit 5543918 (log ``bench/run.test=rate.log``
+made in a clean checkout of commit 0909f13 (log ``bench/run.test=rate.log``
 in its output folder).
 
 ======  ============  ===========  ==============  =============  =============
@@ -524,7 +528,7 @@ View                           Contents
 =============================  ==============================================
 ``fpk_top.gds``                the block's layout, 183.546 x 238.680 um
 ``fpk_top.lef``                abstract: size, 1,803 pins on their layers and
-                               edges, VDD and VSS on the M6 straps, M1 to M7
+                               edges, VDD and VSS on the M7 straps, M1 to M7
                                blocked over the die
 ``fpk_top_MODE_ss.lib``,       timing model of func_64g, func_32g and
 ``fpk_top_MODE_ff.lib``        scan_shift at SS (0.63 V, 100 C) and FF
@@ -544,7 +548,7 @@ three cells, by name, with the memories' layouts.
 The Liberty models hold setup and hold arcs of every input to its clock,
 clock-to-output arcs, the clock pins with their minimum and maximum tree
 delays, pin capacitances, transition and capacitance limits, the die area and
-the block's leakage at that corner (4.77 mW at SS, 3.72 mW at FF, most of it
+the block's leakage at that corner (4.52 mW at SS, 3.69 mW at FF, most of it
 in the macros). Their check arcs carry the constraints' 5% derates. The
 delay arcs and the clock tree paths are written without them, so the parent
 applies its own derates to those. The models were written from constraints
@@ -567,8 +571,8 @@ an ``sdf_cond``. At zero slew and the constraints' load of 10 fF they read:
 ======  ==========  =========  ==========  =========
 Corner  Rise early  Rise late  Fall early  Fall late
 ======  ==========  =========  ==========  =========
-SS      354.6       376.9      368.4       393.9
-FF      212.5       224.3      217.0       230.9
+SS      338.6       360.3      353.0       378.2
+FF      202.2       213.2      205.6       219.1
 ======  ==========  =========  ==========  =========
 
 Figures are in ps from the rising edge of ``pclk`` at the block's pin. The
@@ -594,8 +598,9 @@ and drivers are the parent's and are not written.
 ``make liberty-check`` times each mode and corner of the routed block and
 compares, for each port group (``mc_``, ``rxl_``, ``pipe_``, ``cfg_``,
 ``scan_``), the worst setup, hold and output delay, and both edges of the
-forwarded clock, early and late, with the model's. They must agree within 1%
-or 0.5 ps. On the layout of 05b6f3a it passes every mode at both corners,
+forwarded clock, early and late, with the model's. Outputs are timed at
+their rising and at their falling edge. They must agree within 1% or 0.5 ps.
+On the layout of 0909f13 it passes every mode at both corners,
 func_64g and func_32g with 20 figures and scan_shift with 16.
 
 Estimates and what was not checked
@@ -608,7 +613,7 @@ Estimates and what was not checked
   fake macros' Liberty power plus the specification's budgets. The power
   check says so in its own notes. Activity comes from a simulation without
   cell delays, so glitch power is left out.
-- The drop figure assumes ideal supply along every M6 pin, and the parent's
+- The drop figure assumes ideal supply along every M7 pin, and the parent's
   own grid is not modelled.
 - Insertion delays are nominal and taken without derates. The scan_clk trees
   in scan_shift and the arrival of ``pipe_tx_clk`` at its pin are not

@@ -646,9 +646,10 @@ the 450 ps are shared between them and the tree.
 Sizes
 -----
 
-``POOL_ENTRIES`` may be set from 8 to 40 and is 40. The routed design then has
-83,527 placed cells, 80,315 of them before the route ECO stage adds its hold
-buffers. As in sign-off, every standard cell is counted except
+``POOL_ENTRIES`` may be set from 8 to 40 and is 40. The routed design of
+release 1.0 had 83,527 placed cells, 80,315 of them before the route ECO stage
+added its hold buffers. That of release 1.1, with the M7 supply pins and the
+ECO stage's slew repair, has 83,270. As in sign-off, every standard cell is counted except
 taps, end caps, fill and decap, and the macros are left out. The pool, the
 slot choice and part of the crossbar follow ``POOL_ENTRIES``. The CRC, the FEC,
 the replay unit and the PIPE side do not.
