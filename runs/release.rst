@@ -1,12 +1,20 @@
 Clean rebuild and release
 =========================
 
-Before the release we rebuilt everything from a clean checkout and ran the
-release bars. Each run started from a new clone with an empty build folder
-and an empty HOME, on this machine.
+Before each release we rebuild everything from a clean checkout and run the
+release bars. Each run starts from a new clone with an empty build folder
+and an empty HOME, on this machine. A tag does not travel with the
+repository, so each release has its section here with its commit, runs and
+results.
+
+Release 1.0
+-----------
+
+Release 1.0 stands on commit 3ee24ce (tag ``v1.0``), with the layout of
+commit 5543918.
 
 Clean rebuild
--------------
+~~~~~~~~~~~~~
 
 ``make signoff`` in a clean checkout of commit 5543918 synthesized the
 design, built the layout with the route ECO stage, wrote the hand-off views,
@@ -49,7 +57,7 @@ so ``make signoff`` ends with exit status 2, on the Liberty check alone,
 which stands in ``signoff/pending``.
 
 CI
---
+~~
 
 ``.ci/run`` in a clean clone of commit 42999e6 passed in 1,229 s (20
 minutes). The own checks of the clean rebuild ran beside it for its first
@@ -59,7 +67,7 @@ is a little shorter. The clock tree, Gray spread and idle power checks moved to
 stage added.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/fpk_top.toml --release`` in the same checkout, on the
 build of the clean rebuild, took 46 minutes (10 GB at most) and ends in
@@ -82,7 +90,106 @@ open item, the Liberty check of func_32g, stands beside this verdict. It
 concerns the func_32g timing model of the hand-off, not the block's own
 timing, which sign-off passes in every mode.
 
-Release 1.0 is tagged ``v1.0`` on the last commit of this record, the
-README's release notes and the pictures of this layout. Every commit after
-5543918 up to it changes only documents and pictures (``git diff --stat
-5543918 v1.0``), so the runs above stand for it.
+Release 1.0 is tagged ``v1.0`` on commit 3ee24ce, with the README's release
+notes and the pictures of this layout. Every commit from 5543918 up to it
+changes only documents and pictures (``git diff --stat 5543918 3ee24ce``),
+so the runs above stand for it. Commit f79495a, after the tag, changed the
+route ECO script (``flow/eco.tcl``), and a rebuild of that stage gave the
+same DEF and netlist byte for byte.
+
+Release 1.1
+-----------
+
+Release 1.1 stands on the layout of commit 0909f13: supply pins on M7 (run
+record Supply pins on M7), the func_32g timing models with the forwarded
+clock's arcs, the route ECO stage with the open-timer slew repair, and the
+Liberty check timing both output edges. Commits after 0909f13 change the
+recorded figures (``runs/signoff.csv``), the scan flush rule of CI, and
+documents.
+
+Clean rebuild
+~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 0909f13, with
+an empty build folder and an empty HOME, took 3,927 s (65 minutes): about
+8 minutes of synthesis and layout (the route ECO stage 4 of them), 2 minutes
+of hand-off views, 42 minutes of sign-off and 14 of own checks. A CI run
+shared the machine with the last 12 minutes of sign-off, and the release run
+below with the own checks' last minute.
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 11 s
+    PASS  electrical   19 of 19 items passed, 804 s
+    PASS  slack        66 of 66 items passed, 807 s
+    PASS  ir           2 of 2 items passed, 1141 s
+    PASS  faults       13 of 13 items passed, 250 s
+    SIGNOFF PASS fpk_top: 30 passed; not applicable: frozen, antenna, levels, record
+
+The record check is not applicable in a run that writes the record; the
+figures went to ``runs/signoff.csv`` (commit bba5129). The views built equal
+the committed ones, and the final DEF equals, byte for byte, the one that
+our working build of the same commit gave. The own checks gave
+
+======================  ================================================
+Check                   Result
+======================  ================================================
+``xcheck``              pass, 680 core cycles, no control output unknown
+``layout-check``        pass, floorplan and placed rules
+``abstract-check``      pass, VDD and VSS each 24 open shapes on M7,
+                        nothing above M7
+``slvt-share``          12.1%, pass
+``scan-flush``          1,048 bits on 16 chains, pass
+``clock-tree``          pass in func_64g and func_32g at both corners
+``gray-spread``         pass, 60.1 ps write and 37.0 ps read at SS
+``idle-power``          7.8% (4.47 of 57.16 mW), pass
+``liberty-check``       pass in every mode at both corners (20, 20 and
+                        16 figures)
+======================  ================================================
+
+and ``make signoff`` ended with exit status 0.
+
+CI
+~~
+
+``.ci/run`` in a clean clone of 0909f13 passed in 1,544 s (26 minutes),
+beside the last 12 minutes of the clean rebuild's sign-off and its own
+checks. It built the same DEF, but its ``build/layout/final.v`` differed
+from the flow's: make had read the scan flush rule before the netlist
+existed, so the rule wrote a netlist of ``6_final.odb``, with the physical
+cells, over ``final.v``, and the scan flush and equivalence ran on that
+copy. The rule now decides when its recipe runs (558d486). ``.ci/run`` in a
+clean clone of 558d486 passed in 1,581 s, beside the release run, with the
+DEF and ``final.v`` of the clean rebuild byte for byte::
+
+    scan flush: PASS, 1048 bits on 16 chains
+    abstract check: PASS, 2 supply pins open on M7, nothing above it
+    equivalence: PASS
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/fpk_top.toml --release`` in the same checkout, on the
+build of the clean rebuild and with the recorded figures of bba5129 in
+``runs/signoff.csv``, took 3,459 s (58 minutes, 8.4 GB at most) beside the CI
+run above, and ends in
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 17 s
+    PASS  faults       15 of 15 items passed, 1325 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS fpk_top: 31 passed; not applicable: frozen, antenna, levels
+
+The two faults planted only at a release were caught: the root clock gate
+tied open (idle standard-cell power 28.9% against the 15% limit) and the
+timing models written without derates (the Liberty check fails func_64g).
+Every figure equals the recorded one. ``signoff/pending`` is empty, so
+nothing stands beside this verdict.
+
+Release 1.1 is tagged ``v1.1`` on the commit that adds this record, the
+README's release notes and the run table. The commits from 0909f13 to it
+change ``runs/signoff.csv``, the scan flush rule of ``tools/checks.mk``
+(which writes no netlist where ``final.v`` exists, as in every run above
+after the layout) and documents (``git diff --stat 0909f13 v1.1``), and the
+CI run of 558d486 built the same DEF and netlist.

@@ -7,37 +7,50 @@ keeps every flit for replay, and sends one 128-byte half per tx_clk cycle to a x
 PIPE TX port at 64 GT/s or 32 GT/s. It is one hardened level in ASAP7, with
 core_clk at 1.05 GHz, 28 SRAM macros and `POOL_ENTRIES` = 40.
 
-**Release 1.0 (tag `v1.0`).** Sign-off gives **SIGNOFF PASS** in all three
-modes (func_64g, func_32g, scan_shift) at both corners, from a clean
-checkout of commit 5543918 with `make signoff` (31 checks passed, planted
-faults included) and with `signoff run --release` (11 of 11 faults caught).
-Every figure below comes from that layout, whose netlist and DEF equal, byte
-for byte, those of the recorded whole run of commit 05b6f3a; the commits
-after 5543918 change only documents. Both results of the hand-back meet
-their targets: idle standard-cell power is 7.7% of full load (limit 15%),
-and the rate switch loses or repeats no half with no `pipe_tx_clk` pulse
-under 500 ps. At the release one own check stayed open in
-`signoff/pending`: the timing model of func_32g had no arc for the forwarded
-clock `pipe_tx_clk`, because the timer's model writer does not follow the
-clock divider. The hand-off now adds those arcs from the block's own timing,
-and `make liberty-check` passes in every mode and corner (Hand-off). The
-release runs are recorded in `runs/release.rst` (Clean rebuild and release).
+**Release 1.1.** Sign-off gives **SIGNOFF PASS** in all three modes
+(func_64g, func_32g, scan_shift) at both corners, from a clean checkout of
+commit 0909f13 with `make signoff SIGNOFF_FLAGS=--record` (30 checks
+passed, 13 of 13 planted faults caught) and with `signoff run --release`
+(15 of 15 faults caught). Every own check passes, and `signoff/pending` is
+empty. Every figure below comes from that build. Changes from release 1.0
+(commit 3ee24ce):
+
+- The block's supply pins are 24 M7 straps per net, one over each M5 pair,
+  so a parent grid on M8 reaches them. The LEF leaves them open on M7 and
+  holds nothing above M7, which `make abstract-check` checks. The static
+  drop is 2.00% against 1.79% with the M6 pins of 1.0, M7 signal wire
+  168,797 um against 168,927 um, and the router leaves no marker in either
+  (`runs/supply_pins.rst`).
+- The func_32g timing models carry the forwarded clock: arcs from `pclk` to
+  `pipe_tx_clk` through the divider, early and late, timed on the block,
+  and the hand-off SDC defines `pipe_tx_clk` as pclk divided by 2.
+  `make liberty-check` passes in every mode and corner, and the row that 1.0
+  left in `signoff/pending` is gone.
+- The route ECO stage also repairs slew, timed in the open timer that
+  sign-off runs, which reads the far end of resistive nets far slower than
+  the router's timer.
+- The equivalence claim says exactly what is proved and by which run
+  (`runs/equivalence.rst`).
+
+Both results of the hand-back meet their targets: idle standard-cell power is
+7.8% of full load (limit 15%), and the rate switch loses or repeats no half
+with no `pipe_tx_clk` pulse under 500 ps. The release runs are recorded in
+`runs/release.rst` (Release 1.1).
 
 ![fpk_top floorplan](doc/floorplan.png)
 
-The floorplan of the routed layout of commit 05b6f3a, drawn by
+The floorplan of the routed layout of commit 0909f13, drawn by
 `make floorplan-picture`: macros by group, standard cells coloured by unit,
 clock roots marked, routing left out. The routed layout with its wires, of
 the same commit, is in `doc/layout.png` (`make layout-picture`).
 
 ## Targets and results
 
-"Whole run" is `signoff run signoff/fpk_top.toml --record` on the routed
-layout built from commit 05b6f3a, which has the route ECO stage; later
-commits build the same netlist and DEF. "Own" is the project's check of the
-same layout (`make own-checks`). Figures marked "estimate" rest on the SRAM
-macros' typical-only timing views or on the fake macros' Liberty power, as
-sign-off notes.
+"Whole run" is the sign-off run of `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout of commit 0909f13, and "own" the project's checks of that
+build (`make own-checks`, which `make signoff` runs after it). Figures
+marked "estimate" rest on the SRAM macros' typical-only timing views or on
+the fake macros' Liberty power, as sign-off notes.
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
@@ -48,32 +61,41 @@ sign-off notes.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | met | whole run |
 | Four-state reset check | no control output unknown | pass | met | own, `make xcheck` |
 | Replay protocol models | no error, no deadlock | pass (3 runs) | met | `make model` |
-| Equivalence of the routed netlist | proved | proved (equiv, rtl) | met | whole run, `make equivalence` |
-| Gate-level bench | all runs pass | 20 of 20 | met | whole run |
+| Equivalence, RTL and routed netlist | proved | 1,062 of 1,062 outputs and 4,540 of 4,540 macro pins, with scan_en = 0 and scan_mode = 0 | met | own, `make equivalence EQUIVALENCE_NETLIST=build/layout/final.v` (CI) |
+| Equivalence, synthesized and routed netlist | proved | 7,507 of 7,507 registers, 1,062 outputs, 4,540 macro inputs | met | whole run, equiv |
 | Clock-domain crossings | every crossing listed and structured | 12 of 12 items | met | whole run |
 | Router markers, DRC, LVS | none | 0, pass, pass | met | whole run |
-| Setup, every mode and corner | not negative | +27.8 ps (func_64g and func_32g, SS, `mc_drs_valid` into the DRS data flops) | met | whole run |
-| Hold, every mode and corner | not negative | +19.5 ps at FF into a replay macro (estimate); +20.6 ps at FF at the PIPE outputs; +51.8 ps at SS | met | whole run |
+| Setup, every mode and corner | not negative | +38.9 ps (func_64g and func_32g, SS, `u_build/b_half_q[746]` into `c_half_q[1021]`) | met | whole run |
+| Hold, every mode and corner | not negative | +15.3 ps at FF (`u_txclk/divider_q` into a scan lockup latch); +21.4 ps at FF at the PIPE outputs; +36.5 ps at SS | met | whole run |
 | Slew and capacitance | within Liberty and 320 ps | 19 of 19 items | met | whole run |
-| Static IR drop | at most 3% | 1.79% (12.5 mV) (estimate) | met | whole run |
-| Power, workload | for the record | 271.46 mW, of which the macros about 214 mW (estimate) | -- | whole run |
+| Static IR drop | at most 3% | 2.00% (14.0 mV) (estimate) | met | whole run |
+| Power, workload | for the record | 271.25 mW, of which the macros about 214 mW (estimate) | -- | whole run |
 | Outline | at most 43,810 um2 | 43,809 um2 (183.546 x 238.680 um) | met | whole run |
-| Placed cells | about 83,500 (specification, measured size) | 83,527 | met | whole run |
-| SLVT share | at most 25% | 17.6% | met | own, `make slvt-share` |
-| Clock skew per domain | 60 ps | core 26, tx 11, pclk 1, cfg 3 ps | met | own, `make clock-tree` |
-| Insertion delay, slow corner | 380 ps core, 450 ps tx | core 305 ps, tx 335 ps (32 GT/s), 198 ps (64 GT/s) | met | own, `make clock-tree` |
-| Gray pointer spread | under 400 ps | 52 ps write, 29 ps read | met | own, `make gray-spread` |
+| Placed cells | about 83,500 (specification, measured size) | 83,270 | met | whole run |
+| Supply pins | reachable from above, nothing above M7 | 24 M7 straps per net, open in the LEF | met | own, `make abstract-check` |
+| SLVT share | at most 25% | 12.1% | met | own, `make slvt-share` |
+| Clock skew per domain | 60 ps | core 29, tx 14, pclk 2, cfg 6 ps | met | own, `make clock-tree` |
+| Insertion delay, slow corner | 380 ps core, 450 ps tx | core 293 ps, tx 320 ps (32 GT/s), 192 ps (64 GT/s) | met | own, `make clock-tree` |
+| Gray pointer spread | under 400 ps | 60 ps write, 37 ps read | met | own, `make gray-spread` |
 | Scan flush, 16 chains | every bit back | 1,048 bits | met | own, `make scan-flush` |
 | Floorplan and scan rules | all hold | pass | met | own, `make layout-check` |
-| Idle power | at most 15% of full load | 7.7% (4.44 of 57.50 mW) | met | own, `make idle-power` |
+| Idle power | at most 15% of full load | 7.8% (4.47 of 57.16 mW) | met | own, `make idle-power` |
 | Rate switch in RTL | no half lost or repeated, no pulse under 500 ps | 5,334 halves, 6 switches, shortest pulses 500 ps | met | whole run, `test=rate` |
-| Liberty models against the block | within 1% or 0.5 ps | every mode and corner passes, `pipe_tx_clk` arcs included | met | own, `make liberty-check` |
-| Planted faults | every fault caught | 11 of 11 (9 in every run, 2 at a release) | met | whole run, faults |
+| Liberty models against the block | within 1% or 0.5 ps | every mode and corner, `pipe_tx_clk` arcs included | met | own, `make liberty-check` |
+| Planted faults | every fault caught | 15 of 15 (13 in every run, 2 at a release) | met | whole run and release run, faults |
 | Sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS | met | whole run |
 
 The Setup row's margin is the SS corner's. Hold at FF into the replay
 macros and setup at the macro pins rest on the macros' typical timing view
 with a 10% derate, so they are estimates.
+
+Sign-off's rtl check, which compares the RTL with the synthesized netlist
+register by register, proves 7,363 of the 7,507 registers and leaves 144 to
+random cycles: the CRC and check bytes of stage C, the FEC's half A
+remainders and the ingress ready flag. The project's own equivalence run
+proves them, on the synthesized and on the routed netlist, at the outputs and
+macro pins (`runs/equivalence.rst`). No check compares the netlists with the
+RTL in scan mode. The scan path is checked by the scan flush alone.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit 11641b6. The one
 change since, in 2fe4631, adds Gray code assertions to `fpk_txfifo`
@@ -90,36 +112,42 @@ per mode (func_64g, func_32g, scan_shift) at SS and FF, the netlist with and
 without physical cells, SPEF at each corner, and an SDC per mode with every
 exception's reason. The LEF and the six Liberty models are committed in
 `views/` (generated by `make views`) and held to the built ones by sign-off.
-In func_32g, where a register divides pclk for `pipe_tx_clk`, the models
-carry the arcs from pclk to that pin through the divider, which
-`flow/handoff/forwarded_clock.tcl` times on the block, and the SDC defines
-the divided clock. The integration notes (`doc/integration.rst`) give the outline and pin
-order, clocks and insertion delays, every exception, resets, power, scan,
-the idle and rate-switch results, and which figures are estimates.
+The LEF gives VDD and VSS as the M7 straps, open on M7, with every signal
+wire of the block on M7 covered. In func_32g, where a register divides pclk
+for `pipe_tx_clk`, the models carry the arcs from pclk to that pin through
+the divider, which `flow/handoff/forwarded_clock.tcl` times on the block,
+and the SDC defines the divided clock. The integration notes
+(`doc/integration.rst`) give the outline and pin order, clocks and insertion
+delays, every exception, resets, power and what the parent's grid must do,
+scan, the idle and rate-switch results, and which figures are estimates.
 
 ## Open items and weaknesses
 
 - Hold at FF and setup at the macro pins rest on the SRAM macros' typical
   timing views, and macro power and the static drop on the fake macros'
   Liberty power. They are estimates until the real memories' views exist.
+- The static drop holds the M7 pins at the ideal voltage. The parent's grid
+  down to them adds its own drop.
 - In RTL simulation the divided clock pclk_div2 is derived from a register,
   so the flop on it (`u_txclk/slow_enable_q`) sees the pclk registers' values
   of the same edge, while the netlist, with hold met, sees those of the edge
   before. The handshake tolerates either, and the gate-level bench passes,
   but the two simulations differ by one pclk cycle there.
 - Own clock and Gray checks time the slow and fast corners only, and
-  `make clock-tree` does not report the scan_clk trees or the arrival of
-  `pipe_tx_clk` at its pin (the hand-off sessions give the latter).
+  `make clock-tree` does not report the scan_clk trees.
 - Only shift is constrained for test. No capture timing or fault coverage
-  has been measured.
+  has been measured, and no check compares the netlists in scan mode.
 - Five mutants survive, explained as equivalent at the ports in the
   Verification plan. The idle run catches neither planted design fault,
   because its idle flit is a constant.
-- The block's supply pins are its M6 straps and M7 carries signals over the
-  whole die, so the parent reaches the pins only where M7 leaves room
-  (integration notes, Power).
+- The forwarded clock arcs of func_32g are timed by the same timer that the
+  Liberty check runs, so there the check shows that they were written and
+  read back as timed.
+- The router's timer reads slew on resistive nets well below the open timer,
+  so the route ECO stage times slew in the open timer, at the cost of three
+  more minutes a build.
 - The route ECO stage leaves the `pipe_tx_clk` output's hold in scan_shift
-  unrepaired, since it is a clock net; sign-off reads it at +32.4 ps at FF.
+  unrepaired, since it is a clock net; sign-off reads it at +59.6 ps at FF.
 
 ## Building
 
@@ -131,10 +159,11 @@ It lints the RTL, runs the sign-off command's function checks (lock, design,
 bench, coverage, mutants), the four-state reset check, synthesis, the layout
 through detailed routing, the route ECO stage and GDS with the floorplan
 rules, the early sign-off on the placed design, the sign-off command's
-routing and slack checks on the routed design, the SLVT share, the scan flush
-and equivalence of the routed netlist with the RTL. From a clean clone of commit 3ee24ce (tag `v1.0`), with
-an empty HOME, `.ci/run` passed in 20 minutes (1,207 s) on this machine,
-and built the released DEF byte for byte.
+routing and slack checks on the routed design, the SLVT share, the scan
+flush, the abstract check and equivalence of the routed netlist with the RTL.
+From a clean clone of commit 558d486, with an empty HOME, `.ci/run` passed
+in 26 minutes (1,581 s) on this machine, beside the release run, and built
+the DEF and netlist of the release byte for byte.
 
 | Target | Result |
 |---|---|
@@ -146,8 +175,9 @@ and built the released DEF byte for byte.
 | `make signoff` | hand-off views, every sign-off check in every mode, then the own checks |
 | `make floorplan-picture`, `make pin-table` | `doc/floorplan.png`, `doc/pins.rst` |
 
-`make signoff` from a clean checkout with an empty build folder took 49
-minutes (commit 5543918) and `signoff run --release` 46 more.
+`make signoff` from a clean checkout with an empty build folder took
+65 minutes (commit 0909f13) and `signoff run --release` 58
+more.
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
 committed files.
@@ -155,7 +185,8 @@ committed files.
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its verdict, SIGNOFF
-PASS, is the only sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Verilator,
+PASS, is the only sign-off), OpenROAD-flow-scripts with the ASAP7 platform
+(its open timer, OpenSTA, also times slew in the route ECO stage), Verilator,
 KLayout's Python module for the floorplan picture, and the synthesis, layout,
 simulation and equivalence tools listed with their versions in the Tools notes in
 `tools/`. Everything that names those tools lives there.
