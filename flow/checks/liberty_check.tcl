@@ -358,19 +358,11 @@ foreach group {mc_ rxl_ pipe_ cfg_ scan_} {
   # through, and rising_edge where a register divides it.
   foreach port $forwarded {
     set clock [dict get $forwarded_clocks $port]
-    with_output_to_variable text { report_clock_properties $clock }
-    if { ![regexp -line "^$clock\\s+\\S+\\s+(\\S+)\\s+(\\S+)" $text -> rise_edge fall_edge] } {
-      error "no waveform of $clock"
-    }
-    with_output_to_variable text { report_arrival -digits 3 [get_ports $port] }
-    if { ![regexp -line "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> rise_early rise_late]
-         || ![regexp -line "\\($clock v\\) r \\S+ f (\\S+):(\\S+)" $text -> fall_early fall_late] } {
-      error "no rising and falling arrival of $clock at $port"
-    }
+    set latency [clock_edge_latency $clock $port]
     set pin [dict get $model_pins $port]
-    foreach kind {late early} {
+    foreach kind {late early} index {1 0} {
       foreach edge {rise fall} name {rising falling} {
-        set timer [expr { [set ${edge}_$kind] - [set ${edge}_edge] }]
+        set timer [lindex [dict get $latency $edge] $index]
         set model {}
         foreach arc [dict get $pin arcs] {
           if { [dict get $arc type] ni {combinational rising_edge} || [dict get $arc related] ni $clock_ports

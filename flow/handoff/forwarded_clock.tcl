@@ -80,24 +80,16 @@ foreach forwarded $forwarded_clocks {
   # Delay arcs of the model are nominal, so the derates are taken off. Both
   # edges of the divided clock follow a rising edge of the source clock.
   unset_timing_derate
-  with_output_to_variable waveform { report_clock_properties $clock }
-  if { ![regexp -line "^$clock\\s+\\S+\\s+(\\S+)\\s+(\\S+)" $waveform -> rise_edge fall_edge] } {
-    error "no waveform of $clock"
-  }
   set tables [dict create]
   foreach slew $slews {
     set_input_transition $slew [get_ports $source]
     set rows [dict create]
     foreach load $loads {
       set_load [expr { $load - $pin_capacitance }] [get_ports $port]
-      with_output_to_variable arrivals { report_arrival -digits 3 [get_ports $port] }
-      if { ![regexp -line "\\($clock \\^\\) r (\\S+):(\\S+)" $arrivals -> rise_early rise_late]
-           || ![regexp -line "\\($clock v\\) r \\S+ f (\\S+):(\\S+)" $arrivals -> fall_early fall_late] } {
-        error "no rising and falling arrival of $clock at $port"
-      }
-      foreach side {early late} limit {min max} {
-        dict lappend rows $side,cell_rise [expr { [set rise_$side] - $rise_edge }]
-        dict lappend rows $side,cell_fall [expr { [set fall_$side] - $fall_edge }]
+      set latency [clock_edge_latency $clock $port]
+      foreach side {early late} index {0 1} limit {min max} {
+        dict lappend rows $side,cell_rise [lindex [dict get $latency rise] $index]
+        dict lappend rows $side,cell_fall [lindex [dict get $latency fall] $index]
         dict lappend rows $side,rise_transition [get_property [get_ports $port] slew_${limit}_rise]
         dict lappend rows $side,fall_transition [get_property [get_ports $port] slew_${limit}_fall]
       }

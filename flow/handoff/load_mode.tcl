@@ -112,3 +112,19 @@ foreach command $::recorded_commands {
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# Arrival of each edge of a clock at a port after the clock's own edge, as
+# {rise {early late} fall {early late}}
+proc clock_edge_latency { clock port } {
+  with_output_to_variable text { report_clock_properties $clock }
+  if { ![regexp -line "^$clock\\s+\\S+\\s+(\\S+)\\s+(\\S+)" $text -> rise_edge fall_edge] } {
+    error "no waveform of $clock"
+  }
+  with_output_to_variable text { report_arrival -digits 3 [get_ports $port] }
+  if { ![regexp -line "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> rise_early rise_late]
+       || ![regexp -line "\\($clock v\\) r \\S+ f (\\S+):(\\S+)" $text -> fall_early fall_late] } {
+    error "no rising and falling arrival of $clock at $port"
+  }
+  dict create rise [list [expr { $rise_early - $rise_edge }] [expr { $rise_late - $rise_edge }]] \
+    fall [list [expr { $fall_early - $fall_edge }] [expr { $fall_late - $fall_edge }]]
+}
