@@ -12,9 +12,10 @@ POPPY ?= poppy
 # SCAN FLUSH
 # The routed netlist is build/layout/final.v. Until it exists, the netlist of the
 # last stage database is written here. The choice is made when the recipe runs,
-# since in a clean build (CI) final.v appears only after make has read this file. The cell models are run-time copies of the
-# kit's, one set for each threshold voltage. No layout file is a prerequisite,
-# because that would let make rebuild the layout.
+# since in a clean build (CI) final.v appears only after make has read this
+# file. The cell models are run-time copies of the kit's, one set for each
+# threshold voltage. No layout file is a prerequisite, because that would let
+# make rebuild the layout.
 SCAN_FLUSH_DIR ?= $(CHECKS_DIR)/scan
 SCAN_FLUSH_DATABASE ?= $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,$(CHECKS_RESULTS)/$(stage).odb)))
 SCAN_FLUSH_WRITTEN = $(if $(SCAN_FLUSH_DATABASE),$(SCAN_FLUSH_DIR)/$(basename $(notdir $(SCAN_FLUSH_DATABASE))).v)
