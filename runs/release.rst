@@ -192,4 +192,8 @@ README's release notes and the run table. The commits from 0909f13 to it
 change ``runs/signoff.csv``, the scan flush rule of ``tools/checks.mk``
 (which writes no netlist where ``final.v`` exists, as in every run above
 after the layout) and documents (``git diff --stat 0909f13 v1.1``), and the
-CI run of 558d486 built the same DEF and netlist.
+CI run of 558d486 built the same DEF and netlist. After the tag, d1b47c6
+moved the parsing of a clock's edge arrivals, which the forwarded clock
+sweep and the Liberty check each had, into one procedure of the mode loader.
+``make handoff`` then rebuilt the six models and three SDCs byte for byte,
+and ``make liberty-check`` printed the same lines.
