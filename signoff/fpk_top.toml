@@ -142,6 +142,13 @@ says = "skew over 60"
 needs = ["build/layout/results/asap7/fpk_top/base/6_final.odb", "build/layout/results/asap7/fpk_top/base/6_final.spef"]
 
 [[fault]]
+name = "macro_clock_open"
+build = "EDIT_INSTANCE=u_txfifo/u_lane3/u_macro EDIT_PIN=wclk make database-edit EDIT_SCRIPT=tests/cases/open_pin.tcl"
+command = "make clock-tree CHECKS_SPEF=build/layout/results/asap7/fpk_top/base/6_final.spef"
+says = "macro clock pins left out"
+needs = ["build/layout/results/asap7/fpk_top/base/6_final.odb", "build/layout/results/asap7/fpk_top/base/6_final.spef"]
+
+[[fault]]
 name = "gray_bit_delayed"
 build = "EDIT_INSTANCE='u_txfifo/u_write_pointer_sync/stage1_q[2]' EDIT_PIN=D EDIT_BUFFERS=24 make database-edit EDIT_SCRIPT=tests/cases/late_pin.tcl"
 command = "make gray-spread CHECKS_SPEF=build/layout/results/asap7/fpk_top/base/6_final.spef"

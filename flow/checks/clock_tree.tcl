@@ -23,20 +23,43 @@ set sinks [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set sinks [get_full_name $pin] [list register $pin]
 }
+
+# A macro's clock pins are those that its Liberty model marks as clock. The
+# timer's is_register_clock holds only for a pin with a clock-to-output arc,
+# which leaves out every write clock.
+set macro_ports [dict create]
+set macro_pins {}
+set unmodeled 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
-  set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
-  foreach pin [get_pins -of_objects $cell] {
-    if { [get_property $pin is_register_clock] } {
-      dict set sinks [get_full_name $pin] [list macro $pin]
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $macro_ports $master] } {
+    if { [llength [get_lib_cells -quiet $master]] == 0 } {
+      puts "FAIL [$inst getName]: no Liberty model of $master"
+      incr unmodeled
+      continue
     }
+    set ports {}
+    foreach port [get_lib_pins -quiet $master/*] {
+      if { [get_property $port is_clock] } {
+        lappend ports [get_name $port]
+      }
+    }
+    dict set macro_ports $master [lsort -unique $ports]
+  }
+  foreach port [dict get $macro_ports $master] {
+    set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]/$port]]
+    lappend macro_pins [list $master/$port [get_full_name $pin]]
+    dict set sinks [get_full_name $pin] [list macro $pin]
   }
 }
 
 set arrivals [dict create]
+set domains [dict create]
 set unclocked 0
+set left_out {}
 dict for {name sink} $sinks {
   lassign $sink kind pin
   set reaching [lmap clock [get_property $pin clocks] { get_name $clock }]
@@ -48,9 +71,14 @@ dict for {name sink} $sinks {
     }
   }
   if { $domain == "" } {
-    incr unclocked
+    if { $kind == "macro" } {
+      lappend left_out $name
+    } else {
+      incr unclocked
+    }
     continue
   }
+  dict set domains $name $domain
   set times [edge_arrivals $pin $domain ^]
   if { [lindex $times 0] == "" } {
     puts "FAIL $name: no rising arrival of $domain"
@@ -64,7 +92,43 @@ dict for {name sink} $sinks {
 # min, max and mean are late arrivals. early is the least early arrival, which
 # falls below min where the timer finds a shorter path into the tree.
 puts "\nclock tree: $check_mode, $check_corner corner, [file tail $::env(CHECK_DATABASE)], parasitics $parasitics"
-puts "clock tree: $unclocked register and macro clock pins reached by no clock of the list"
+puts "clock tree: $unclocked register clock pins reached by no clock of the list"
+
+# MACRO CLOCK PINS
+# Each Liberty clock pin of every macro in the netlist, by the clock that
+# reaches it. One that no clock of the list reaches is in no figure below.
+set macro_clocks {}
+foreach clock $clocks {
+  foreach entry $macro_pins {
+    if { [dict exists $domains [lindex $entry 1]] && [dict get $domains [lindex $entry 1]] == $clock } {
+      lappend macro_clocks $clock
+      break
+    }
+  }
+}
+set columns [concat netlist $macro_clocks none]
+set row_format "%-24s[string repeat { %9s} [llength $columns]]"
+puts [format $row_format "macro pin" {*}$columns]
+set counts [dict create]
+foreach entry $macro_pins {
+  lassign $entry port name
+  set domain [expr { [dict exists $domains $name] ? [dict get $domains $name] : "none" }]
+  dict incr counts "$port netlist"
+  dict incr counts "$port $domain"
+  dict incr counts "all netlist"
+  dict incr counts "all $domain"
+}
+foreach port [concat [lsort -unique [lmap entry $macro_pins { lindex $entry 0 }]] all] {
+  set row {}
+  foreach column $columns {
+    lappend row [expr { [dict exists $counts "$port $column"] ? [dict get $counts "$port $column"] : 0 }]
+  }
+  puts [format $row_format $port {*}$row]
+}
+foreach name [lsort $left_out] {
+  puts "FAIL $name: macro clock pin reached by no clock of the list"
+}
+
 puts [format "%-10s %-8s %6s %6s %8s %8s %8s %8s %8s %8s  %s" \
   clock mode flops macros root min max mean skew early verdict]
 set failures 0
@@ -132,8 +196,18 @@ foreach clock $clocks {
   puts "           earliest [lindex $earliest 0], latest [lindex $latest 0]"
 }
 
+set problems {}
+if { $unmodeled > 0 } {
+  lappend problems "$unmodeled macros without a Liberty model"
+}
+if { [llength $left_out] > 0 } {
+  lappend problems "[llength $left_out] of [llength $macro_pins] macro clock pins left out"
+}
 if { $failures > 0 } {
-  puts "clock tree: FAIL, $failures clocks outside the limits in $check_mode at the $check_corner corner"
+  lappend problems "$failures clocks outside the limits"
+}
+if { [llength $problems] > 0 } {
+  puts "clock tree: FAIL, [join $problems { and }] in $check_mode at the $check_corner corner"
   exit 1
 }
 puts "clock tree: PASS in $check_mode at the $check_corner corner"
