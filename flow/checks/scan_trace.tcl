@@ -34,8 +34,36 @@ proc scan_loads { net } {
   return $loads
 }
 
+# The tree builder buffers the clock ahead of each test clock mux, and repair
+# may clone a mux, so a tree is named by the clock ports that reach its root
+# through buffers, clock gates and the cell that drives the root.
 proc tree_of { inst } {
-  [clock_root [clock_pin $inst]] getName
+  global tree_key_cache
+  set root [clock_root [clock_pin $inst]]
+  set name [$root getName]
+  if { [info exists tree_key_cache($name)] } {
+    return $tree_key_cache($name)
+  }
+  set key {}
+  foreach bterm [$root getBTerms] {
+    lappend key [$bterm getName]
+  }
+  set driver [net_driver $root]
+  if { $key == {} && $driver != "NULL" } {
+    foreach iterm [signal_pins [$driver getInst] INPUT] {
+      set source [clock_root $iterm]
+      if { $source != "NULL" } {
+        foreach bterm [$source getBTerms] {
+          lappend key [$bterm getName]
+        }
+      }
+    }
+  }
+  if { $key == {} } {
+    set key $name
+  }
+  set tree_key_cache($name) [lsort -unique $key]
+  return $tree_key_cache($name)
 }
 
 proc drives_from_port { net port } {

@@ -1,7 +1,10 @@
 # Deliberate test bug: the M7 obstruction covers the whole die again, supply pins included.
+import os
 import re
 
-path = "build/handoff/fpk_top.lef"
+build = os.environ.get("FAULT_BUILD", "build")
+
+path = f"{build}/handoff/fpk_top.lef"
 text = open(path).read()
 size = re.search(r"SIZE (\S+) BY (\S+) ;", text)
 obstruction = re.compile(r"(\n  OBS\n(?:.*\n)*?    LAYER M7 ;\n)(?:     RECT [^\n]*\n)+")

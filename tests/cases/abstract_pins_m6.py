@@ -1,7 +1,10 @@
 # Deliberate test bug: the abstract's supply pins are moved down to M6, as the straps of the first release were.
+import os
 import re
 
-path = "build/handoff/fpk_top.lef"
+build = os.environ.get("FAULT_BUILD", "build")
+
+path = f"{build}/handoff/fpk_top.lef"
 text = open(path).read()
 pin = re.compile(r"(  PIN (VDD|VSS)\n.*?  END \2\n)", re.S)
 moved = 0

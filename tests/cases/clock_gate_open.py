@@ -3,7 +3,9 @@
 import os
 import re
 
-path = "build/layout/final.def"
+build = os.environ.get("FAULT_BUILD", "build")
+
+path = f"{build}/layout/final.def"
 gate = "( u_core_gate/u_cell ENA )"
 with open(path) as source:
     text = source.read()

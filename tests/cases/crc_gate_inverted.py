@@ -2,7 +2,9 @@
 import os
 import re
 
-path = "build/synth/fpk_top.v"
+build = os.environ.get("FAULT_BUILD", "build")
+
+path = f"{build}/synth/fpk_top.v"
 
 with open(path) as source:
     text = source.read()

@@ -1,9 +1,12 @@
 # Deliberate test bug: the func_32g models lose their arcs from pclk to the forwarded
 # clock pipe_tx_clk, as the model writer leaves them.
+import os
 import re
 
+build = os.environ.get("FAULT_BUILD", "build")
+
 for corner in ("ss", "ff"):
-    path = f"build/handoff/fpk_top_func_32g_{corner}.lib"
+    path = f"{build}/handoff/fpk_top_func_32g_{corner}.lib"
     with open(path) as source:
         text = source.read()
     start = text.index('pin("pipe_tx_clk")')

@@ -3,6 +3,9 @@
 # the register's name, up to the suffix that synthesis added, and EDIT_PIN and
 # EDIT_BUFFERS give the pin and the length of the chain.
 set database build/layout/results/asap7/fpk_top/base/6_final.odb
+if { [info exists ::env(FAULT_DATABASE)] } {
+  set database $::env(FAULT_DATABASE)
+}
 read_db $database
 set block [ord::get_db_block]
 

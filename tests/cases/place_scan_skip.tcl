@@ -2,7 +2,10 @@
 # The next flop of the stitch report takes the skipped flop's scan input, and the
 # skipped flop's own is left open.
 set database build/layout/results/asap7/fpk_top/base/3_place.odb
-set report build/layout/reports/asap7/fpk_top/base/scan_chains.txt
+if { [info exists ::env(FAULT_DATABASE)] } {
+  set database $::env(FAULT_DATABASE)
+}
+set report [expr { [info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build" }]/layout/reports/asap7/fpk_top/base/scan_chains.txt
 read_db $database
 set block [ord::get_db_block]
 

@@ -4,8 +4,10 @@
 import os
 import re
 
-netlist = "build/layout/final.v"
-report = "build/layout/reports/asap7/fpk_top/base/scan_chains.txt"
+build = os.environ.get("FAULT_BUILD", "build")
+
+netlist = f"{build}/layout/final.v"
+report = f"{build}/layout/reports/asap7/fpk_top/base/scan_chains.txt"
 
 chain = []
 with open(report) as lines:

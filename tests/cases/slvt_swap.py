@@ -2,7 +2,9 @@
 import os
 import re
 
-path = "build/layout/final.def"
+build = os.environ.get("FAULT_BUILD", "build")
+
+path = f"{build}/layout/final.def"
 rvt = re.compile(r"^(\s*-\s+\S+\s+\S+)_ASAP7_75t_R(\s)")
 physical = re.compile(r"^\s*-\s+\S+\s+(TAPCELL|FILLER|DECAP)")
 

@@ -1,5 +1,8 @@
 # Deliberate test bug: one SRAM macro of the floorplan database is turned by 90 degrees.
 set database build/layout/results/asap7/fpk_top/base/2_floorplan.odb
+if { [info exists ::env(FAULT_DATABASE)] } {
+  set database $::env(FAULT_DATABASE)
+}
 read_db $database
 set block [ord::get_db_block]
 
