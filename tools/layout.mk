@@ -163,12 +163,16 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 
 # FLOORPLAN AND SCAN RULES
 # No layout file is a prerequisite, because that would let make rebuild the
-# layout in a copy whose file dates differ.
+# layout in a copy whose file dates differ. Each entry of LAYOUT_CHECK_STAGES
+# names the rules of a stage and the database that they read.
+LAYOUT_CHECK_STAGES ?= floorplan:2_floorplan place:3_place
+
 .PHONY: layout-check
 layout-check:
-	@for stage in 2_floorplan 3_place; do test -f $(LAYOUT_RESULTS)/$$stage.odb \
-	  || { echo "layout check: no $$stage.odb in $(LAYOUT_RESULTS)"; exit 1; }; done
-	CHECK_STAGE=floorplan CHECK_DATABASE=$(abspath $(LAYOUT_RESULTS)/2_floorplan.odb) \
-	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/checks/layout_rules.tcl) RUN_LOG_NAME_STEM=check_floorplan
-	CHECK_STAGE=place CHECK_DATABASE=$(abspath $(LAYOUT_RESULTS)/3_place.odb) \
-	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/checks/layout_rules.tcl) RUN_LOG_NAME_STEM=check_place
+	@for entry in $(LAYOUT_CHECK_STAGES); do test -f $(LAYOUT_RESULTS)/$${entry#*:}.odb \
+	  || { echo "layout check: no $${entry#*:}.odb in $(LAYOUT_RESULTS)"; exit 1; }; done
+	for entry in $(LAYOUT_CHECK_STAGES); do \
+	  CHECK_STAGE=$${entry%%:*} CHECK_DATABASE=$(abspath $(LAYOUT_RESULTS))/$${entry#*:}.odb \
+	    $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/checks/layout_rules.tcl) RUN_LOG_NAME_STEM=check_$${entry%%:*} \
+	    || exit 1; \
+	done
