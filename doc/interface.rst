@@ -176,8 +176,14 @@ and all four may arrive in the same cycle.
 - ``rxl_nak_seq`` inside the window frees the flits before it and starts a
   replay from it, after the flit in progress. A nak during a replay restarts
   the replay from its number.
-- Numbers outside the window are ignored. An ack and a nak in the same
-  cycle are applied ack first.
+- ``rxl_nak_seq`` equal to next, one past the newest flit, frees every flit
+  and replays nothing, and the next new flit carries SEQ.
+- Numbers outside the window are ignored, and counted in WINDOW_ERRORS. An
+  ack and a nak in the same cycle are applied ack first, and the nak is
+  judged against the window that the ack leaves.
+- After ``core_rst_n`` the window is empty until the first new flit, so
+  every ack and every nak but one of number 0 is ignored. A nak of number 0
+  names next.
 - ``rxl_txack_seq`` is carried, as command ACK, by the next new flit. A later
   request before that flit replaces the number.
 - ``rxl_crd_count`` adds to the credits waiting, which saturate at 65,535.
@@ -260,6 +266,13 @@ address is acknowledged at once.
      - RO
      - 0
      - bits 9:0 next sequence number, bits 25:16 oldest unacknowledged
+   * - 0x01C
+     - WINDOW_ERRORS
+     - RO
+     - 0
+     - bits 15:0 ACK_IGNORED, bits 31:16 NAK_IGNORED: captured acks and
+       naks that the window logic ignored, 16 bits each, wrapping, core
+       domain (new in release 1.2)
 
 Unused bits read as 0.
 
@@ -270,10 +283,18 @@ Access rules
   ``cfg_ack`` for the write is returned only when the load has been taken,
   so a write that arrives during a rate switch waits for it. Writing the
   value already in effect changes nothing on tx_clk.
-- FLIT_COUNT, NAK_COUNT and SEQ_STATE are read through a handshake with the
-  core, which wakes the core clock. The value is sampled on one core_clk edge
-  and held, so a counter read while it increments returns either the value
-  before or the value after that increment, never a mix.
+- FLIT_COUNT, NAK_COUNT, SEQ_STATE and WINDOW_ERRORS are read through a
+  handshake with the core, which wakes the core clock. The value is sampled
+  on one core_clk edge and held, so a counter read while it increments
+  returns either the value before or the value after that increment, never
+  a mix. Both halves of WINDOW_ERRORS come from the same edge.
+- ACK_IGNORED counts each captured ack that is not accepted. NAK_IGNORED
+  counts each captured nak that neither starts a replay nor names next. An
+  ack that is accepted in the same cycle as an accepted nak further on is
+  not counted. A nak inside the range that the same cycle's ack frees is
+  counted. A nak of next is never counted, with an empty window too.
+- WINDOW_ERRORS is cleared by ``core_rst_n`` only. ``tx_rst_n`` and
+  ``cfg_rst_n`` leave it unchanged.
 - RATE_ACTIVE can lag CTRL.RATE by the handshake and the synchronizer.
 - ``cfg_ack`` is low while ``cfg_rst_n`` is asserted. A request cut by
   ``cfg_rst_n`` is not acknowledged and must be repeated. A CTRL write cut by
@@ -307,3 +328,13 @@ In scan_shift, ``scan_mode`` and ``scan_en`` are 1, every flop is clocked by
 ``scan_clk`` and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Scan
 chains are inserted in the layout. In the RTL, ``scan_out`` is 0 and
 ``scan_in`` is unused.
+
+Release 1.2
+-----------
+
+This document describes release 1.2. Against release 1.1 it adds the
+WINDOW_ERRORS register at 0x01C and its counting rules (Register port), and
+it states how acks and naks between ``core_rst_n`` and the first new flit
+are taken (North port), which release 1.1 described as all ignored. Ports,
+timing and every other register are those of release 1.1. In release 1.1,
+0x01C reads as 0.

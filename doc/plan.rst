@@ -399,8 +399,12 @@ fill, the halves in stages B to W and the new half fit in the FIFO. Stage C
 computes new CRCs and check bytes. Replayed flits keep their slots and credit
 field. New flits wait until the last replayed half has been written.
 
-After ``core_rst_n`` the window is empty and every ack or nak is ignored until
-the first drain has completed. The receive link layer must be reset with the
+After ``core_rst_n`` the window is empty, and no new flit is launched until
+the first drain has completed. Until then every ack is outside the window
+and ignored, and so is every nak but one of number 0. That nak names next,
+so it is taken like any nak of next, and the first new flit carries SEQ.
+Release 1.1 described every ack and nak of this interval as ignored, which
+the window logic never did. The receive link layer must be reset with the
 core, so that no ack or nak that the far end sent before the link-layer reset
 reaches ``fpk_top`` after that drain. The replay model (Replay protocol
 models, Rules added) found that such a message, accepted against the new
@@ -411,6 +415,29 @@ also while it already waits for a replay, and to drop SEQ flits numbered
 ahead of E while it waits. The replay model (Replay protocol models,
 Decisions) shows that a receiver that sends only one nak can hang the link
 when the replayed flit is corrupted again.
+
+Ignored acks and naks are counted in WINDOW_ERRORS (new in release 1.2),
+so that a far end whose numbers have drifted out of the window does not
+look like a quiet link. The counts follow the window logic above exactly.
+
+- ACK_IGNORED counts every captured ack that is not accepted, that is, whose
+  number is outside the window.
+- NAK_IGNORED counts every captured nak that neither starts a replay nor
+  names next.
+- With an ack and a nak in one cycle, each is counted on its own terms. An
+  ack accepted together with a nak further on is not counted, although the
+  nak alone would have freed the same flits. A nak inside the range that the
+  same cycle's ack frees is outside the updated window, so it is counted.
+- A nak of next is not counted, also with an empty window, since it forces
+  SEQ on the next new flit.
+- Events during ``core_rst_n`` are not captured, so they are not counted.
+  ``core_rst_n`` clears both counts, and ``tx_rst_n`` and ``cfg_rst_n`` leave
+  them.
+
+Both counts are 16 bits and wrap from 65,535 to 0. They are kept in
+``u_replay`` beside NAK_COUNT, on the gated core clock, which every captured
+event wakes, so events that arrive while the core clock is stopped at idle
+are counted too.
 
 The acknowledgement that the receive side asks for (``rxl_txack_valid``) and
 the credits it returns (``rxl_crd_valid``) are captured on the free clock.
@@ -623,9 +650,9 @@ leave 16.5 um of the core width for the three channels between the replay
 macros, so the channels are 6.5, 6.5 and 3.5 um wide, and their short rows
 get a tap cell at each end.
 
-Signals route on M2 to M7. The grid has M1 and M2 rails, M5 straps at a
-7.824 um pitch (a whole supply pair over the M4 pins of the narrowest macro)
-and M6 straps at 10.752 um. M7 straps over every M5 pair are the block's
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5 straps 0.312 um
+wide at a 7.440 um pitch (a whole supply pair, at that width, within the M4
+pins of the narrowest macro) and M6 straps at 10.752 um. M7 straps over every M5 pair are the block's
 supply pins, on the top signal layer, so that a parent grid on M8 reaches
 them. A hand estimate at a pessimistic 6 uW/um2 gives 0.74% of rail and
 strap drop for the cells and 0.6% more under a 64x64 macro, a third of the
