@@ -19,6 +19,7 @@ all: final
 -include tools/equivalence.mk
 -include tools/handoff.mk
 -include tools/checks.mk
+-include tools/window_errors.mk
 -include flow/checks/slvt_share.mk
 -include flow/checks/idle_power.mk
 -include flow/checks/abstract_check.mk
@@ -44,10 +45,21 @@ early: place
 layout-signoff: final
 	signoff run $(SIGNOFF_CONFIG) --only routing,slack -j 6 --out $(BUILD)/signoff/layout-ci
 
-# The hand-off views, every sign-off check in every mode, then the project's
-# own checks.
+# Release 1.2 is the release 1.1 layout with the WINDOW_ERRORS change. The
+# release 1.1 layout is rebuilt and held to the released one, the change is
+# applied, its hand-off views are written, and then come every sign-off check
+# of the change's configuration in every mode and the own checks on it.
 SIGNOFF_FLAGS ?=
-signoff: final handoff
+signoff: final window-errors-final window-errors-handoff
+	status=0; \
+	$(MAKE) release-1.1-identity || status=1; \
+	signoff run $(WINDOW_ERRORS_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/window_errors || status=1; \
+	$(MAKE) window-errors-own-checks || status=1; \
+	exit $$status
+
+# Release 1.1 alone, as it was signed off.
+.PHONY: signoff-release-1.1
+signoff-release-1.1: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \

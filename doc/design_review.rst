@@ -172,3 +172,35 @@ Verification plan, Runs.
        divided clock.
      - ``make liberty-check`` in every mode and corner, with the planted
        fault that removes the arcs
+   * - R19
+     - The first reading of the WINDOW_ERRORS counts contradicts itself.
+       With oldest 100 and flits 100 to 109 out, an ack of 103 and a nak of
+       105 in one cycle are both accepted, yet the ack changes nothing that
+       the nak alone would not. An empty window at 37 and a nak of 37 only
+       force SEQ.
+     - medium
+     - The counts follow the window logic as built. ACK_IGNORED counts a
+       captured ack that is not accepted, NAK_IGNORED a captured nak that
+       neither starts a replay nor names the next number, and the
+       specification spells out both cases.
+     - bench ``test=window`` (cases A and B, and a nak inside the range that
+       the same cycle's ack frees) on the patched RTL
+   * - R20
+     - After core_rst_n, before the first drain, the release 1.1
+       specification ignores every ack and nak, but the window logic takes a
+       nak of the next number (0 with an empty window) and forces SEQ.
+     - medium
+     - The release 1.2 specification states the built behaviour, and the
+       counter follows it.
+     - bench ``test=window``, reset-interval case, with the counts and the
+       first flit's command checked
+   * - R21
+     - 32 new scan flops on one chain would make its length differ from the
+       others by 32, where the layout check holds them within one, and the
+       scan flush rejects flops missing from the chain report.
+     - medium
+     - Two new flops join each of the 16 chains, between two flops of the
+       core tree or ahead of a chain's first flop, and the chain report is
+       written from the changed database.
+     - ``make window-errors-check-layout-check`` and
+       ``make window-errors-check-scan-flush`` on the changed layout
