@@ -94,7 +94,7 @@ $(WINDOW_ERRORS_RESULTS)/6_1_fill.odb: $(WINDOW_ERRORS_DIR)/netlist_patch.tcl fl
   flow/window_errors/settings.mk $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef
 	rm -rf $(WINDOW_ERRORS_LAYOUT)
 	mkdir -p $(WINDOW_ERRORS_RESULTS) $(WINDOW_ERRORS_REPORTS)
-	cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(WINDOW_ERRORS_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc $(WINDOW_ERRORS_RESULTS)/
 	WINDOW_ERRORS_START=$(abspath $(LAYOUT_RESULTS)) \
 	  WINDOW_ERRORS_START_REPORTS=$(abspath $(LAYOUT_DIR)/reports/asap7/$(TOP)/base) \
 	  WINDOW_ERRORS_PATCH=$(abspath $<) WINDOW_ERRORS_REPORT=$(abspath $(WINDOW_ERRORS_LAYOUT)/change_report.log) \
