@@ -70,10 +70,11 @@ signoff-release-1.1: final handoff
 own-checks: xcheck layout-check abstract-check slvt-share scan-flush clock-tree gray-spread idle-power liberty-check
 
 # CONTINUOUS INTEGRATION
-# The clock tree, Gray spread and idle power checks need only the routed
-# design, which CI builds too, but they run with make signoff, so that CI
-# stays near half an hour.
-ci: lint function xcheck synth final layout-check early layout-signoff slvt-share scan-flush \
+# The function checks run on the patched RTL of release 1.2, and the release
+# 1.1 layout is built and checked as before. The layout change, its sign-off
+# and own checks, and the clock tree, Gray spread and idle power checks run
+# with make signoff, so that CI stays near half an hour.
+ci: lint window-errors-function xcheck synth final layout-check early layout-signoff slvt-share scan-flush \
   $(BUILD)/handoff/$(TOP).lef abstract-check
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/layout/final.v
 

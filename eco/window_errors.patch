@@ -8,6 +8,7 @@ testbench follow. This is a late change to the signed-off release 1.1, so it
 is a patch applied to a copy and an ECO on the routed database.
 
 diff --git a/design.json b/design.json
+diff --git a/design.json b/design.json
 index 0864aef..c5b4304 100644
 --- a/design.json
 +++ b/design.json
@@ -87,17 +88,18 @@ index 52ec8d3..56078d6 100644
          status_acknowledge_q <= 1'b1;
          status_data_q        <= status_value;
 diff --git a/tb/fpk_ref.sv b/tb/fpk_ref.sv
-index d888f94..a7998fc 100644
+index d888f94..d85ff9f 100644
 --- a/tb/fpk_ref.sv
 +++ b/tb/fpk_ref.sv
-@@ -218,6 +218,18 @@ package fpk_ref_pkg;
+@@ -218,6 +218,19 @@ package fpk_ref_pkg;
      // A nak naming the next number is taken, as when the test knows that number is launched or is next
      bit    nak_at_next_taken;
  
 +    // Window errors as WINDOW_ERRORS counts them
 +    bit [15:0] ack_ignored;
 +    bit [15:0] nak_ignored;
-+    longint unjudged_events;        // numbers that the launched but undelivered flits make undecidable
++    int    ack_undecided;           // named a flit that may be launched but not yet sent
++    int    nak_undecided;
 +
 +    // Set by a test that knows every launched flit has been delivered, so next is delivered_next.
 +    // A captured acknowledgement request or credit, or an accepted response, clears it.
@@ -109,7 +111,15 @@ index d888f94..a7998fc 100644
      // Link-layer reset: 0 running, 1 core in reset, 2 released and waiting for an idle flit
      int    epoch_state;
  
-@@ -295,11 +307,13 @@ package fpk_ref_pkg;
+@@ -253,6 +266,7 @@ package fpk_ref_pkg;
+     realtime worst_drs_latency;
+     realtime last_new_flit_time;
+     realtime last_payload_time;
++    realtime last_old_epoch_time;
+     int    last_new_number;
+     bit    trace;
+ 
+@@ -295,11 +309,13 @@ package fpk_ref_pkg;
  
      // WEST SIDE
      function void offer_ndr(bit [47:0] header, realtime when);
@@ -123,17 +133,19 @@ index d888f94..a7998fc 100644
        drs_expected.push_back(header);
        drs_line.push_back(line);
        drs_time.push_back(when);
-@@ -322,6 +336,9 @@ package fpk_ref_pkg;
+@@ -322,6 +338,11 @@ package fpk_ref_pkg;
        discarding = 0;
        credit_floor.delete();
        credit_expiry.delete();
 +      ack_ignored = 0;
 +      nak_ignored = 0;
++      ack_undecided = 0;
++      nak_undecided = 0;
 +      next_known = 0;
      endfunction
  
      // The far end resets with the core, and flits of the old link are dropped until an idle flit shows the drain.
-@@ -355,17 +372,42 @@ package fpk_ref_pkg;
+@@ -355,17 +376,42 @@ package fpk_ref_pkg;
        return seq_distance(oldest, number) < seq_distance(oldest, delivered_next);
      endfunction
  
@@ -162,13 +174,13 @@ index d888f94..a7998fc 100644
 +        else if (beyond_launched(ack_number, 0))
 +          ack_ignored++;
 +        else
-+          unjudged_events++;
++          ack_undecided++;
 +      end
 +      if (nak_valid && !in_window(nak_number) && nak_number != delivered_next) begin
 +        if (beyond_launched(nak_number, 1))
 +          nak_ignored++;
 +        else
-+          unjudged_events++;
++          nak_undecided++;
 +      end
 +
 +      if (nak_valid && (in_window(nak_number)
@@ -180,7 +192,7 @@ index d888f94..a7998fc 100644
          nak_taken = 1;
          discarding = 1;
          discard_from_received = in_window(nak_number);
-@@ -378,6 +420,8 @@ package fpk_ref_pkg;
+@@ -378,6 +424,8 @@ package fpk_ref_pkg;
          txack_requests.push_back(txack_number);
        if (credit_valid)
          credits_sent += credit_count;
@@ -189,7 +201,11 @@ index d888f94..a7998fc 100644
      endfunction
  
      // EAST SIDE, one half per tx_clk cycle
-@@ -461,6 +505,8 @@ package fpk_ref_pkg;
+@@ -458,9 +506,12 @@ package fpk_ref_pkg;
+ 
+       if (epoch_state != 0) begin
+         old_epoch_flits++;
++        last_old_epoch_time = time_a;
          return;
        end
  
@@ -199,7 +215,7 @@ index d888f94..a7998fc 100644
      endfunction
  
 diff --git a/tb/fpk_tb.sv b/tb/fpk_tb.sv
-index c423ce2..ddeabf6 100644
+index c423ce2..4501e78 100644
 --- a/tb/fpk_tb.sv
 +++ b/tb/fpk_tb.sv
 @@ -25,6 +25,7 @@ module fpk_tb;
@@ -232,18 +248,28 @@ index c423ce2..ddeabf6 100644
    // REGISTER MASTER
    bit cfg_cut = 0;
    bit cfg_ack_last = 0;
-@@ -695,10 +711,21 @@ module fpk_tb;
+@@ -695,10 +711,31 @@ module fpk_tb;
        #2;
    endtask
  
-+  // The counts are judged only where every ack and nak of the run fell clearly inside or outside the window.
++  // An ack or nak that may name a launched flit not yet seen on pipe_tx cannot be judged, so each
++  // count is then held only between the judged count and that plus the undecided events.
 +  task automatic check_window_errors(string what);
++    bit [31:0] value;
 +    wait_core(8);
-+    if (rx.unjudged_events != 0)
-+      bench_error($sformatf("bench: %0d acks or naks named flits that may have been launched but not yet sent, so WINDOW_ERRORS %s cannot be judged",
-+                            rx.unjudged_events, what));
-+    else
-+      cfg_expect(ADDR_WINDOW_ERRORS, {rx.nak_ignored, rx.ack_ignored}, $sformatf("WINDOW_ERRORS %s", what));
++    cfg_read(ADDR_WINDOW_ERRORS, value);
++    if (rx.ack_undecided == 0 && rx.nak_undecided == 0) begin
++      if (value !== {rx.nak_ignored, rx.ack_ignored})
++        bench_error($sformatf("WINDOW_ERRORS %s reads ACK_IGNORED %0d and NAK_IGNORED %0d, the model counts %0d and %0d",
++                              what, value[15:0], value[31:16], rx.ack_ignored, rx.nak_ignored));
++    end else begin
++      $display("note: WINDOW_ERRORS %s held to bounds, %0d acks and %0d naks named flits that may have been launched but not sent",
++               what, rx.ack_undecided, rx.nak_undecided);
++      if (16'(value[15:0] - rx.ack_ignored) > rx.ack_undecided || 16'(value[31:16] - rx.nak_ignored) > rx.nak_undecided)
++        bench_error($sformatf("WINDOW_ERRORS %s reads ACK_IGNORED %0d and NAK_IGNORED %0d, the model allows %0d to %0d and %0d to %0d",
++                              what, value[15:0], value[31:16], rx.ack_ignored, rx.ack_ignored + rx.ack_undecided,
++                              rx.nak_ignored, rx.nak_ignored + rx.nak_undecided));
++    end
 +  endtask
 +
    task automatic finish_run(bit expect_all_delivered = 1);
@@ -254,7 +280,7 @@ index c423ce2..ddeabf6 100644
      if (rx.credits_sent != rx.credits_received)
        bench_error($sformatf("credits returned %0d, sent by the receive side %0d",
                              rx.credits_received, rx.credits_sent));
-@@ -709,6 +736,8 @@ module fpk_tb;
+@@ -709,6 +746,8 @@ module fpk_tb;
               test_name, rx.full_ndr_halves, rx.replay_idle_least);
      $display("run %s: %0d halves checked, %0d rate switches, shortest pipe_tx_clk pulses %0.3f ns high, %0.3f ns low",
               test_name, rx.halves_seen, switch_count, shortest_high, shortest_low);
@@ -263,7 +289,7 @@ index c423ce2..ddeabf6 100644
      if (bench_errors != 0)
        $display("BENCH FAIL %s with %0d errors", test_name, bench_errors);
      else
-@@ -937,6 +966,7 @@ module fpk_tb;
+@@ -937,6 +976,7 @@ module fpk_tb;
      start_up();
      auto_ack = 1;
      north_noise = 1;
@@ -271,7 +297,7 @@ index c423ce2..ddeabf6 100644
      for (int phase = 0; phase < 20; phase++) begin
        ndr_percent = levels[rng.range(0, 4)];
        drs_percent = levels[rng.range(0, 4)];
-@@ -958,6 +988,7 @@ module fpk_tb;
+@@ -958,6 +998,7 @@ module fpk_tb;
      if (ndr_stalled_cycles == 0)
        bench_error("the NDR port never pushed back");
      north_noise = 0;
@@ -279,7 +305,7 @@ index c423ce2..ddeabf6 100644
  
      // pool fill behind a full window
      quiesce(6000);
-@@ -1171,6 +1202,7 @@ module fpk_tb;
+@@ -1171,6 +1212,7 @@ module fpk_tb;
      start_up();
      auto_ack = 1;
      north_noise = 1;
@@ -287,7 +313,7 @@ index c423ce2..ddeabf6 100644
      drs_percent = 100;
      ndr_percent = 30;
      wait_ns(400);
-@@ -1230,6 +1262,7 @@ module fpk_tb;
+@@ -1230,6 +1272,7 @@ module fpk_tb;
      rate_write(0);
      rate_settle(0, 400);
      north_noise = 0;
@@ -295,7 +321,7 @@ index c423ce2..ddeabf6 100644
      finish_run();
    endtask
  
-@@ -1507,6 +1540,7 @@ module fpk_tb;
+@@ -1507,6 +1550,7 @@ module fpk_tb;
      start_up();
      auto_ack = 1;
      north_noise = 0;
@@ -303,7 +329,7 @@ index c423ce2..ddeabf6 100644
      for (int trial = 0; trial < 12; trial++) begin
        int kind = trial % 3;
        int step = trial / 3;
-@@ -1536,6 +1570,8 @@ module fpk_tb;
+@@ -1536,6 +1580,8 @@ module fpk_tb;
        auto_ack = 1;
        wait_ns(200);
      end
@@ -312,7 +338,7 @@ index c423ce2..ddeabf6 100644
      finish_run();
    endtask
  
-@@ -1553,9 +1589,10 @@ module fpk_tb;
+@@ -1553,9 +1599,10 @@ module fpk_tb;
      cfg_expect(ADDR_FLIT_COUNT, 0, "FLIT_COUNT reset value");
      cfg_expect(ADDR_NAK_COUNT, 0, "NAK_COUNT reset value");
      cfg_expect(ADDR_SEQ_STATE, 0, "SEQ_STATE reset value");
@@ -324,7 +350,7 @@ index c423ce2..ddeabf6 100644
        foreach (unmapped[i]) begin
          cfg_write(unmapped[i], 32'hFFFF_FFFF);
          cfg_expect(unmapped[i], 0, "unmapped address");
-@@ -1565,10 +1602,12 @@ module fpk_tb;
+@@ -1565,10 +1612,12 @@ module fpk_tb;
      cfg_write(ADDR_STATUS, 32'hFFFF_FFFF);
      cfg_write(ADDR_FLIT_COUNT, 32'hFFFF_FFFF);
      cfg_write(ADDR_SEQ_STATE, 32'hFFFF_FFFF);
@@ -337,7 +363,7 @@ index c423ce2..ddeabf6 100644
      cfg_write(ADDR_CTRL, 32'hFFFF_FFFE);
      cfg_expect(ADDR_CTRL, 0, "CTRL after writing all ones but RATE");
      wait_ns(100);
-@@ -1643,6 +1682,280 @@ module fpk_tb;
+@@ -1643,6 +1692,335 @@ module fpk_tb;
      finish_run(0);
    endtask
  
@@ -420,6 +446,20 @@ index c423ce2..ddeabf6 100644
 +                            what, header[3:2] == 0 ? "SEQ" : "ACK", header[15:6], number));
 +  endtask
 +
++  // The whole header is compared, so SEQ 0 is 0001
++  task automatic first_header_expect(bit [15:0] expected, string what);
++    realtime start = $realtime;
++    while (rx.payload_headers.size() == 0) begin
++      #1;
++      if ($realtime - start > 400) begin
++        bench_error($sformatf("%s: no flit within 400 ns", what));
++        return;
++      end
++    end
++    if (rx.payload_headers[0] != expected)
++      bench_error($sformatf("%s has header %04h, expected %04h", what, rx.payload_headers[0], expected));
++  endtask
++
 +  task automatic flits_expect(int first, int count, string what);
 +    if (rx.payload_headers.size() != count)
 +      bench_error($sformatf("%s: %0d flits sent, expected %0d", what, rx.payload_headers.size(), count));
@@ -433,7 +473,7 @@ index c423ce2..ddeabf6 100644
 +    bit [31:0] value, naks_before;
 +    bit [15:0] offset, low_ack, high_ack;
 +    int number, reads;
-+    realtime ready_time;
++    realtime ready_time, events_time;
 +    start_up();
 +    auto_ack = 0;
 +    rx.log_headers = 1;
@@ -465,6 +505,7 @@ index c423ce2..ddeabf6 100644
 +    expect_seq_flit(number, "ack of the oldest flit with nak of next");
 +    settle_link();
 +    seq_expect(number, rx.delivered_next, "after an ack with a nak of next");
++    cfg_expect(ADDR_NAK_COUNT, 0, "NAK_COUNT after naks of next, which start no replay");
 +
 +    // flits 100 to 109 unacknowledged
 +    send_ack(last_received());
@@ -517,8 +558,9 @@ index c423ce2..ddeabf6 100644
 +    window_expect(4, 4, "after writes");
 +
 +    // Both counts rise every cycle up to 65,535 while the register is read. Each read must show one
-+    // edge, where the counts differ by their difference before the run.
-+    offset = rx.ack_ignored - rx.nak_ignored;
++    // edge, where the counts differ as they did before the run.
++    cfg_read(ADDR_WINDOW_ERRORS, value);
++    offset = value[15:0] - value[31:16];
 +    for (int i = 0; i < 65535 - 4; i++)
 +      north_queue.push_back(window_event(1, 500, 1, 600));
 +    wait_core(20);
@@ -549,6 +591,15 @@ index c423ce2..ddeabf6 100644
 +    north_send(window_event(1, 502, 1, 602));
 +    north_send(window_event(0, 0, 1, 603));
 +    window_expect(2, 3, "before the resets");
++
++    // word decode with both counts set and unequal
++    for (int address = 12'h01D; address <= 12'h01F; address++)
++      cfg_expect(12'(address), {16'd3, 16'd2}, "WINDOW_ERRORS with address bits 1:0 set");
++    for (int address = 12'h020; address < 12'h040; address += 4)
++      cfg_expect(12'(address), 0, "unmapped address with WINDOW_ERRORS set");
++    for (int bit_index = 6; bit_index < 12; bit_index++)
++      cfg_expect(12'h01C | (12'd1 << bit_index), 0, "unmapped alias of WINDOW_ERRORS");
++
 +    pulse_tx_reset(TX_RESET_MIN);
 +    wait_framed(200);
 +    wait_ns(100);
@@ -557,44 +608,74 @@ index c423ce2..ddeabf6 100644
 +    wait_ns(50);
 +    window_expect(2, 3, "after cfg_rst_n alone");
 +
-+    // core_rst_n alone, with events during it that must not be captured
++    // core_rst_n alone, with events all through it and a read raised during it
 +    fork
 +      pulse_core_reset(CORE_RESET_MIN + 30);
 +      begin
++        realtime fall;
++        int count = 0;
 +        wait (!core_rst_n);
-+        for (int i = 0; i < 24; i++)
-+          north_queue.push_back(window_event(1, 5 + i, 1, (i % 2) ? 0 : 9));
++        fall = $realtime;
++        while ($realtime - fall < CORE_RESET_MIN + 30 - 5) begin
++          north_queue.push_back(window_event(1, 5 + count, 1, (count % 2) ? 0 : 9));
++          count++;
++          @(posedge core_clk);
++        end
++      end
++      begin
++        wait (!core_rst_n);
++        cfg_expect(ADDR_WINDOW_ERRORS, 0, "WINDOW_ERRORS read raised during core_rst_n");
 +      end
 +    join
 +    if (north_queue.size() != 0)
 +      bench_error("bench: events meant for the core reset were still queued at its release");
++    window_expect(0, 0, "after core_rst_n with events during it");
 +
-+    // Straight after the reset, before the first drain can complete: the window is empty, a nak of 0
-+    // names next, and the first new flit must be SEQ 0.
-+    while (mc_ndr_ready !== 1'b1)
++    // Without a nak after the reset, the first new flit carries the requested ACK, so the case below
++    // shows a nak of 0 and not the reset forcing SEQ.
++    rx.payload_headers.delete();
++    send_txack(300);
++    first_header_expect({10'd300, 6'b000101}, "first new flit after core_rst_n with no nak");
++    settle_link();
++
++    // At 32 GT/s under load the FIFO still holds flits at the core reset. The tx side finishes the flit
++    // it is reading before it starts the first drain, and drain_done must then cross back to the core,
++    // so an old flit that starts after the nak shows that the nak came before the first drain.
++    rate_write(1);
++    rate_settle(1, 400);
++    auto_ack = 1;
++    drs_percent = 100;
++    ndr_percent = 50;
++    wait_ns(300);
++    stop_traffic();
++    auto_ack = 0;
++    wait_ns(0.5);
++    pulse_core_reset(CORE_RESET_MIN);
++    do begin
 +      @(posedge core_clk);
++      #0.1;
++    end while (mc_ndr_ready !== 1'b1);
 +    ready_time = $realtime;
 +    rx.next_known = 1;
 +    rx.payload_headers.delete();
-+    north_queue.push_back(window_event(1, 0, 0, 0));
-+    north_queue.push_back(window_event(0, 0, 1, 0));
-+    north_queue.push_back(window_event(1, 700, 1, 5));
-+    begin
-+      north_event_t request = '0;
-+      request.txack_valid = 1;
-+      request.txack_seq = 10'd300;
-+      north_queue.push_back(request);
-+    end
-+    window_expect(2, 1, "acks 0 and 700 and naks 0 and 5 after core_rst_n");
-+    wait_discard_end(1000, "nak 0 after core_rst_n");
++    north_queue.push_back(window_event(1, 700, 1, 0));
++    @(posedge core_clk);
++    @(posedge core_clk);
++    events_time = $realtime;
++    north_queue.push_back(window_event(1, 0, 1, 5));
++    window_expect(2, 1, "ack 700 with nak 0, then ack 0 with nak 5, before the first drain");
++    if (rx.last_old_epoch_time <= events_time)
++      bench_error($sformatf("bench: no flit queued before core_rst_n started after nak 0 (the last %0.3f ns before it), so the nak may have followed the first drain",
++                            events_time - rx.last_old_epoch_time));
++    send_txack(300);
++    first_header_expect(16'h0001, "first new flit after core_rst_n and nak 0");
++    wait_discard_end(1000, "nak 0 before the first drain");
 +    settle_link();
-+    if (rx.payload_headers.size() == 0)
-+      bench_error("no new flit after the acknowledgement request that followed core_rst_n");
-+    else if (rx.payload_headers[0] != 16'h0001)
-+      bench_error($sformatf("first new flit after core_rst_n and nak 0 has header %04h, expected SEQ 0 (0001)",
-+                            rx.payload_headers[0]));
-+    $display("window: first new flit after core_rst_n %0.3f ns after west ready", rx.discard_end_time - ready_time);
++    $display("window: nak 0 %0.3f ns after west ready, last queued flit %0.3f ns after the nak",
++             events_time - ready_time, rx.last_old_epoch_time - events_time);
 +    seq_expect(0, rx.delivered_next, "after the first flits following core_rst_n");
++    rate_write(0);
++    rate_settle(0, 400);
 +
 +    // events with the core clock stopped at idle
 +    settle_link();
@@ -618,7 +699,7 @@ index c423ce2..ddeabf6 100644
    // MAIN
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1653,6 +1966,7 @@ module fpk_tb;
+@@ -1653,6 +2031,7 @@ module fpk_tb;
        core_period = 0.952;
      void'($value$plusargs("pool_entries=%d", pool_entries));
      rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name[0]));
@@ -626,7 +707,7 @@ index c423ce2..ddeabf6 100644
      rx = new();
      rx.core_period = core_period;
      $display("run %s seed %0d core_clk %0.3f ns", test_name, seed, core_period);
-@@ -1667,6 +1981,7 @@ module fpk_tb;
+@@ -1667,6 +2046,7 @@ module fpk_tb;
        "cdc":      begin run_limit = 16000; test_cdc(); end
        "regs":     begin run_limit = 20000; test_regs(); end
        "idle":     begin run_limit = 5000;  test_idle(); end

@@ -36,23 +36,23 @@ From ``flow/window_errors/def_changes.py`` on the two final DEFs:
 =====================  ========
 Figure                 Change
 =====================  ========
-Cells added            393 (289 of the patch, of which 32 scan flops, and 104 repair buffers and gates)
+Cells added            395 (289 of the patch, of which 32 scan flops, and 106 repair buffers and gates)
 Cells removed          186 (dead gates and the hold buffers on them)
 1.1 cells moved        0
 1.1 cells resized      0
-Nets with new wires    911 (677 that the change's own count gives as routed again, the rest new nets of repair)
+Nets with new wires    883 by the DEF (675 by the change's own count of nets whose pins or cells changed)
 Router markers         0
 =====================  ========
 
 =====  =============  ============  ========
 Layer  1.1 wire (um)  1.2 wire (um) Added
 =====  =============  ============  ========
-M2     131,392        132,032       640
-M3     235,835        237,679       1,844
-M4     213,014        214,809       1,795
-M5     264,262        267,689       3,426
-M6     220,605        222,523       1,918
-M7     168,797        170,501       1,704
+M2     131,392        132,036       643
+M3     235,835        237,689       1,854
+M4     213,014        214,697       1,683
+M5     264,262        267,473       3,211
+M6     220,605        222,390       1,785
+M7     168,797        170,697       1,900
 =====  =============  ============  ========
 
 About half the added wire is the scan links. The 16 chains are cut from one
@@ -108,12 +108,12 @@ on its own extraction. func_32g reads the same as func_64g.
 ================  ===========  ======================  ======================
 Scene             Slack        1.1, extracted          1.2, repaired
 ================  ===========  ======================  ======================
-func_64g SS       reg / taps   87.5 / 57.7 setup       236.9 / 52.7 setup
-func_64g SS       reg / taps   100.4 / 107.4 hold      119.0 / 113.9 hold
-func_64g FF       reg / taps   567.3 / 410.0 setup     593.0 / 397.1 setup
-func_64g FF       reg / taps   43.3 / 45.3 hold        52.4 / 48.6 hold
-scan_shift SS     reg / taps   101.9 / 107.4 hold      119.0 / 113.9 hold
-scan_shift FF     reg / taps   40.4 / 45.3 hold        44.8 / 48.6 hold
+func_64g SS       reg / taps   87.5 / 57.7 setup       255.2 / 52.7 setup
+func_64g SS       reg / taps   100.4 / 107.4 hold      111.1 / 113.9 hold
+func_64g FF       reg / taps   567.3 / 410.0 setup     585.5 / 397.1 setup
+func_64g FF       reg / taps   43.3 / 45.3 hold        49.0 / 48.6 hold
+scan_shift SS     reg / taps   101.9 / 107.4 hold      119.1 / 113.9 hold
+scan_shift FF     reg / taps   40.4 / 45.3 hold        46.2 / 48.6 hold
 ================  ===========  ======================  ======================
 
 The "registers" columns compare different sets (the 32 counter flops have
@@ -124,7 +124,7 @@ placement (only new cells and touched nets free) fixed it before routing.
 The worst setup slack of the whole design in the same session went from
 26.1 ps to 18.6 ps at SS.
 
-Global route of the 647 touched nets left one gcell edge over its adjusted
+Global route of the 645 touched nets left one gcell edge over its adjusted
 capacity by one track (two new nets of u_replay near x 109 um, y 43 um),
 with free tracks beside it, and the detailed route ended with no marker.
 
@@ -137,6 +137,12 @@ What failed on the way
   path (into ``u_replay/u_buffer_0``) that is met once routed; repair now
   frees only new cells and touched nets.
 - The first fill check counted refilled fill cells as resized.
+- The first complete build passed sign-off's slack check but failed its
+  port buffer item: the netlist patch had cut four cones at the nets of
+  input ports (cfg_addr[2], cfg_addr[4], cfg_req, cfg_we), so new gates met
+  those ports without their buffers. The patch now prefers a cell's output
+  to a port's net of the same function. The figures above are of the build
+  after that fix.
 
 What is left unchecked
 ----------------------

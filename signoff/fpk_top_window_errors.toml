@@ -470,3 +470,11 @@ built = "build/window_errors/handoff/fpk_top.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/window_errors/handoff/*.lib"
+
+# The planted fault of the new logic changes the RTL part of the release 1.2
+# patch, so it reaches the patched copy through its rebuild.
+[[fault]]
+name = "window_errors_nak_of_next_counted"
+patch = "tests/cases/window_errors_nak_of_next.patch"
+build = "rm -rf build/window_errors/src && make window-errors-source"
+fails = "bench"

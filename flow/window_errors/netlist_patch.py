@@ -812,15 +812,16 @@ class PatchBuilder:
         self.old_choice = self.index_old_nets()
 
     def index_old_nets(self):
-        """Best old net per signature: non-buffer driver, then fewest loads, then name."""
+        """Best old net per signature: a cell's output before a port's net, since a port meets
+        logic only through its buffer, then a non-buffer driver, fewest loads and name."""
         candidates = defaultdict(list)
         for net, signature in self.old_value.items():
             if signature is None or net[0] == '<' or self.signatures.rare(signature):
                 continue
             instance, _ = self.old_links.drivers.get(net, (None, None))
             buffered = instance is not None and self.library[self.old.instances[instance][0]].is_buffer()
-            candidates[signature].append((buffered, len(self.old_links.loads.get(net, ())), net))
-        return {signature: min(items)[2] for signature, items in candidates.items()}
+            candidates[signature].append((instance is None, buffered, len(self.old_links.loads.get(net, ())), net))
+        return {signature: min(items)[3] for signature, items in candidates.items()}
 
     def fresh(self, unit, kind):
         while True:
