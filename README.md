@@ -7,6 +7,63 @@ keeps every flit for replay, and sends one 128-byte half per tx_clk cycle to a x
 PIPE TX port at 64 GT/s or 32 GT/s. It is one hardened level in ASAP7, with
 core_clk at 1.05 GHz, 28 SRAM macros and `POOL_ENTRIES` = 40.
 
+**Release 1.2** adds one read-only register, WINDOW_ERRORS at 0x01C, which
+counts the acknowledgements (ACK_IGNORED, bits 15:0) and naks (NAK_IGNORED,
+bits 31:16) that the window logic ignores, so that link bring-up can see a
+far end whose sequence numbers drift out of the window. It is made as a
+functional ECO on the signed-off release 1.1 layout. The release 1.1 RTL,
+constraints and layout scripts are unchanged, and make rebuilds the 1.1
+routed database byte for byte (`make release-1.1-identity`). The RTL, model
+and testbench change is one patch, `eco/window_errors.patch`, which make
+applies to a copy under `build/window_errors/src`; the layout change is
+`flow/window_errors/apply.tcl` on the rebuilt 1.1 database. The
+specification of 1.2 is in `doc/plan.rst` and `doc/interface.rst` (section
+Release 1.2), the review rows R19 to R21 in `doc/design_review.rst`, and the
+layout change's record in `runs/window_errors.rst`.
+
+Status of release 1.2 at commit d648f54. The figures come from one build of
+`make window-errors-final` of that commit's files on this machine, and from the
+runs named in the table:
+
+| Item | Result | Run |
+|---|---|---|
+| Bench on the patched RTL, with the new `test=window` | 11 of 11 runs pass (17 of 17 items) | `make window-errors-function` in a clean clone of d648f54, empty HOME (240 s) |
+| Planted fault in the new logic (a nak of the next number counted) | caught by `test=window` and `test=wake` | bench on the patched copy with `tests/cases/window_errors_nak_of_next.patch` |
+| Coverage and mutants on the patched RTL | 100% lines and branches; mutants 29 of 30 and 17 of 20 in control, none survives in the new logic | same run |
+| Cells | 395 added (289 of the patch, 32 of them scan flops, and 106 of repair), 186 dead gates removed, no 1.1 cell moved or resized | `flow/window_errors/def_changes.py` on the two final DEFs |
+| Router markers | 0 | change's detailed route |
+| Scan | 16 chains of 470 to 471 flops, two new flops on each; layout check and scan flush pass | `make window-errors-check-layout-check`, `window-errors-check-scan-flush` |
+| core_clk tree | 6,416 flops and 36 macro pins, skew 28.8 ps SS and 26.0 ps FF, latest 293.3 ps SS (1.1: 6,384 and 36, 28.9 and 26.0 ps) | `make window-errors-check-clock-tree` |
+| Other own checks on the changed layout | four-state reset, abstract (LEF unchanged), SLVT 12.2%, Gray spread 60.1 ps, idle power 7.8%, Liberty models within 1% or 0.5 ps in every mode and corner: all pass | `make window-errors-own-checks` |
+| Equivalence, routed ECO netlist and patched RTL | proved | `make window-errors-check-equivalence` |
+| Hand-off views | rebuilt from the ECO database; the LEF equals release 1.1's byte for byte, the six Liberty models are new | `make window-errors-handoff` |
+| Sign-off of the ECO configuration | lock, design, bench, coverage, frozen (no 1.1 cell moved, 186 removals listed), rebuilt views, placement, grid, size, structure, crossings, LVS, macros, parasitics, electrical, slack (66 of 66 items, every mode and corner), power and rtl pass; the rest of the run had not ended when this was written | `signoff run signoff/fpk_top_window_errors.toml -j 6` on that build |
+
+What is open in release 1.2:
+
+- Release 1.2 is not signed off yet. The sign-off run of its configuration
+  named above is the only one made; no run with `--record`, no
+  `signoff run --release`, no `make signoff` from a clean checkout and no
+  full CI run of the final commit were made for it, and it carries no tag.
+  `runs/signoff.csv` and `runs/release.rst` still hold release 1.1 alone.
+- The plan asked for each counter-enable tap on the window compare to be one
+  small gate beside its driver. Synthesis of the patched RTL recomputes the
+  accept conditions, so the patch reads 30 nets of the compare through 17
+  gates; the compare's worst path through them lost 5.0 ps at SS in the
+  change's own timing (`runs/window_errors.rst`).
+- The goal on rerouted nets (at most 800, set from the plan before the run)
+  stands against 675 nets by the change's own count and 883 nets with new
+  wires by the DEF, which includes the new nets.
+- Bench weaknesses: events between core_rst_n release and the west port's
+  ready are not tested, the read-during-increment check accepts a bounded
+  range rather than an exact value, and the random runs never place a
+  number at the window's edge (only the directed cases do). With other
+  mutant draws (`--seed 2`) the all-mutants bar fell to 25 of 30, all
+  survivors outside the new logic.
+
+The release 1.1 section below describes the frozen design, whose figures
+are those of its own release.
+
 **Release 1.1.** Sign-off gives **SIGNOFF PASS** in all three modes
 (func_64g, func_32g, scan_shift) at both corners, from a clean checkout of
 commit 0909f13 with `make signoff SIGNOFF_FLAGS=--record` (30 checks
@@ -156,7 +213,8 @@ The test command, which CI runs, is
     make ci
 
 It lints the RTL, runs the sign-off command's function checks (lock, design,
-bench, coverage, mutants), the four-state reset check, synthesis, the layout
+bench, coverage, mutants) of the release 1.2 configuration on the patched
+RTL (`make window-errors-function`), the four-state reset check, synthesis, the layout
 through detailed routing, the route ECO stage and GDS with the floorplan
 rules, the early sign-off on the placed design, the sign-off command's
 routing and slack checks on the routed design, the SLVT share, the scan
@@ -172,7 +230,10 @@ the DEF and netlist of the release byte for byte.
 | `make floorplan` ... `make final` | layout databases, DEF, GDS and netlist in `build/layout/` |
 | `make handoff`, `make views` | hand-off views in `build/handoff/`, committed views in `views/` |
 | `make own-checks` | the project's own checks |
-| `make signoff` | hand-off views, every sign-off check in every mode, then the own checks |
+| `make signoff` | release 1.2: the 1.1 layout rebuilt and held to the release, the change applied, its hand-off views, every sign-off check of `signoff/fpk_top_window_errors.toml` in every mode, then the own checks on the changed design |
+| `make signoff-release-1.1` | release 1.1 alone, as it was signed off |
+| `make window-errors-final` | the change: patched copy, its synthesis, the netlist patch and the changed layout in `build/window_errors/` |
+| `make window-errors-check-NAME` | any own check (`clock-tree`, `scan-flush`, `layout-check`, `equivalence` and the rest) on the changed design |
 | `make floorplan-picture`, `make pin-table` | `doc/floorplan.png`, `doc/pins.rst` |
 
 `make signoff` from a clean checkout with an empty build folder took
