@@ -197,3 +197,24 @@ moved the parsing of a clock's edge arrivals, which the forwarded clock
 sweep and the Liberty check each had, into one procedure of the mode loader.
 ``make handoff`` then rebuilt the six models and three SDCs byte for byte,
 and ``make liberty-check`` printed the same lines.
+
+Release 1.2
+-----------
+
+Release 1.2 (WINDOW_ERRORS as a functional change to the 1.1 layout) has
+no release run yet and no tag. What was run, on commit d648f54 and the
+build of its files in a working checkout, not a clean one:
+
+- ``make release-1.1-identity``: the rebuilt 1.1 final DEF and netlist equal
+  those of the release build.
+- ``make window-errors-function`` in a clean clone with an empty HOME: lock,
+  design, bench (17 of 17 items), coverage and mutants (29 of 30, 17 of 20)
+  pass, in 240 s.
+- ``make window-errors-own-checks`` on the changed layout: every own check
+  passes.
+- ``signoff run signoff/fpk_top_window_errors.toml -j 6`` on the changed
+  layout, without ``--record``. Its results are in the README.
+
+Still to run: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout,
+which rebuilds 1.1, applies the change and signs off its configuration,
+then ``signoff run --release`` on it, and CI on the final commit.
