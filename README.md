@@ -37,7 +37,7 @@ runs named in the table:
 | Other own checks on the changed layout | four-state reset, abstract (LEF unchanged), SLVT 12.2%, Gray spread 60.1 ps, idle power 7.8%, Liberty models within 1% or 0.5 ps in every mode and corner: all pass | `make window-errors-own-checks` |
 | Equivalence, routed ECO netlist and patched RTL | proved | `make window-errors-check-equivalence` |
 | Hand-off views | rebuilt from the ECO database; the LEF equals release 1.1's byte for byte, the six Liberty models are new | `make window-errors-handoff` |
-| Sign-off of the ECO configuration | lock, design, bench, coverage, frozen (no 1.1 cell moved, 186 removals listed), rebuilt views, placement, grid, size, structure, crossings, LVS, macros, parasitics, electrical, slack (66 of 66 items, every mode and corner), power and rtl pass; the rest of the run had not ended when this was written | `signoff run signoff/fpk_top_window_errors.toml -j 6` on that build |
+| Sign-off of the ECO configuration | 30 checks pass: lock, design, bench, coverage, mutants, gatesim, rtl, frozen (no 1.1 cell moved, 186 removals listed), rebuilt views, placement, grid, size, structure, crossings, macros, routing, DRC, LVS, parasitics, electrical, slack (66 of 66 items, every mode and corner), clocks, sdc, constrained, exceptions, power, ir; levels N/A. Two fail and stand in `signoff/pending`: equiv leaves 122 CRC registers of u_build undecided (a 'tool:' row; the own equivalence run proves the netlist), and the goal on rerouted nets is missed (1,134 against at most 800). Faults and record had not ended when this was written | `signoff run signoff/fpk_top_window_errors.toml -j 6` on that build, without `--record` |
 
 What is open in release 1.2:
 
@@ -52,8 +52,16 @@ What is open in release 1.2:
   gates; the compare's worst path through them lost 5.0 ps at SS in the
   change's own timing (`runs/window_errors.rst`).
 - The goal on rerouted nets (at most 800, set from the plan before the run)
-  stands against 675 nets by the change's own count and 883 nets with new
-  wires by the DEF, which includes the new nets.
+  is missed: sign-off counts 1,134, the change's own count of nets whose
+  pins or cells changed is 675, and the DEF has 883 nets with new wires.
+  It stands in `signoff/pending`.
+- Sign-off's equiv check leaves 122 registers of u_build (the CRC and check
+  bytes of stage C) undecided between the patched synthesis and the changed
+  layout, whose u_build keeps the cells of the 1.1 synthesis. It stands in
+  `signoff/pending` as a 'tool:' row; the project's equivalence run
+  (`make window-errors-check-equivalence`) proves the routed netlist of the
+  change equal to the patched RTL at every output and macro pin, with
+  scan_en and scan_mode at 0.
 - Bench weaknesses: events between core_rst_n release and the west port's
   ready are not tested, the read-during-increment check accepts a bounded
   range rather than an exact value, and the random runs never place a
