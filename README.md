@@ -37,7 +37,7 @@ runs named in the table:
 | Other own checks on the changed layout | four-state reset, abstract (LEF unchanged), SLVT 12.2%, Gray spread 60.1 ps, idle power 7.8%, Liberty models within 1% or 0.5 ps in every mode and corner: all pass | `make window-errors-own-checks` |
 | Equivalence, routed ECO netlist and patched RTL | proved | `make window-errors-check-equivalence` |
 | Hand-off views | rebuilt from the ECO database; the LEF equals release 1.1's byte for byte, the six Liberty models are new | `make window-errors-handoff` |
-| Sign-off of the ECO configuration | SIGNOFF FAIL: 28 checks pass, among them lock, design, bench, coverage, mutants, gatesim, rtl, frozen (no 1.1 cell moved, 186 removals listed), rebuilt views, placement, grid, size, structure, crossings, macros, routing, DRC, LVS, parasitics, electrical, slack (66 of 66 items; setup +39.1 ps, hold +15.3 ps), clocks, sdc, constrained, exceptions, power (271.33 mW) and ir; antenna and levels N/A. Failed: equiv (122 CRC registers of u_build undecided, a 'tool:' row in `signoff/pending`; the own equivalence run proves the netlist), goals (1,134 rerouted nets against at most 800, in `signoff/pending`), record (no `--record` run of this configuration yet) and faults (14 of 15: the new fault's file lacked the first line that names it a deliberate test bug, since fixed; see below) | `signoff run signoff/fpk_top_window_errors.toml -j 6` on that build, without `--record` (about 45 minutes) |
+| Sign-off of the ECO configuration | SIGNOFF FAIL: 28 checks pass, among them lock, design, bench, coverage, mutants, gatesim, rtl, frozen (no 1.1 cell moved, 186 removals listed), rebuilt views, placement, grid, size, structure, crossings, macros, routing, DRC, LVS, parasitics, electrical, slack (66 of 66 items; setup +39.1 ps, hold +15.3 ps), clocks, sdc, constrained, exceptions, power (271.33 mW) and ir; antenna and levels N/A. Failed: equiv (122 CRC registers of u_build undecided, a 'tool:' row in `signoff/pending`; the own equivalence run proves the netlist), goals (1,134 rerouted nets against at most 800, in `signoff/pending`), record (no `--record` run of this configuration yet) and faults (14 of 15: the new fault's file lacked the first line that names it a deliberate test bug; with that line, `--only faults` on the same build passes 15 of 15, the new fault caught) | `signoff run signoff/fpk_top_window_errors.toml -j 6` on that build, without `--record` (about 45 minutes) |
 
 What is open in release 1.2:
 
