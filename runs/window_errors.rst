@@ -89,12 +89,12 @@ Own check                Release 1.1           Release 1.2
 Chain lengths            468 to 469            470 to 471 (7,528 flops)
 core_clk sinks           6,384 flops, 36 macro pins   6,416 flops, 36 macro pins
 core_clk skew, SS / FF   28.9 / 26.0 ps        28.8 / 26.0 ps
-core_clk latest, SS      293.4 ps              293.5 ps
+core_clk latest, SS      293.4 ps              293.3 ps
 tx_clk skew, SS / FF     14.1 / 11.4 ps        14.1 / 11.4 ps
 Layout check             pass                  pass (13 of 13, on 6_final)
 Scan flush               pass                  pass, 1,048 bits on 16 chains
 SLVT share               12.1%                 12.2%
-Gray spread (worst)      60 ps write           pass (limit 400 ps)
+Gray spread, SS          60 / 37 ps            60.1 / 37.0 ps (write / read)
 =======================  ====================  ====================
 
 Timing near the change
@@ -144,10 +144,19 @@ What failed on the way
   to a port's net of the same function. The figures above are of the build
   after that fix.
 
+The own checks above ran with ``make window-errors-own-checks`` on this
+build, which also runs the four-state reset check, the abstract check (2
+supply pins open on M7, nothing above), idle power, the Liberty check and
+the equivalence of the routed netlist with the patched RTL. Their results
+are in the README.
+
 What is left unchecked
 ----------------------
 
-- Sign-off of the change's configuration in every check (see the README
-  for the runs made and their results).
-- The idle power, Liberty, abstract and equivalence checks on the change's
-  database, and the hand-off views of release 1.2.
+- The plan asked for each counter-enable tap to be one small gate beside its
+  driver. Synthesis of the patched RTL recomputes the accept conditions, so
+  the patch reads 30 nets of the window compare through 17 gates. Each
+  starts on the driver of one tapped net, but a gate with several tapped
+  inputs can sit beside only one of them.
+- The change was made once on this machine at eight threads. Its
+  repeatability at that count, as the 1.1 flow has shown, was not tested.
