@@ -204,7 +204,6 @@ set window_cone [fanin_cone [[find_inst $window_end] findITerm D]]
 # is placed beside the net's driver.
 set tap_drivers {}
 set tap_of [dict create]
-set existing_nets [dict create]
 foreach entry $patch_connections {
   lassign $entry inst_name pin net_name
   set net [find_net $net_name]
