@@ -40,7 +40,7 @@ Cells added            395 (289 of the patch, of which 32 scan flops, and 106 re
 Cells removed          186 (dead gates and the hold buffers on them)
 1.1 cells moved        0
 1.1 cells resized      0
-Nets with new wires    883 by the DEF (675 by the change's own count of nets whose pins or cells changed)
+Nets rerouted          1,134: 395 new, 186 removed, 280 1.1 nets whose pins changed, 273 1.1 nets with the same pins whose wires moved
 Router markers         0
 =====================  ========
 
@@ -54,6 +54,17 @@ M5     264,262        267,473       3,211
 M6     220,605        222,390       1,785
 M7     168,797        170,697       1,900
 =====  =============  ============  ========
+
+A net counts as rerouted when it is new, removed, or its wiring in the DEF
+differs; sign-off's goal check counts the same 1,134. The change itself
+touches 675 nets (395 new, 280 with new pins). The other 273 are release 1.1
+nets that the detailed router moved to make way for the new wires, which its
+incremental mode allows. The plan's goal of 800 counted about 350 new and
+reconnected nets and as many neighbours; the removed nets and the nets of
+the repair cells make the count 861 before any neighbour moves, so the goal
+is missed by the change itself, and it stands in the pending list. Holding
+the neighbours' wires (routing the touched nets in a scratch session with
+every other net made special) was not tried.
 
 About half the added wire is the scan links. The 16 chains are cut from one
 curve over the die, so a chain's nearest link to the new flops can lie
@@ -158,5 +169,6 @@ What is left unchecked
   the patch reads 30 nets of the window compare through 17 gates. Each
   starts on the driver of one tapped net, but a gate with several tapped
   inputs can sit beside only one of them.
-- The change was made once on this machine at eight threads. Its
-  repeatability at that count, as the 1.1 flow has shown, was not tested.
+- The change was built twice on this machine at eight threads, from the
+  same inputs; the two final DEFs are equal byte for byte. Other thread
+  counts were not tried.

@@ -59,8 +59,8 @@ def main():
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
-    before, _, _, units = read_def(arguments.before)
-    after, _, _, _ = read_def(arguments.after)
+    before, _, _, _, units = read_def(arguments.before)
+    after, _, _, _, _ = read_def(arguments.after)
     with open(arguments.after) as handle:
         die = re.search(r'DIEAREA\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)', handle.read(200000))
     width = int(int(die.group(3)) / units * arguments.scale) + 1

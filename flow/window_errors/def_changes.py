@@ -6,14 +6,17 @@ from collections import defaultdict
 
 COMPONENT = re.compile(r'^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)')
 LAYER_POINTS = re.compile(r'(?:ROUTED|NEW)\s+(\S+)((?:\s+(?:\(\s*[-\d*\s]+\)|\S+))*)')
+CONNECTION = re.compile(r'\(\s*(\S+)\s+(\S+)\s*\)')
 POINT = re.compile(r'\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)')
 
 
 def read_def(path):
-    """Components with master and place, and wire length per layer and per net."""
+    """Components with master and place, wire length per layer, and each net's
+    pins and wiring text."""
     components = {}
     wire = defaultdict(float)
-    net_wire = defaultdict(lambda: defaultdict(float))
+    net_pins = {}
+    net_routing = {}
     units = None
     section = None
     net = None
@@ -45,6 +48,11 @@ def read_def(path):
                     if not head:
                         continue
                     net = head.group(1)
+                    first_option = text.find('+ ')
+                    connections = text[head.end():first_option if first_option >= 0 else len(text)]
+                    net_pins[net] = tuple(sorted(CONNECTION.findall(connections)))
+                    routed = re.search(r'\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)\b', text)
+                    net_routing[net] = ' '.join(text[routed.start():].split()) if routed else ''
                     for segment in re.split(r'\b(?=ROUTED|NEW)\b', text):
                         found = re.match(r'(?:ROUTED|NEW)\s+(\S+)', segment)
                         if not found:
@@ -62,10 +70,9 @@ def read_def(path):
                             length += abs(nx - last[0]) + abs(ny - last[1])
                             last = (nx, ny)
                         wire[layer] += length
-                        net_wire[net][layer] += length
     if units is None:
         sys.exit(f'{path}: no UNITS line')
-    return components, wire, net_wire, units
+    return components, wire, net_pins, net_routing, units
 
 
 def main():
@@ -75,8 +82,8 @@ def main():
     parser.add_argument('--cells', help='file for the names of the added cells, one a line')
     arguments = parser.parse_args()
 
-    before, wire_before, nets_before, units = read_def(arguments.before)
-    after, wire_after, nets_after, units_after = read_def(arguments.after)
+    before, wire_before, pins_before, routing_before, units = read_def(arguments.before)
+    after, wire_after, pins_after, routing_after, units_after = read_def(arguments.after)
     if units != units_after:
         sys.exit('the two DEFs have different units')
 
@@ -89,10 +96,19 @@ def main():
                    and before[name][1:] != after[name][1:])
     resized = sorted(name for name in before if name in after and not fill(name)
                      and before[name][0] != after[name][0])
-    rerouted = sorted(net for net in nets_after
-                      if net not in nets_before or nets_after[net] != nets_before[net])
+    # A net counts as rerouted when it is new, removed, or its wiring text
+    # differs; the nets of both DEFs are split by whether their pins changed.
+    new_nets = [net for net in pins_after if net not in pins_before]
+    removed_nets = [net for net in pins_before if net not in pins_after]
+    kept = [net for net in pins_after if net in pins_before]
+    repinned = [net for net in kept if pins_after[net] != pins_before[net]]
+    rewired = [net for net in kept if routing_after[net] != routing_before[net]]
+    repinned_rewired = [net for net in repinned if routing_after[net] != routing_before[net]]
+    neighbours = [net for net in rewired if pins_after[net] == pins_before[net]]
     print(f'cells added {len(added)}, removed {len(removed)}, moved {len(moved)}, resized {len(resized)}')
-    print(f'nets with new wires {len(rerouted)}')
+    print(f'nets rerouted {len(new_nets) + len(removed_nets) + len(rewired)}: new {len(new_nets)}, '
+          f'removed {len(removed_nets)}, pins changed {len(repinned)} (wiring changed {len(repinned_rewired)}), '
+          f'pins unchanged but wiring changed {len(neighbours)}')
     print(f'{"layer":6} {"before um":>12} {"after um":>12} {"added um":>10}')
     for layer in sorted(set(wire_before) | set(wire_after)):
         first = wire_before[layer] / units
