@@ -201,20 +201,103 @@ and ``make liberty-check`` printed the same lines.
 Release 1.2
 -----------
 
-Release 1.2 (WINDOW_ERRORS as a functional change to the 1.1 layout) has
-no release run yet and no tag. What was run, on commit d648f54 and the
-build of its files in a working checkout, not a clean one:
+Release 1.2 adds WINDOW_ERRORS as a functional change to the routed layout
+of release 1.1 (run record WINDOW_ERRORS change on the release 1.1 layout).
+Its files stand on commit 47bec18; the commits after it add the recorded
+figures (``runs/signoff.csv``, 7a574a4) and documents. Release 1.2 is not
+signed off: the verdict of its configuration is SIGNOFF OPEN, with the two
+rows of ``signoff/pending`` open.
 
-- ``make release-1.1-identity``: the rebuilt 1.1 final DEF and netlist equal
-  those of the release build.
-- ``make window-errors-function`` in a clean clone with an empty HOME: lock,
-  design, bench (17 of 17 items), coverage and mutants (29 of 30, 17 of 20)
-  pass, in 240 s.
-- ``make window-errors-own-checks`` on the changed layout: every own check
-  passes.
-- ``signoff run signoff/fpk_top_window_errors.toml -j 6`` on the changed
-  layout, without ``--record``. Its results are in the README.
+Clean rebuild
+~~~~~~~~~~~~~
 
-Still to run: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout,
-which rebuilds 1.1, applies the change and signs off its configuration,
-then ``signoff run --release`` on it, and CI on the final commit.
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 47bec18,
+with an empty build folder and an empty HOME, took 4,369 s (73 minutes,
+10.2 GB at most in one process): the release 1.1 layout, its identity
+with the release build (``make release-1.1-identity``: final DEF and netlist
+OK), the patched copy and its synthesis, the netlist patch, the layout
+change (about 2 minutes), its hand-off views, the whole sign-off of
+``signoff/fpk_top_window_errors.toml`` (about 36 minutes) and the own
+checks on the changed design. It ran beside the end of a CI run of
+51c06d2. The checkout lay outside the project's parent folder, so the lock
+check had nothing to compare (N/A); the release run below compared it.
+
+::
+
+    PASS  frozen       6 of 6 items passed, 257 s
+    PASS  slack        66 of 66 items passed, 637 s
+    OPEN  equiv        5 of 6 items passed, 1922 s
+    OPEN  goals        7 of 8 items passed, 0 s
+    PASS  faults       15 of 15 items passed, 320 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN fpk_top_window_errors (not signed off): 28 passed; open: equiv, goals; not applicable: lock, antenna, levels, record
+
+The equiv row ('tool:') was tried again here with the same 122 undecided
+registers of u_build; the goal row is the missed bound on rerouted nets
+(1,134 against 800). The figures went to ``runs/signoff.csv`` as
+``fpk_top_window_errors`` rows, beside the release 1.1 rows, which stay as
+they were. The final DEF and netlist of the change equal, byte for byte,
+those of two working builds of the same files. ``make signoff`` ended with
+exit status 0, since an open verdict and passing own checks give no error.
+The own checks gave
+
+======================  ================================================
+Check                   Result
+======================  ================================================
+``xcheck``              pass, 680 core cycles, no control output unknown
+``layout-check``        pass, on 6_final (chains 470 to 471, 7,528 flops)
+``abstract-check``      pass, VDD and VSS each 24 open shapes on M7,
+                        nothing above M7
+``slvt-share``          12.2%, pass
+``scan-flush``          1,048 bits on 16 chains, pass
+``clock-tree``          pass in func_64g and func_32g at both corners;
+                        core_clk 6,416 flops and 36 macro pins, skew
+                        28.8 ps SS and 26.0 ps FF, latest 293.3 ps SS
+``gray-spread``         pass, 60.1 ps write and 37.0 ps read at SS
+``idle-power``          7.8% (4.47 of 57.24 mW), pass
+``liberty-check``       pass in every mode at both corners (20, 20 and
+                        16 figures)
+``equivalence``         pass, routed netlist of the change against the
+                        patched RTL
+======================  ================================================
+
+CI
+~~
+
+``.ci/run`` in a clean clone of 7a574a4 with an empty HOME passed in
+1,514 s (25 minutes), beside the release run below. It ran the function
+checks of the release 1.2 configuration on the patched RTL and built and
+checked the release 1.1 layout, whose DEF and netlist equal those of the
+clean rebuild byte for byte. It leaves out the change's layout, sign-off
+and own checks, which ``make signoff`` runs. An earlier CI run of 51c06d2,
+beside the clean rebuild, passed in 1,708 s.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/fpk_top_window_errors.toml --release`` in the same
+checkout, moved beside the project's parent folder so that the lock is
+compared, on the build of the clean rebuild and with the recorded figures of
+7a574a4 in ``runs/signoff.csv``, took 3,440 s (57 minutes, 11.8 GB at most)
+beside the CI run above, and ends in
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 17 s
+    ERROR equiv        5 of 6 items passed, 1796 s
+    FAIL  goals        7 of 8 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 1452 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF FAIL fpk_top_window_errors (not signed off): 30 passed; failed: equiv, goals; not applicable: antenna, levels
+
+At a release nothing may stand open, so the two rows of
+``signoff/pending`` fail it: the equiv check's 122 undecided registers of
+u_build (a 'tool:' row; the own equivalence run proves the routed netlist
+against the patched RTL) and the goal on rerouted nets (1,134 against at
+most 800). Every other check passes, the two faults planted only at a
+release among the 17 caught, and every figure equals the recorded one.
+
+Release 1.2 is tagged ``v1.2`` on the commit that adds this record, so that
+the delivered files have a name, and the tag's message says that it is not
+signed off and why.

@@ -21,53 +21,74 @@ specification of 1.2 is in `doc/plan.rst` and `doc/interface.rst` (section
 Release 1.2), the review rows R19 to R21 in `doc/design_review.rst`, and the
 layout change's record in `runs/window_errors.rst`.
 
-Status of release 1.2 at commit d648f54. The figures come from one build of
-`make window-errors-final` of that commit's files on this machine, and from the
-runs named in the table:
+Status of release 1.2. Every figure below comes from `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of commit 47bec18 (empty build
+folder and HOME, 4,369 s), which rebuilt release 1.1, applied the change,
+wrote the hand-off views, ran every sign-off check of
+`signoff/fpk_top_window_errors.toml` and then the own checks, and from the
+runs named in the table. Its final DEF and netlist equal, byte for byte,
+those of two working builds of the change. The commits after 47bec18 add
+the recorded figures and documents.
+
+**Release 1.2 is not signed off.** Its sign-off verdict is SIGNOFF OPEN: 28
+checks pass and two stand open in `signoff/pending`, one of them a 'tool:'
+row. `signoff run --release` on the same build ends in SIGNOFF FAIL (30
+passed; equiv and goals fail, since a release allows nothing open). The tag
+`v1.2` names these files and says the same. The release runs are in
+`runs/release.rst` (Release 1.2).
 
 | Item | Result | Run |
 |---|---|---|
-| Bench on the patched RTL, with the new `test=window` | 11 of 11 runs pass (17 of 17 items) | `make window-errors-function` in a clean clone of d648f54, empty HOME (240 s) |
-| Planted fault in the new logic (a nak of the next number counted) | caught by `test=window` and `test=wake` | bench on the patched copy with `tests/cases/window_errors_nak_of_next.patch` |
-| Coverage and mutants on the patched RTL | 100% lines and branches; mutants 29 of 30 and 17 of 20 in control, none survives in the new logic | same run |
-| Cells | 395 added (289 of the patch, 32 of them scan flops, and 106 of repair), 186 dead gates removed, no 1.1 cell moved or resized | `flow/window_errors/def_changes.py` on the two final DEFs |
+| Release 1.1 underneath | the rebuilt 1.1 final DEF and netlist equal the release build's (sha256) | `make release-1.1-identity`, in `make signoff` |
+| Bench on the patched RTL, with the new `test=window` | 17 of 17 items pass | whole run (bench check) |
+| Planted fault in the new logic (a nak of the next number counted) | caught; faults 15 of 15 | whole run (faults check) |
+| Coverage and mutants on the patched RTL | coverage 3 of 3 items; mutants 29 of 30 and 17 of 20 in control, no survivor in the new logic | whole run |
+| Cells | 395 added (289 of the patch, 32 of them scan flops, and 106 of repair), 186 dead gates removed, no 1.1 cell moved or resized | sign-off's frozen check and goals; `flow/window_errors/def_changes.py` on the two final DEFs |
+| Nets rerouted | 1,134 against the goal of at most 800: 395 new, 186 removed, 280 1.1 nets with new pins, 273 1.1 nets moved by the router | goals check; `def_changes.py` |
 | Router markers | 0 | change's detailed route |
-| Scan | 16 chains of 470 to 471 flops, two new flops on each; layout check and scan flush pass | `make window-errors-check-layout-check`, `window-errors-check-scan-flush` |
-| core_clk tree | 6,416 flops and 36 macro pins, skew 28.8 ps SS and 26.0 ps FF, latest 293.3 ps SS (1.1: 6,384 and 36, 28.9 and 26.0 ps) | `make window-errors-check-clock-tree` |
-| Other own checks on the changed layout | four-state reset, abstract (LEF unchanged), SLVT 12.2%, Gray spread 60.1 ps, idle power 7.8%, Liberty models within 1% or 0.5 ps in every mode and corner: all pass | `make window-errors-own-checks` |
-| Equivalence, routed ECO netlist and patched RTL | proved | `make window-errors-check-equivalence` |
-| Hand-off views | rebuilt from the ECO database; the LEF equals release 1.1's byte for byte, the six Liberty models are new | `make window-errors-handoff` |
-| Sign-off of the ECO configuration | SIGNOFF FAIL: 28 checks pass, among them lock, design, bench, coverage, mutants, gatesim, rtl, frozen (no 1.1 cell moved, 186 removals listed), rebuilt views, placement, grid, size, structure, crossings, macros, routing, DRC, LVS, parasitics, electrical, slack (66 of 66 items; setup +39.1 ps, hold +15.3 ps), clocks, sdc, constrained, exceptions, power (271.33 mW) and ir; antenna and levels N/A. Failed: equiv (122 CRC registers of u_build undecided, a 'tool:' row in `signoff/pending`; the own equivalence run proves the netlist), goals (1,134 rerouted nets against at most 800, in `signoff/pending`), record (no `--record` run of this configuration yet) and faults (14 of 15: the new fault's file lacked the first line that names it a deliberate test bug; with that line, `--only faults` on the same build passes 15 of 15, the new fault caught) | `signoff run signoff/fpk_top_window_errors.toml -j 6` on that build, without `--record` (about 45 minutes) |
+| Setup, every mode and corner | +39.1 ps (1.1: +38.9 ps) | whole run (slack, 66 of 66 items) |
+| Hold, every mode and corner | +15.3 ps (1.1: +15.3 ps) | whole run |
+| Power, workload | 271.33 mW (1.1: 271.25 mW), macros about 214 mW (estimate) | whole run |
+| Cell area, placed cells | 11,149 um2; 83,479 placed cells | whole run |
+| Static drop | 2.00% (14.0 mV), as in 1.1 | whole run (ir) |
+| DRC, LVS, routing, grid, electrical, clocks, crossings, structure, frozen, rebuilt views | pass | whole run |
+| Scan | 16 chains of 470 to 471 flops (7,528), two new flops on each; layout check and scan flush (1,048 bits) pass | own checks after the whole run |
+| core_clk tree | 6,416 flops and 36 macro pins, skew 28.8 ps SS and 26.0 ps FF, latest 293.3 ps SS (1.1: 6,384 and 36, 28.9 and 26.0 ps) | own check `clock-tree` |
+| Other own checks | four-state reset (680 core cycles), abstract (LEF unchanged, 2 supply pins open on M7), SLVT 12.2%, Gray spread 60.1 / 37.0 ps SS, idle power 7.8% (4.47 of 57.24 mW), Liberty models within 1% or 0.5 ps in every mode and corner: all pass | own checks |
+| Equivalence, routed ECO netlist and patched RTL | proved (EQUIVALENT, scan_en and scan_mode at 0) | own check `equivalence` |
+| Hand-off views | rebuilt from the ECO database; the LEF equals release 1.1's byte for byte, the six Liberty models are new and equal the committed ones | `make window-errors-handoff`; rebuilt check |
+| CI | passed in 1,514 s: function checks of the release 1.2 configuration on the patched RTL, the release 1.1 layout and its checks (the change's layout is left to `make signoff`) | `.ci/run` in a clean clone of 7a574a4, empty HOME |
 
 What is open in release 1.2:
 
-- Release 1.2 is not signed off yet. The sign-off run of its configuration
-  named above is the only one made; no run with `--record`, no
-  `signoff run --release`, no `make signoff` from a clean checkout and no
-  full CI run of the final commit were made for it, and it carries no tag.
-  `runs/signoff.csv` and `runs/release.rst` still hold release 1.1 alone.
+- The goal on rerouted nets (at most 800, set from the plan before the run)
+  is missed at 1,134, and stands in `signoff/pending`. The change alone
+  needs 861 (new, removed and re-pinned nets); the plan's estimate left out
+  the removed nets and the repair cells' nets. The other 273 are release 1.1
+  nets that the router moved to make way. Holding their wires was not tried.
+- Sign-off's equiv check leaves 122 registers of u_build (the CRC and check
+  bytes of stage C) undecided between the patched synthesis and the changed
+  layout, whose u_build keeps the cells of the 1.1 synthesis. It was tried
+  again in the recorded run with the same result, and stands in
+  `signoff/pending` as a 'tool:' row; the project's equivalence run
+  (`make window-errors-check-equivalence`) proves the routed netlist of the
+  change equal to the patched RTL at every output and macro pin, with
+  scan_en and scan_mode at 0.
 - The plan asked for each counter-enable tap on the window compare to be one
   small gate beside its driver. Synthesis of the patched RTL recomputes the
   accept conditions, so the patch reads 30 nets of the compare through 17
   gates; the compare's worst path through them lost 5.0 ps at SS in the
   change's own timing (`runs/window_errors.rst`).
-- The goal on rerouted nets (at most 800, set from the plan before the run)
-  is missed: sign-off counts 1,134, the change's own count of nets whose
-  pins or cells changed is 675, and the DEF has 883 nets with new wires.
-  It stands in `signoff/pending`.
-- Sign-off's equiv check leaves 122 registers of u_build (the CRC and check
-  bytes of stage C) undecided between the patched synthesis and the changed
-  layout, whose u_build keeps the cells of the 1.1 synthesis. It stands in
-  `signoff/pending` as a 'tool:' row; the project's equivalence run
-  (`make window-errors-check-equivalence`) proves the routed netlist of the
-  change equal to the patched RTL at every output and macro pin, with
-  scan_en and scan_mode at 0.
 - Bench weaknesses: events between core_rst_n release and the west port's
   ready are not tested, the read-during-increment check accepts a bounded
   range rather than an exact value, and the random runs never place a
   number at the window's edge (only the directed cases do). With other
   mutant draws (`--seed 2`) the all-mutants bar fell to 25 of 30, all
   survivors outside the new logic.
+- CI runs the function checks on the patched RTL and the release 1.1
+  layout with its checks; it leaves out the change's layout, its hand-off
+  views, its sign-off and its own checks, and the clock tree, Gray spread
+  and idle power checks, which `make signoff` runs (73 minutes).
 
 The release 1.1 section below describes the frozen design, whose figures
 are those of its own release.
@@ -227,9 +248,12 @@ through detailed routing, the route ECO stage and GDS with the floorplan
 rules, the early sign-off on the placed design, the sign-off command's
 routing and slack checks on the routed design, the SLVT share, the scan
 flush, the abstract check and equivalence of the routed netlist with the RTL.
-From a clean clone of commit 558d486, with an empty HOME, `.ci/run` passed
-in 26 minutes (1,581 s) on this machine, beside the release run, and built
-the DEF and netlist of the release byte for byte.
+From a clean clone of commit 7a574a4, with an empty HOME, `.ci/run` passed
+in 25 minutes (1,514 s) on this machine, beside the release 1.2 release run,
+and built the release 1.1 DEF and netlist byte for byte. CI leaves out the
+release 1.2 layout change, its hand-off views, its sign-off and its own
+checks, and the clock tree, Gray spread and idle power checks: `make
+signoff` runs them (73 minutes from a clean checkout).
 
 | Target | Result |
 |---|---|
