@@ -5,7 +5,6 @@ import sys
 from collections import defaultdict
 
 COMPONENT = re.compile(r'^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)')
-LAYER_POINTS = re.compile(r'(?:ROUTED|NEW)\s+(\S+)((?:\s+(?:\(\s*[-\d*\s]+\)|\S+))*)')
 CONNECTION = re.compile(r'\(\s*(\S+)\s+(\S+)\s*\)')
 POINT = re.compile(r'\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)')
 
@@ -101,10 +100,10 @@ def main():
     new_nets = [net for net in pins_after if net not in pins_before]
     removed_nets = [net for net in pins_before if net not in pins_after]
     kept = [net for net in pins_after if net in pins_before]
-    repinned = [net for net in kept if pins_after[net] != pins_before[net]]
-    rewired = [net for net in kept if routing_after[net] != routing_before[net]]
-    repinned_rewired = [net for net in repinned if routing_after[net] != routing_before[net]]
-    neighbours = [net for net in rewired if pins_after[net] == pins_before[net]]
+    repinned = {net for net in kept if pins_after[net] != pins_before[net]}
+    rewired = {net for net in kept if routing_after[net] != routing_before[net]}
+    repinned_rewired = repinned & rewired
+    neighbours = rewired - repinned
     print(f'cells added {len(added)}, removed {len(removed)}, moved {len(moved)}, resized {len(resized)}')
     print(f'nets rerouted {len(new_nets) + len(removed_nets) + len(rewired)}: new {len(new_nets)}, '
           f'removed {len(removed_nets)}, pins changed {len(repinned)} (wiring changed {len(repinned_rewired)}), '
