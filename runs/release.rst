@@ -219,8 +219,9 @@ OK), the patched copy and its synthesis, the netlist patch, the layout
 change (about 2 minutes), its hand-off views, the whole sign-off of
 ``signoff/fpk_top_window_errors.toml`` (about 36 minutes) and the own
 checks on the changed design. It ran beside the end of a CI run of
-51c06d2. The checkout lay outside the project's parent folder, so the lock
-check had nothing to compare (N/A); the release run below compared it.
+51c06d2. The checkout lay where the lock check finds no locked limits, so that
+check had nothing to compare (N/A); the release run below, from a folder
+where it finds them, compared them and passed.
 
 ::
 
@@ -276,8 +277,8 @@ Release bars
 ~~~~~~~~~~~~
 
 ``signoff run signoff/fpk_top_window_errors.toml --release`` in the same
-checkout, moved beside the project's parent folder so that the lock is
-compared, on the build of the clean rebuild and with the recorded figures of
+checkout, moved to a folder where the lock check finds the locked limits,
+on the build of the clean rebuild and with the recorded figures of
 7a574a4 in ``runs/signoff.csv``, took 3,440 s (57 minutes, 11.8 GB at most)
 beside the CI run above, and ends in
 

@@ -28,7 +28,8 @@ wrote the hand-off views, ran every sign-off check of
 `signoff/fpk_top_window_errors.toml` and then the own checks, and from the
 runs named in the table. Its final DEF and netlist equal, byte for byte,
 those of two working builds of the change. The commits after 47bec18 add
-the recorded figures and documents.
+the recorded figures, documents and a tidy-up of the DEF comparison script
+that prints the same counts (653964a).
 
 **Release 1.2 is not signed off.** Its sign-off verdict is SIGNOFF OPEN: 28
 checks pass and two stand open in `signoff/pending`, one of them a 'tool:'
@@ -55,7 +56,7 @@ passed; equiv and goals fail, since a release allows nothing open). The tag
 | Scan | 16 chains of 470 to 471 flops (7,528), two new flops on each; layout check and scan flush (1,048 bits) pass | own checks after the whole run |
 | core_clk tree | 6,416 flops and 36 macro pins, skew 28.8 ps SS and 26.0 ps FF, latest 293.3 ps SS (1.1: 6,384 and 36, 28.9 and 26.0 ps) | own check `clock-tree` |
 | Other own checks | four-state reset (680 core cycles), abstract (LEF unchanged, 2 supply pins open on M7), SLVT 12.2%, Gray spread 60.1 / 37.0 ps SS, idle power 7.8% (4.47 of 57.24 mW), Liberty models within 1% or 0.5 ps in every mode and corner: all pass | own checks |
-| Equivalence, routed ECO netlist and patched RTL | proved (EQUIVALENT, scan_en and scan_mode at 0) | own check `equivalence` |
+| Equivalence, routed ECO netlist and patched RTL | proved equal, with scan_en and scan_mode at 0 | own check `equivalence` |
 | Hand-off views | rebuilt from the ECO database; the LEF equals release 1.1's byte for byte, the six Liberty models are new and equal the committed ones | `make window-errors-handoff`; rebuilt check |
 | CI | passed in 1,514 s: function checks of the release 1.2 configuration on the patched RTL, the release 1.1 layout and its checks (the change's layout is left to `make signoff`) | `.ci/run` in a clean clone of 7a574a4, empty HOME |
 
