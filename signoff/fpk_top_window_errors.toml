@@ -129,194 +129,9 @@ reason = "the status word is held in the core domain while the acknowledge is hi
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "hold24399",
-  "hold24400",
-  "hold24401",
-  "hold24402",
-  "hold24403",
-  "hold24404",
-  "hold24405",
-  "hold26881",
-  "hold26882",
-  "hold26903",
-  "hold26905",
-  "hold26906",
-  "hold26907",
-  "hold26909",
-  "hold26910",
-  "hold26911",
-  "hold26913",
-  "hold26914",
-  "hold26915",
-  "hold26916",
-  "hold26917",
-  "hold26918",
-  "hold26919",
-  "hold26920",
-  "hold26921",
-  "hold26922",
-  "hold26923",
-  "hold26924",
-  "hold26925",
-  "hold26928",
-  "load_slew14978",
-  "load_slew15010",
-  "load_slew15023",
-  "load_slew15025",
-  "rebuffer10920",
-  "rebuffer15945",
-  "rebuffer15946",
-  "rebuffer4947",
-  "rebuffer4948",
-  "rebuffer4961",
-  "rebuffer4962",
-  "u_regs/_172_",
   "u_regs/_182_",
-  "u_regs/_183_",
-  "u_regs/_189_",
-  "u_regs/_198_",
-  "u_regs/_199_",
-  "u_regs/_201_",
-  "u_regs/_213_",
-  "u_regs/_214_",
-  "u_regs/_215_",
-  "u_regs/_216_",
-  "u_regs/_217_",
-  "u_regs/_218_",
-  "u_regs/_219_",
-  "u_regs/_220_",
-  "u_regs/_221_",
-  "u_regs/_222_",
-  "u_regs/_223_",
-  "u_regs/_224_",
-  "u_regs/_225_",
-  "u_regs/_226_",
-  "u_regs/_227_",
-  "u_regs/_228_",
-  "u_regs/_229_",
-  "u_regs/_230_",
-  "u_regs/_231_",
-  "u_regs/_232_",
-  "u_regs/_233_",
-  "u_regs/_234_",
-  "u_regs/_235_",
-  "u_regs/_236_",
-  "u_regs/_237_",
-  "u_regs/_238_",
-  "u_regs/_239_",
-  "u_regs/_240_",
-  "u_regs/_241_",
-  "u_regs/_242_",
-  "u_regs/_243_",
-  "u_regs/_244_",
-  "u_regs/_245_",
-  "u_regs/_246_",
-  "u_regs/_247_",
-  "u_regs/_253_",
-  "u_regs/rebuffer7452",
-  "u_replay/_1523_",
-  "u_replay/_1603_",
-  "u_replay/_1607_",
-  "u_replay/_1812_",
-  "u_replay/_1813_",
-  "u_replay/_1814_",
-  "u_replay/_1815_",
-  "u_replay/_1816_",
-  "u_replay/_1817_",
-  "u_replay/_1818_",
-  "u_replay/_1819_",
-  "u_replay/_1820_",
-  "u_replay/_1821_",
-  "u_replay/_1822_",
-  "u_replay/_1823_",
-  "u_replay/_1824_",
-  "u_replay/_1825_",
-  "u_replay/_1826_",
-  "u_replay/_1827_",
-  "u_replay/_1828_",
-  "u_replay/_1829_",
-  "u_replay/_1830_",
-  "u_replay/_1831_",
-  "u_replay/_1832_",
-  "u_replay/_1833_",
-  "u_replay/_1834_",
-  "u_replay/_1835_",
-  "u_replay/_1836_",
-  "u_replay/_1837_",
-  "u_replay/_1838_",
-  "u_replay/_1839_",
-  "u_replay/_1840_",
-  "u_replay/_1841_",
-  "u_replay/_1842_",
-  "u_replay/_1843_",
-  "u_replay/_1844_",
-  "u_replay/_1845_",
-  "u_replay/_1846_",
-  "u_replay/_1847_",
-  "u_replay/_1848_",
-  "u_replay/_1849_",
-  "u_replay/_1850_",
-  "u_replay/_1851_",
-  "u_replay/_1852_",
-  "u_replay/_1853_",
-  "u_replay/_1854_",
-  "u_replay/_1855_",
-  "u_replay/_1856_",
-  "u_replay/_1857_",
-  "u_replay/_1858_",
-  "u_replay/_1859_",
-  "u_replay/_1860_",
-  "u_replay/_1861_",
-  "u_replay/_1862_",
-  "u_replay/_1863_",
-  "u_replay/_1864_",
-  "u_replay/_1865_",
-  "u_replay/_1866_",
-  "u_replay/_1867_",
-  "u_replay/hold19369",
-  "u_replay/hold19370",
-  "u_replay/hold19371",
-  "u_replay/hold19372",
-  "u_replay/hold19373",
-  "u_replay/hold19374",
-  "u_replay/hold19375",
-  "u_replay/hold19497",
-  "u_replay/hold19498",
-  "u_replay/hold19499",
-  "u_replay/hold19500",
-  "u_replay/hold19501",
-  "u_replay/hold19502",
-  "u_replay/hold19503",
-  "u_replay/hold19504",
-  "u_replay/hold19505",
-  "u_replay/hold19506",
-  "u_replay/hold19507",
-  "u_replay/hold19508",
-  "u_replay/hold19509",
-  "u_replay/hold24423",
-  "u_replay/hold24424",
-  "u_replay/hold24425",
-  "u_replay/hold24426",
-  "u_replay/hold24427",
-  "u_replay/hold24428",
-  "u_replay/hold24429",
-  "u_replay/hold24430",
-  "u_replay/hold24431",
-  "u_replay/hold24432",
-  "u_replay/hold24433",
-  "u_replay/hold24434",
-  "u_replay/hold24435",
-  "u_replay/hold24436",
-  "u_replay/hold24437",
-  "u_replay/hold24438",
-  "u_replay/hold24439",
-  "u_replay/hold26908",
-  "u_replay/hold26926",
-  "u_replay/hold26927",
-  "u_replay/hold26929",
-  "u_replay/rebuffer7453",
 ]
-reason = "gates of the status-word, read-data and decode cones that the change replaces, and the hold buffers on them, which drive nothing once the D pins of the changed registers take the new cones (listed by flow/window_errors/netlist_patch.py and removed by the sweep of flow/window_errors/apply.tcl)"
+reason = "the decode gate of u_regs whose loads take the new core-word select, and which then drives nothing (listed by flow/window_errors/netlist_patch.py and removed by the sweep of flow/window_errors/apply.tcl)"
 
 # GOALS OF THE CHANGE
 # Set from the estimate of the change before the first run: 32 flops and at

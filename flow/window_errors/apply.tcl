@@ -293,8 +293,9 @@ foreach entry $patch_connections {
   join_pin [[find_inst $inst_name] findITerm $pin] $net
 }
 
-# D pins of the changed 1.1 registers move to the patch's nets. The nets that
-# they leave are where the sweep starts.
+# Pins of 1.1 cells that the patch reconnects (the D pin behind each new
+# AND-OR gate, and the loads of a 1.1 net that a new net replaces) move to the
+# patch's nets. The nets that they leave are where the sweep starts.
 set sweep {}
 foreach entry $patch_reconnect {
   lassign $entry inst_name pin net_name
@@ -305,10 +306,10 @@ foreach entry $patch_reconnect {
 }
 global_connect
 note "patch: [llength $patch_instances] cells ([llength $new_registers] registers), [llength $patch_nets] nets,\
-  [llength $patch_reconnect] D pins reconnected"
+  [llength $patch_reconnect] 1.1 pins reconnected"
 
 # DEAD GATES
-# A gate whose outputs drive nothing once the D pins have moved is removed,
+# A gate whose outputs drive nothing once those pins have moved is removed,
 # and then the gates that fed only it. Registers, macros, clock cells and the
 # tree are never swept.
 set removed {}

@@ -548,6 +548,7 @@ class Signatures:
         self.passes = 0
         schedule = [random_batches(seed, number) for number in range(passes)]
         seeded, seeds, rounds = set(), {}, 0
+        self.bases = []
         while schedule:
             batches = schedule.pop(0)
             stimulus = Stimulus(f'{seed}/{self.passes}', batches)
@@ -567,6 +568,7 @@ class Signatures:
             if not schedule and seeds and rounds < ROUNDS:
                 rounds += 1
                 bases = list(seeds.values())
+                self.bases += bases
                 batches = [(FLIP_DENSITIES[i % len(FLIP_DENSITIES)], base) for i, base in enumerate(bases)]
                 schedule = [batches[i:i + len(DENSITIES)] for i in range(0, len(batches), len(DENSITIES))]
                 seeds = {}
@@ -807,6 +809,8 @@ class PatchBuilder:
         self.copied = {}             # new instance -> patch instance
         self.counters = defaultdict(int)
         self.ties = {}
+        self.substituted = []        # (1.1 net, new net, patch net)
+        self.or_terms = []           # (register, select, state, gate)
         self.existing_names = set(old.instances)
         self.existing_nets = set(self.old_links.drivers) | set(self.old_links.loads)
         self.old_choice = self.index_old_nets()
@@ -914,8 +918,34 @@ class PatchBuilder:
             fail(f'{instance}: no existing register on clock net {clock}')
         self.clocks.append((instance, best[2]))
 
-    def build(self, changed):
+    def substitute(self, old_net, new_net):
+        """Every load of a 1.1 net takes a net of the new netlist."""
+        patch = self.patch_net(new_net)
+        if patch == old_net:
+            fail(f'substitution of {old_net} by its own value')
+        for instance, pin in self.old_links.loads[old_net]:
+            if instance is None:
+                fail(f'substitution of {old_net}, which drives a port')
+            self.reconnect.append((instance, pin, patch))
+        self.substituted.append((old_net, new_net, patch))
+
+    def add_or_term(self, register, select, state):
+        """An AND-OR gate ahead of a 1.1 register's D pin: D = select & state | old D."""
+        unit = unit_of(register)
+        name = self.fresh(unit, 'cell')
+        output = self.new_net(unit)
+        self.instances.append((name, OR_CELL))
+        self.connections.append((name, 'Y', output))
+        self.connections.append((name, 'A1', self.patch_net(select)))
+        self.connections.append((name, 'A2', self.patch_net(state)))
+        self.connections.append((name, 'B', self.old.instances[register][1]['D']))
+        self.reconnect.append((register, 'D', output))
+        self.or_terms.append((register, select, state, name))
+
+    def build(self, changed, mended=()):
         for key in changed:
+            if key in mended:
+                continue
             name, _ = self.new_registers[key]
             master, pins = self.new.instances[name]
             if key not in self.old_registers:
@@ -931,7 +961,7 @@ class PatchBuilder:
             self.reconnect.append((old_name, 'D', self.patch_net(pins['D'])))
 
     def dead_cells(self):
-        """Old cells left driving nothing once the D pins are moved, taps of the patch counted."""
+        """Old cells left driving nothing once the reconnected pins are moved, taps of the patch counted."""
         loads = {net: len(items) for net, items in self.old_links.loads.items()}
         masters = dict(self.instances)
         for instance, pin, net in self.connections:
@@ -965,6 +995,295 @@ class PatchBuilder:
                     loads[other] -= 1
                     work.append(other)
         return sorted(dead)
+
+
+# RECTIFICATION
+# Copying a changed register's whole new fan-in cone also replaces the 1.1
+# gates of the logic that did not change, where synthesis built the new cone
+# another way. Before that, two smaller changes are tried, each judged on the
+# bit values of one stimulus that holds the patterns where the two netlists
+# were told apart:
+# 1. the loads of one 1.1 net move to a net of the new netlist (brought in
+#    with its cone, cut at 1.1 nets as usual), where that gives two or more
+#    changed registers their new functions and changes no other register;
+# 2. a register whose new next state is its old one or'ed with a term
+#    (new net) & (state of a new register) gets an AND-OR gate ahead of its D
+#    pin that adds the term.
+# The remaining registers take their whole cone. The patched netlist is then
+# simulated against the new one over every pass.
+
+OR_CELL = 'AO21x1_ASAP7_75t_R'        # Y = A1 & A2 | B
+MAX_FANOUT_CELLS = 3000
+
+
+class Rectifier:
+    def __init__(self, old, new, library, stimulus):
+        self.old, self.new, self.library = old, new, library
+        self.stimulus, self.mask = stimulus, stimulus.mask
+        self.vo = simulate(old, library, stimulus)
+        self.vn = simulate(new, library, stimulus)
+        self.ro = register_functions(old, library, self.vo, self.mask)
+        self.rn = register_functions(new, library, self.vn, self.mask)
+        self.old_links = Connectivity(old, library)
+        self.new_links = Connectivity(new, library)
+        self.old_values = {value for net, value in self.vo.items() if value is not None and net[0] != '<'}
+
+    def combinational(self, netlist, instance):
+        cell = self.library[netlist.instances[instance][0]]
+        return not (cell.sequential or cell.macro or cell.clock_gate)
+
+    def fanin(self, netlist, links, net):
+        nets, work = set(), [net]
+        while work:
+            net = work.pop()
+            if net in nets:
+                continue
+            nets.add(net)
+            instance, _ = links.drivers.get(net, (None, None))
+            if instance is None or not self.combinational(netlist, instance):
+                continue
+            master, pins = netlist.instances[instance]
+            cell = self.library[master]
+            work += [other for pin, other in pins.items() if cell.pin_direction(pin) == 'input']
+        return nets
+
+    def outputs(self, netlist, instance):
+        master, pins = netlist.instances[instance]
+        cell = self.library[master]
+        return [net for pin, net in pins.items() if cell.pin_direction(pin) == 'output']
+
+    def fanout(self, net):
+        """Combinational 1.1 cells after a net in evaluation order and the flops that it reaches,
+        or None where it reaches a port, a macro, a latch or a clock gate."""
+        cells, sinks, work = set(), set(), [net]
+        while work:
+            for instance, _ in self.old_links.loads.get(work.pop(), ()):
+                if instance is None:
+                    return None
+                cell = self.library[self.old.instances[instance][0]]
+                if cell.sequential and cell.sequential[0] == 'ff':
+                    sinks.add(instance)
+                    continue
+                if not self.combinational(self.old, instance):
+                    return None
+                if instance not in cells:
+                    cells.add(instance)
+                    if len(cells) > MAX_FANOUT_CELLS:
+                        return None
+                    work += self.outputs(self.old, instance)
+        driven = {net: instance for instance in cells for net in self.outputs(self.old, instance)}
+        pending, readers = {}, defaultdict(list)
+        for instance in cells:
+            master, pins = self.old.instances[instance]
+            inputs = {other for pin, other in pins.items()
+                      if other in driven and self.library[master].pin_direction(pin) == 'input'}
+            pending[instance] = len(inputs)
+            for other in inputs:
+                readers[other].append(instance)
+        ready = sorted(instance for instance in cells if pending[instance] == 0)
+        order = []
+        while ready:
+            instance = ready.pop()
+            order.append(instance)
+            for other in self.outputs(self.old, instance):
+                for reader in readers.get(other, ()):
+                    pending[reader] -= 1
+                    if pending[reader] == 0:
+                        ready.append(reader)
+        if len(order) != len(cells):
+            return None
+        return order, sorted(sinks)
+
+    def evaluate(self, order, overrides):
+        value = dict(overrides)
+
+        def get(net):
+            return value[net] if net in value else self.vo.get(net)
+
+        for instance in order:
+            master, pins = self.old.instances[instance]
+            cell = self.library[master]
+            for pin, text in cell.function.items():
+                if pin not in pins:
+                    continue
+                names, function = cell.expression(text)
+                if any(item not in pins for item in names):
+                    fail(f'{instance}: input of {master} is not connected')
+                arguments = [get(pins[item]) for item in names]
+                value[pins[pin]] = None if None in arguments else function(self.mask, *arguments)
+        return get
+
+    def register_function(self, instance, get):
+        master, pins = self.old.instances[instance]
+        cell = self.library[master]
+        attributes = cell.sequential[3]
+        polarity = cell.polarity()
+
+        def evaluate(text):
+            names, function = cell.expression(text)
+            arguments = []
+            for item in names:
+                value = 0 if item == 'SE' else get(pins[item]) if item in pins else None
+                if value is None:
+                    return None
+                arguments.append(value)
+            return function(self.mask, *arguments)
+
+        next_state = evaluate(attributes['next_state'])
+        asynchronous = {True: 0, False: 0}
+        if 'preset' in attributes:
+            asynchronous[polarity] = evaluate(attributes['preset'])
+        if 'clear' in attributes:
+            clear = evaluate(attributes['clear'])
+            asynchronous[not polarity] = None if clear is None or asynchronous[not polarity] is None \
+                else asynchronous[not polarity] | clear
+        if next_state is None or None in asynchronous.values():
+            return None
+        if not polarity:
+            next_state ^= self.mask
+        return (next_state, asynchronous[True], asynchronous[False])
+
+    def mismatch(self, sinks, get):
+        """Patterns where a reached flop differs from its function in the new netlist."""
+        bad = 0
+        for instance in sinks:
+            key = register_key(instance)
+            function = self.register_function(instance, get) if key in self.rn else None
+            if function is None:
+                return None
+            for first, second in zip(function, self.rn[key][1]):
+                bad |= first ^ second
+        return bad
+
+    def import_cost(self, net):
+        """Cells of the new netlist that a net brings in before its cone meets 1.1 values."""
+        seen, work, cost = set(), [net], 0
+        while work:
+            net = work.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            instance, _ = self.new_links.drivers.get(net, (None, None))
+            if instance is None or self.vn.get(net) in self.old_values:
+                continue
+            master, pins = self.new.instances[instance]
+            cell = self.library[master]
+            cost += 1
+            if not cell.sequential:
+                work += [other for pin, other in pins.items() if cell.pin_direction(pin) == 'input']
+        return cost
+
+    def pool(self, wrong):
+        nets = set()
+        for key in wrong:
+            nets |= self.fanin(self.new, self.new_links, self.new.instances[self.rn[key][0]][1]['D'])
+        return sorted(net for net in nets if self.vn.get(net) is not None and net[0] != '<')
+
+    def substitutions(self, wrong):
+        """Greedy choice of (1.1 net, new net, registers mended), most registers first."""
+        cone = set()
+        for key in wrong:
+            cone |= self.fanin(self.old, self.old_links, self.old.instances[self.ro[key][0]][1]['D'])
+        pool = self.pool(wrong)
+        candidates = []
+        for net in sorted(cone):
+            if net[0] == '<' or self.vo.get(net) is None:
+                continue
+            reach = self.fanout(net)
+            if reach is None:
+                continue
+            order, sinks = reach
+            mended = sorted({register_key(instance) for instance in sinks} & set(wrong))
+            if len(mended) < 2:
+                continue
+            low = self.mismatch(sinks, self.evaluate(order, {net: 0}))
+            high = self.mismatch(sinks, self.evaluate(order, {net: self.mask}))
+            if low is None or high is None or low & high:
+                continue
+            care = low ^ high
+            required = low & care
+            best = None
+            for other in pool:
+                if not (self.vn[other] ^ required) & care:
+                    choice = (self.import_cost(other), other)
+                    best = min(best, choice) if best else choice
+            if best:
+                candidates.append((-len(mended), best[0], len(sinks), net, best[1], set(order), set(sinks), mended))
+        chosen, used_cells, used_sinks = [], set(), set()
+        for _, cost, _, net, other, cells, sinks, mended in sorted(candidates):
+            if cells & used_cells or sinks & used_sinks:
+                continue
+            chosen.append((net, other, mended, cost))
+            used_cells |= cells
+            used_sinks |= sinks
+        return chosen
+
+    def d_follows(self, instance):
+        """True when the register's value after the clock is its D pin with scan off."""
+        master, pins = self.old.instances[instance]
+        cell = self.library[master]
+        if 'D' not in pins:
+            return False
+        flip = 0 if cell.polarity() else 1
+        names, function = cell.expression(cell.sequential[3]['next_state'])
+        for d in (0, 1):
+            for other in (0, 1):
+                arguments = [d if item == 'D' else 0 if item == 'SE' else other for item in names]
+                if function(1, *arguments) ^ flip != d:
+                    return False
+        return True
+
+    def or_terms(self, wrong):
+        """(register, select net, state net) where next state = old | select & state."""
+        states = {}
+        for key, (name, _) in self.rn.items():
+            if key not in self.ro:
+                states[self.stimulus.get(('register', key))] = key
+        state_nets = {}
+        for net, value in self.vn.items():
+            if value in states and net[0] != '<':
+                state_nets.setdefault(states[value], []).append(net)
+        terms, selects = [], []
+        everything = sorted(net for net, value in self.vn.items() if value is not None and net[0] != '<')
+        for key in wrong:
+            name = self.ro[key][0]
+            if not self.d_follows(name) or self.ro[key][1][1:] != self.rn[key][1][1:]:
+                continue
+            before = self.vo.get(self.old.instances[name][1]['D'])
+            after = self.rn[key][1][0]
+            if before is None or before & ~after & self.mask:
+                continue
+            term = after & ~before & self.mask
+            found = None
+            for state_key in sorted(state_nets):
+                state = self.stimulus.get(('register', state_key))
+                if term & ~state:
+                    continue
+                for select in selects + everything:
+                    value = self.vn[select]
+                    if value & state == term:
+                        found = (key, select, sorted(state_nets[state_key], key=lambda n: (self.import_cost(n), n))[0])
+                        break
+                if found:
+                    break
+            if found:
+                terms.append(found)
+                if found[1] not in selects:
+                    selects.insert(0, found[1])
+        return terms
+
+
+def patched_netlist(old, builder, dead):
+    netlist = Netlist()
+    netlist.ports = list(old.ports)
+    dead = set(dead)
+    netlist.instances = {name: (master, dict(pins)) for name, (master, pins) in old.instances.items()
+                         if name not in dead}
+    for name, master in builder.instances:
+        netlist.instances[name] = (master, {})
+    for instance, pin, net in builder.connections + builder.reconnect:
+        netlist.instances[instance][1][pin] = net
+    return netlist
 
 
 # OUTPUT
@@ -1008,6 +1327,15 @@ def write_report(path, builder, changed, missing, dead, notes, seconds):
     for new_net, old_net in sorted(builder.cuts.items()):
         driver = builder.old_links.drivers[old_net][0] or '(top input)'
         lines.append(f'  {new_net} -> {old_net} (driver {driver})')
+    lines += ['', f'SUBSTITUTED 1.1 NETS {len(builder.substituted)}']
+    for old_net, new_net, patch in builder.substituted:
+        loads = ' '.join(f'{instance}/{pin}' for instance, pin in builder.old_links.loads[old_net])
+        lines.append(f'  {old_net} -> {patch} (the new netlist\'s {new_net}), loads {loads}')
+    lines += ['', f'AND-OR TERMS AHEAD OF D {len(builder.or_terms)}']
+    for register, select, state, gate in builder.or_terms:
+        lines.append(f'  {register}: {gate} = {select} & {state} | old D')
+    lines += ['', f'RECONNECTED PINS {len(builder.reconnect)}']
+    lines += [f'  {instance}/{pin} -> {net}' for instance, pin, net in builder.reconnect]
     lines += ['', f'CHANGED REGISTERS {len(changed)}']
     for key in changed:
         state = 'changed' if key in builder.old_registers else 'new'
@@ -1041,7 +1369,7 @@ def main():
     sys.setrecursionlimit(20000)
 
     (old, new), library = load_netlists([arguments.old, arguments.new], arguments.liberty_dir,
-                                        [master for master, _ in TIE_CELLS.values()])
+                                        [master for master, _ in TIE_CELLS.values()] + [OR_CELL])
     print(f'old {len(old.instances)} cells, new {len(new.instances)} cells, '
           f'{len(library)} masters ({time.time() - start:.1f} s)')
 
@@ -1071,8 +1399,40 @@ def main():
     print('outputs and macro inputs unchanged')
 
     builder = PatchBuilder(old, new, library, old_value, new_value, old_registers, new_registers, signatures)
-    builder.build(changed)
+    stimulus = Stimulus(f'{arguments.seed}/rectify', random_batches(arguments.seed, 0) + [
+        (FLIP_DENSITIES[index % len(FLIP_DENSITIES)], base) for index, base in enumerate(signatures.bases)])
+    rectifier = Rectifier(old, new, library, stimulus)
+    seen = {key for key in changed if key in rectifier.ro and rectifier.ro[key][1] != rectifier.rn[key][1]}
+    wrong = [key for key in changed if key in seen]
+    print(f'rectification stimulus: {stimulus.width} patterns, {len(wrong)} of '
+          f'{sum(key in old_registers for key in changed)} changed registers differ there ({time.time() - start:.1f} s)')
+    mended = set()
+    for old_net, new_net, keys, cost in rectifier.substitutions(wrong):
+        builder.substitute(old_net, new_net)
+        mended |= set(keys)
+        print(f'substitution: loads of {old_net} take {new_net} ({cost} cells brought in), '
+              f'{len(keys)} registers mended')
+    for key, select, state in rectifier.or_terms([key for key in wrong if key not in mended]):
+        builder.add_or_term(old_registers[key][0], select, state)
+        mended.add(key)
+    if builder.or_terms:
+        print(f'AND-OR terms: {len(builder.or_terms)} registers take {{{builder.or_terms[0][1]}}} & state '
+              f'ahead of D ({time.time() - start:.1f} s)')
+    builder.build(changed, mended)
     dead = builder.dead_cells()
+
+    # The patched 1.1 netlist must now hold the new netlist's register functions
+    check = Signatures([patched_netlist(old, builder, dead), new], library, arguments.seed, arguments.passes)
+    left = sorted(key for key, (_, function) in check.registers[1].items()
+                  if check.registers[0].get(key, (None, None))[1] != function)
+    patched_errors, _ = compare_interfaces(old, new, library, check.nets[0], check.nets[1],
+                                           [pattern for pattern in arguments.scan_outputs.split(',') if pattern])
+    if patched_errors:
+        fail(f'patched netlist: {patched_errors[0]}')
+    if left:
+        fail(f'{len(left)} registers of the patched netlist differ from the new netlist: {" ".join(left[:10])}')
+    print(f'patched netlist: every register as in the new netlist over {check.width} patterns '
+          f'({time.time() - start:.1f} s)')
     registers = [new_registers[key][0] if key not in old_registers else old_registers[key][0]
                  for key in changed]
     write_tcl(arguments.out, builder, registers, (arguments.old, arguments.new), dead)
@@ -1080,7 +1440,7 @@ def main():
     write_report(arguments.report, builder, changed, missing, dead, notes, seconds)
     flops = sum(1 for _, master in builder.instances if library[master].sequential)
     print(f'patch: {len(builder.instances)} cells ({flops} flops), {len(builder.nets)} nets, '
-          f'{len(builder.cuts)} cut points, {len(builder.reconnect)} reconnected D pins, '
+          f'{len(builder.cuts)} cut points, {len(builder.reconnect)} reconnected pins, '
           f'{len(dead)} dead cells ({seconds:.1f} s)')
 
 
