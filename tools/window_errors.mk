@@ -36,8 +36,10 @@ $(WINDOW_ERRORS_DIR)/synth/$(TOP).v: $(WINDOW_ERRORS_DIR)/design.json $(CONSTRAI
 	cat $(@D)/units.txt
 
 # NETLIST PATCH
-# The fan-in cones of the changed registers, from the patched netlist, cut
-# where a net of the release 1.1 layout has the same function.
+# The smallest mend of the changed registers that the generator finds (a 1.1
+# net taking a new net, or an AND-OR term ahead of D), else their fan-in
+# cones, from the patched netlist, cut where a net of the release 1.1 layout
+# has the same function.
 window-errors-patch: $(WINDOW_ERRORS_DIR)/netlist_patch.tcl
 
 $(WINDOW_ERRORS_DIR)/netlist_patch.tcl: $(WINDOW_ERRORS_DIR)/synth/$(TOP).v $(LAYOUT_DIR)/final.v \
