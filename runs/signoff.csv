@@ -30,7 +30,7 @@ fpk_top_window_errors,bench_nak_replay_ns,38.211
 fpk_top_window_errors,bench_ndr_latency_ns,10.696
 fpk_top_window_errors,bench_workload_end_ns,3382.2
 fpk_top_window_errors,bench_workload_start_ns,946.2
-fpk_top_window_errors,cell_area_um2,11149
+fpk_top_window_errors,cell_area_um2,11151.7
 fpk_top_window_errors,core_area_um2,42901.4
 fpk_top_window_errors,die_area_um2,43808.8
 fpk_top_window_errors,excepted_endpoints,428
@@ -39,7 +39,7 @@ fpk_top_window_errors,hold_slack_ns,0.015257
 fpk_top_window_errors,max_delays_ns,1
 fpk_top_window_errors,period_ns,0.952
 fpk_top_window_errors,power_mw,271.328
-fpk_top_window_errors,setup_slack_ns,0.039086
+fpk_top_window_errors,setup_slack_ns,0.027036
 fpk_top_window_errors,synth_cells,62981
 fpk_top_window_errors,timed_endpoints,57335
-fpk_top_window_errors,wire_length_um,1.24498e+06
+fpk_top_window_errors,wire_length_um,1.24184e+06
