@@ -302,3 +302,94 @@ release among the 17 caught, and every figure equals the recorded one.
 Release 1.2 is tagged ``v1.2`` on the commit that adds this record, so that
 the delivered files have a name, and the tag's message says that it is not
 signed off and why.
+
+Release 1.2, second build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build above missed the goal on rerouted nets because its netlist
+patch copied the whole new cones of the changed registers. The patch
+generator now mends them first, with one substituted net in u_regs and one
+AND-OR gate ahead of each status register's D pin (run record WINDOW_ERRORS
+change on the release 1.1 layout, How the change is made). The change files
+stand on commit 6c33056, the goal's row leaves ``signoff/pending`` at
+7d66b29, and c9fd6fa records the figures. This build is not signed off
+either: the equiv check's 'tool:' row stays open.
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 7d66b29,
+placed where the lock check finds the locked limits, with an empty build
+folder and an empty HOME, took 4,389 s (73 minutes): the release 1.1
+layout and its identity with the release build (final DEF and netlist OK),
+the patched copy and its synthesis, the netlist patch, the layout change,
+its hand-off views, the whole sign-off of
+``signoff/fpk_top_window_errors.toml`` and the own checks. Its final DEF
+equals that of a working build of 6c33056 byte for byte.
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 233 s
+    PASS  slack        66 of 66 items passed, 616 s
+    OPEN  equiv        5 of 6 items passed, 1762 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       15 of 15 items passed, 326 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN fpk_top_window_errors (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, record
+
+The goals read 247 cells added (at most 850), 1 removed (at most 400), none
+moved or resized, and 526 nets rerouted (at most 800). The equiv row was
+tried again with the same 122 undecided registers of u_build. The figures
+replaced the ``fpk_top_window_errors`` rows of ``runs/signoff.csv`` (setup
++27.0 ps where the first build had +39.1 ps; the release 1.1 rows stay as
+they were). The own checks gave
+
+======================  ================================================
+Check                   Result
+======================  ================================================
+``xcheck``              pass, 680 core cycles, no control output unknown
+``layout-check``        pass, on 6_final (chains 470 to 471, 7,528 flops)
+``abstract-check``      pass, VDD and VSS each 24 open shapes on M7,
+                        nothing above M7
+``slvt-share``          12.2%, pass
+``scan-flush``          1,048 bits on 16 chains, pass
+``clock-tree``          pass in func_64g and func_32g at both corners;
+                        core_clk 6,416 flops and 36 macro pins, skew
+                        28.8 ps SS and 26.0 ps FF, latest 293.2 ps SS
+``gray-spread``         pass, 60.1 ps write and 37.0 ps read at SS
+``idle-power``          7.8% (4.47 of 57.24 mW), pass
+``liberty-check``       pass in every mode at both corners (20, 20 and
+                        16 figures)
+``equivalence``         pass, routed netlist of the change against the
+                        patched RTL
+======================  ================================================
+
+``signoff run signoff/fpk_top_window_errors.toml --release`` in the same
+checkout, on the build of that clean rebuild and with the recorded
+figures of c9fd6fa in ``runs/signoff.csv``, took 3,310 s (55 minutes),
+beside the CI run below, and ends in
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 15 s
+    ERROR equiv        5 of 6 items passed, 1614 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 1387 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF FAIL fpk_top_window_errors (not signed off): 31 passed; failed: equiv; not applicable: antenna, levels
+
+The one failure is the row that stays in ``signoff/pending``: the equiv
+check's 122 undecided registers of u_build (a 'tool:' row; the own
+equivalence run proves the routed netlist against the patched RTL). Every
+other check passes, both faults planted only at a release among the 17
+caught, and every figure equals the recorded one.
+
+``.ci/run`` in a clean clone of 1534a5e with an empty HOME passed in
+1,528 s (25 minutes), beside the release run: the function checks of the
+release 1.2 configuration on the patched RTL, and the release 1.1 layout
+and its checks, whose final DEF and netlist equal the release build's
+(sha256). It leaves out the change's layout, sign-off and own checks, which
+``make signoff`` runs.
+
+The second build is tagged ``v1.2.1`` on the commit that adds these
+results, and the tag's message says that it is not signed off and why;
+``v1.2`` stays on the first build.

@@ -22,51 +22,54 @@ Release 1.2), the review rows R19 to R21 in `doc/design_review.rst`, and the
 layout change's record in `runs/window_errors.rst`.
 
 Status of release 1.2. Every figure below comes from `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of commit 47bec18 (empty build
-folder and HOME, 4,369 s), which rebuilt release 1.1, applied the change,
-wrote the hand-off views, ran every sign-off check of
-`signoff/fpk_top_window_errors.toml` and then the own checks, and from the
-runs named in the table. Its final DEF and netlist equal, byte for byte,
-those of two working builds of the change. The commits after 47bec18 add
-the recorded figures, documents and a tidy-up of the DEF comparison script
-that prints the same counts (653964a).
+SIGNOFF_FLAGS=--record` in a clean checkout of commit 7d66b29 beside the
+locked limits (empty build folder and HOME, 4,389 s), which rebuilt release
+1.1, applied the change, wrote the hand-off views, ran every sign-off check
+of `signoff/fpk_top_window_errors.toml` and then the own checks, and from
+the runs named in the table. Its final DEF equals, byte for byte, that of a
+working build of the same change files (commit 6c33056). The commits after
+7d66b29 add the recorded figures (c9fd6fa) and documents.
 
-**Release 1.2 is not signed off.** Its sign-off verdict is SIGNOFF OPEN: 28
-checks pass and two stand open in `signoff/pending`, one of them a 'tool:'
-row. `signoff run --release` on the same build ends in SIGNOFF FAIL (30
-passed; equiv and goals fail, since a release allows nothing open). The tag
-`v1.2` names these files and says the same. The release runs are in
-`runs/release.rst` (Release 1.2).
+This build replaces the first build of release 1.2 (tag `v1.2`), whose
+netlist patch copied the whole new cones of the changed registers and
+rerouted 1,134 nets against the goal of 800. The patch generator now mends
+the changed registers with one substituted net in u_regs and one AND-OR
+gate ahead of each status register's D pin, so the change adds 247 cells,
+removes one and reroutes 526 nets (`runs/window_errors.rst`).
+
+**Release 1.2 is not signed off.** Its sign-off verdict is SIGNOFF OPEN: 30
+checks pass, the lock among them, and one stands open in `signoff/pending`,
+the 'tool:' row of the equiv check. `signoff run --release` on the same
+build ends in SIGNOFF FAIL on that row alone (31 passed, faults 17 of 17,
+record 24 of 24), since a release allows nothing open. The tag `v1.2.1`
+names these files and says the same. The release runs are in
+`runs/release.rst` (Release 1.2, second build).
 
 | Item | Result | Run |
 |---|---|---|
 | Release 1.1 underneath | the rebuilt 1.1 final DEF and netlist equal the release build's (sha256) | `make release-1.1-identity`, in `make signoff` |
 | Bench on the patched RTL, with the new `test=window` | 17 of 17 items pass | whole run (bench check) |
 | Planted fault in the new logic (a nak of the next number counted) | caught; faults 15 of 15 | whole run (faults check) |
-| Coverage and mutants on the patched RTL | coverage 3 of 3 items; mutants 29 of 30 and 17 of 20 in control, no survivor in the new logic | whole run |
-| Cells | 395 added (289 of the patch, 32 of them scan flops, and 106 of repair), 186 dead gates removed, no 1.1 cell moved or resized | sign-off's frozen check and goals; `flow/window_errors/def_changes.py` on the two final DEFs |
-| Nets rerouted | 1,134 against the goal of at most 800: 395 new, 186 removed, 280 1.1 nets with new pins, 273 1.1 nets moved by the router | goals check; `def_changes.py` |
+| Coverage and mutants on the patched RTL | lines 529 of 529, branches 201 of 201; mutants 29 of 30 and 17 of 20 in control, no survivor in the new logic | whole run |
+| Netlist patch | 204 cells (32 scan flops, 32 AND-OR gates ahead of the status registers, 140 gates of the counters and the word-7 select) and 33 reconnected 1.1 pins; simulated equal to the patched synthesis at every register and output before the layout is touched | `make window-errors-patch` (`flow/window_errors/netlist_patch.py`) |
+| Cells | 247 added (204 of the patch, 43 repair buffers), 1 dead gate removed, no 1.1 cell moved or resized | sign-off's frozen check and goals (at most 850, 400, 0, 0); `flow/window_errors/def_changes.py` on the two final DEFs |
+| Nets rerouted | 526 against the goal of at most 800: 247 new, 1 removed, 119 1.1 nets with new pins, 159 1.1 nets moved by the router | goals check; `def_changes.py` |
 | Router markers | 0 | change's detailed route |
-| Setup, every mode and corner | +39.1 ps (1.1: +38.9 ps) | whole run (slack, 66 of 66 items) |
+| Setup, every mode and corner | +27.0 ps (1.1: +38.9 ps), on the status-read crossing into `u_replay/status_data_q`, held to 1.0 ns, which the new AND-OR gate lengthens by about 43 ps | whole run (slack, 66 of 66 items) |
 | Hold, every mode and corner | +15.3 ps (1.1: +15.3 ps) | whole run |
 | Power, workload | 271.33 mW (1.1: 271.25 mW), macros about 214 mW (estimate) | whole run |
-| Cell area, placed cells | 11,149 um2; 83,479 placed cells | whole run |
+| Cell area, placed cells | 11,152 um2; 83,516 placed cells | whole run |
 | Static drop | 2.00% (14.0 mV), as in 1.1 | whole run (ir) |
-| DRC, LVS, routing, grid, electrical, clocks, crossings, structure, frozen, rebuilt views | pass | whole run |
+| DRC, LVS, routing, grid, electrical, clocks, crossings, structure, frozen, rebuilt views, lock | pass | whole run |
 | Scan | 16 chains of 470 to 471 flops (7,528), two new flops on each; layout check and scan flush (1,048 bits) pass | own checks after the whole run |
-| core_clk tree | 6,416 flops and 36 macro pins, skew 28.8 ps SS and 26.0 ps FF, latest 293.3 ps SS (1.1: 6,384 and 36, 28.9 and 26.0 ps) | own check `clock-tree` |
+| core_clk tree | 6,416 flops and 36 macro pins, skew 28.8 ps SS and 26.0 ps FF, latest 293.2 ps SS (1.1: 6,384 and 36, 28.9 and 26.0 ps) | own check `clock-tree` |
 | Other own checks | four-state reset (680 core cycles), abstract (LEF unchanged, 2 supply pins open on M7), SLVT 12.2%, Gray spread 60.1 / 37.0 ps SS, idle power 7.8% (4.47 of 57.24 mW), Liberty models within 1% or 0.5 ps in every mode and corner: all pass | own checks |
 | Equivalence, routed ECO netlist and patched RTL | proved equal, with scan_en and scan_mode at 0 | own check `equivalence` |
 | Hand-off views | rebuilt from the ECO database; the LEF equals release 1.1's byte for byte, the six Liberty models are new and equal the committed ones | `make window-errors-handoff`; rebuilt check |
-| CI | passed in 1,514 s: function checks of the release 1.2 configuration on the patched RTL, the release 1.1 layout and its checks (the change's layout is left to `make signoff`) | `.ci/run` in a clean clone of 7a574a4, empty HOME |
+| CI | passed in 1,528 s: function checks of the release 1.2 configuration on the patched RTL, the release 1.1 layout and its checks (the change's layout is left to `make signoff`) | `.ci/run` in a clean clone of 1534a5e, empty HOME |
 
 What is open in release 1.2:
 
-- The goal on rerouted nets (at most 800, set from the plan before the run)
-  is missed at 1,134, and stands in `signoff/pending`. The change alone
-  needs 861 (new, removed and re-pinned nets); the plan's estimate left out
-  the removed nets and the repair cells' nets. The other 273 are release 1.1
-  nets that the router moved to make way. Holding their wires was not tried.
 - Sign-off's equiv check leaves 122 registers of u_build (the CRC and check
   bytes of stage C) undecided between the patched synthesis and the changed
   layout, whose u_build keeps the cells of the 1.1 synthesis. It was tried
@@ -77,9 +80,12 @@ What is open in release 1.2:
   scan_en and scan_mode at 0.
 - The plan asked for each counter-enable tap on the window compare to be one
   small gate beside its driver. Synthesis of the patched RTL recomputes the
-  accept conditions, so the patch reads 30 nets of the compare through 17
-  gates; the compare's worst path through them lost 5.0 ps at SS in the
+  accept conditions, so the patch reads 26 nets of the compare through 13
+  gates; the compare's worst path through them lost 6.0 ps at SS in the
   change's own timing (`runs/window_errors.rst`).
+- The change costs 12 ps of setup on the status-read crossing, now the
+  block's worst setup path (+27.0 ps at SS); the 1.1 hold buffers on that
+  net, which the frozen layout keeps, take most of its delay.
 - Bench weaknesses: events between core_rst_n release and the west port's
   ready are not tested, the read-during-increment check accepts a bounded
   range rather than an exact value, and the random runs never place a
