@@ -713,6 +713,37 @@ def simulate(netlist, library, stimulus):
     return value
 
 
+def register_function(cell, get, mask):
+    """Next state, asynchronous set and reset of one flop, in terms of the register value, with
+    scan off; get(pin) gives a pin's value, and a pin without one (None) gives None."""
+    attributes = cell.sequential[3]
+    polarity = cell.polarity()
+
+    def evaluate(text):
+        names, function = cell.expression(text)
+        arguments = []
+        for item in names:
+            value = 0 if item == 'SE' else get(item)   # scan flops are compared in functional mode
+            if value is None:
+                return None
+            arguments.append(value)
+        return function(mask, *arguments)
+
+    next_state = evaluate(attributes['next_state'])
+    asynchronous = {True: 0, False: 0}   # set, reset
+    if 'preset' in attributes:
+        asynchronous[polarity] = evaluate(attributes['preset'])
+    if 'clear' in attributes:
+        clear = evaluate(attributes['clear'])
+        asynchronous[not polarity] = None if clear is None or asynchronous[not polarity] is None \
+            else asynchronous[not polarity] | clear
+    if next_state is None or None in asynchronous.values():
+        return None
+    if not polarity:
+        next_state ^= mask
+    return (next_state, asynchronous[True], asynchronous[False])
+
+
 def register_functions(netlist, library, value, mask):
     """Next state, asynchronous set and reset of every flop, in terms of the register value."""
     registers = {}
@@ -723,30 +754,13 @@ def register_functions(netlist, library, value, mask):
         key = register_key(name)
         if key in registers:
             fail(f'register {key} appears twice: {registers[key][0]} and {name}')
-        attributes = cell.sequential[3]
-        polarity = cell.polarity()
 
-        def evaluate(text):
-            names, function = cell.expression(text)
-            arguments = []
-            for item in names:
-                if item == 'SE':
-                    arguments.append(0)   # scan flops are compared in functional mode
-                    continue
-                if item not in pins or value.get(pins[item]) is None:
-                    fail(f'{name}/{item} has no value')
-                arguments.append(value[pins[item]])
-            return function(mask, *arguments)
+        def get(item):
+            if item not in pins or value.get(pins[item]) is None:
+                fail(f'{name}/{item} has no value')
+            return value[pins[item]]
 
-        next_state = evaluate(attributes['next_state'])
-        if not polarity:
-            next_state ^= mask
-        asynchronous = {True: 0, False: 0}   # set, reset
-        if 'preset' in attributes:
-            asynchronous[polarity] = evaluate(attributes['preset'])
-        if 'clear' in attributes:
-            asynchronous[not polarity] |= evaluate(attributes['clear'])
-        registers[key] = (name, (next_state, asynchronous[True], asynchronous[False]))
+        registers[key] = (name, register_function(cell, get, mask))
     return registers
 
 
@@ -1017,15 +1031,14 @@ MAX_FANOUT_CELLS = 3000
 
 
 class Rectifier:
-    def __init__(self, old, new, library, stimulus):
+    def __init__(self, old, new, library, stimulus, old_links, new_links):
         self.old, self.new, self.library = old, new, library
         self.stimulus, self.mask = stimulus, stimulus.mask
         self.vo = simulate(old, library, stimulus)
         self.vn = simulate(new, library, stimulus)
         self.ro = register_functions(old, library, self.vo, self.mask)
         self.rn = register_functions(new, library, self.vn, self.mask)
-        self.old_links = Connectivity(old, library)
-        self.new_links = Connectivity(new, library)
+        self.old_links, self.new_links = old_links, new_links
         self.old_values = {value for net, value in self.vo.items() if value is not None and net[0] != '<'}
 
     def combinational(self, netlist, instance):
@@ -1115,33 +1128,8 @@ class Rectifier:
 
     def register_function(self, instance, get):
         master, pins = self.old.instances[instance]
-        cell = self.library[master]
-        attributes = cell.sequential[3]
-        polarity = cell.polarity()
-
-        def evaluate(text):
-            names, function = cell.expression(text)
-            arguments = []
-            for item in names:
-                value = 0 if item == 'SE' else get(pins[item]) if item in pins else None
-                if value is None:
-                    return None
-                arguments.append(value)
-            return function(self.mask, *arguments)
-
-        next_state = evaluate(attributes['next_state'])
-        asynchronous = {True: 0, False: 0}
-        if 'preset' in attributes:
-            asynchronous[polarity] = evaluate(attributes['preset'])
-        if 'clear' in attributes:
-            clear = evaluate(attributes['clear'])
-            asynchronous[not polarity] = None if clear is None or asynchronous[not polarity] is None \
-                else asynchronous[not polarity] | clear
-        if next_state is None or None in asynchronous.values():
-            return None
-        if not polarity:
-            next_state ^= self.mask
-        return (next_state, asynchronous[True], asynchronous[False])
+        return register_function(self.library[master], lambda item: get(pins[item]) if item in pins else None,
+                                 self.mask)
 
     def mismatch(self, sinks, get):
         """Patterns where a reached flop differs from its function in the new netlist."""
@@ -1236,7 +1224,7 @@ class Rectifier:
     def or_terms(self, wrong):
         """(register, select net, state net) where next state = old | select & state."""
         states = {}
-        for key, (name, _) in self.rn.items():
+        for key in self.rn:
             if key not in self.ro:
                 states[self.stimulus.get(('register', key))] = key
         state_nets = {}
@@ -1401,9 +1389,8 @@ def main():
     builder = PatchBuilder(old, new, library, old_value, new_value, old_registers, new_registers, signatures)
     stimulus = Stimulus(f'{arguments.seed}/rectify', random_batches(arguments.seed, 0) + [
         (FLIP_DENSITIES[index % len(FLIP_DENSITIES)], base) for index, base in enumerate(signatures.bases)])
-    rectifier = Rectifier(old, new, library, stimulus)
-    seen = {key for key in changed if key in rectifier.ro and rectifier.ro[key][1] != rectifier.rn[key][1]}
-    wrong = [key for key in changed if key in seen]
+    rectifier = Rectifier(old, new, library, stimulus, builder.old_links, builder.new_links)
+    wrong = [key for key in changed if key in rectifier.ro and rectifier.ro[key][1] != rectifier.rn[key][1]]
     print(f'rectification stimulus: {stimulus.width} patterns, {len(wrong)} of '
           f'{sum(key in old_registers for key in changed)} changed registers differ there ({time.time() - start:.1f} s)')
     mended = set()
