@@ -28,7 +28,9 @@ locked limits (empty build folder and HOME, 4,389 s), which rebuilt release
 of `signoff/fpk_top_window_errors.toml` and then the own checks, and from
 the runs named in the table. Its final DEF equals, byte for byte, that of a
 working build of the same change files (commit 6c33056). The commits after
-7d66b29 add the recorded figures (c9fd6fa) and documents.
+7d66b29 add the recorded figures (c9fd6fa), documents, and a tidy-up of the
+patch generator (98b651c) that writes the same patch and report byte for
+byte.
 
 This build replaces the first build of release 1.2 (tag `v1.2`), whose
 netlist patch copied the whole new cones of the changed registers and
