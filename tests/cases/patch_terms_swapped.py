@@ -9,6 +9,7 @@
 import os
 import sys
 
+sys.dont_write_bytecode = True   # leave no byte-code folder in the checkout
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), '..', '..', 'flow', 'window_errors'))
 import netlist_patch  # noqa: E402
 
