@@ -140,3 +140,20 @@ window-errors-own-checks:
 	  $(MAKE) --no-print-directory window-errors-check-$$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
+
+# RESYNTHESIS DRAW
+# The release 1.1 RTL with the patched fpk_regs alone (a one-line change of
+# the core-word decode), synthesized by the same script, beside the release
+# 1.1 and patched netlists: how many cells each unchanged module gets in each.
+WINDOW_ERRORS_REDRAW := $(WINDOW_ERRORS_DIR)/redraw
+.PHONY: window-errors-redraw
+window-errors-redraw: $(SYNTH_DIR)/$(TOP).v $(WINDOW_ERRORS_DIR)/synth/$(TOP).v
+	rm -rf $(WINDOW_ERRORS_REDRAW)
+	mkdir -p $(WINDOW_ERRORS_REDRAW)
+	gatesyn tools/synth.tcl $(WINDOW_ERRORS_REDRAW) \
+	  $(patsubst rtl/fpk_regs.sv,$(WINDOW_ERRORS_SRC)/rtl/fpk_regs.sv,$(RTL_FILES)) \
+	  > $(WINDOW_ERRORS_REDRAW)/synth.log 2>&1 || { tail -20 $(WINDOW_ERRORS_REDRAW)/synth.log; exit 1; }
+	$(PYTHON) flow/window_errors/module_cells.py release_1.1=$(SYNTH_DIR)/$(TOP).v \
+	  regs_only=$(WINDOW_ERRORS_REDRAW)/$(TOP).v patched=$(WINDOW_ERRORS_DIR)/synth/$(TOP).v \
+	  > $(WINDOW_ERRORS_REDRAW)/module_cells.txt
+	column -t $(WINDOW_ERRORS_REDRAW)/module_cells.txt
