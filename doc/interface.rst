@@ -191,7 +191,11 @@ and all four may arrive in the same cycle.
 - A waiting acknowledgement or credit causes a new flit to be sent even
   with no header to carry.
 
-Events that arrive while ``core_rst_n`` is asserted are ignored.
+Events are ignored while the core is in reset. That lasts while
+``core_rst_n`` is asserted and for the two core_clk edges after its release
+that its reset synchronizer takes (three where the release meets the
+synchronizer's setup window). The first event that the core captures is the
+one sampled on the first edge at which a west transfer can take place.
 
 East port
 ---------
@@ -312,9 +316,10 @@ effect alone and its minimum length are given in the specification
 (Lifeline-FPK transmit flit packer, Resets). In every case, no port accepts
 a transfer while the logic behind it is in reset: ``mc_ndr_ready`` and
 ``mc_drs_ready`` fall when ``core_rst_n`` falls, ``cfg_ack`` stays low while
-``cfg_rst_n`` is low, and ``rxl_`` events during ``core_rst_n`` are
-ignored. The first transfer after a reset can take place in the first cycle
-in which ready is high again.
+``cfg_rst_n`` is low, and ``rxl_`` events are ignored until the core has
+left reset. The first transfer after a reset can take place in the first
+cycle in which ready is high again, and the first ``rxl_`` event is captured
+in that same cycle.
 
 A reset of ``core_rst_n`` alone is a link-layer reset: the far end must
 reset its receiver too, and sequence numbers restart at 0. A reset of
@@ -335,6 +340,9 @@ Release 1.2
 This document describes release 1.2. Against release 1.1 it adds the
 WINDOW_ERRORS register at 0x01C and its counting rules (Register port), and
 it states how acks and naks between ``core_rst_n`` and the first new flit
-are taken (North port), which release 1.1 described as all ignored. Ports,
+are taken (North port), which release 1.1 described as all ignored, and
+that events are ignored until the core has left reset, two core_clk edges
+after ``core_rst_n`` is released, where release 1.1 named only the time
+while ``core_rst_n`` is asserted. Ports,
 timing and every other register are those of release 1.1. In release 1.1,
 0x01C reads as 0.

@@ -430,7 +430,10 @@ look like a quiet link. The counts follow the window logic above exactly.
   same cycle's ack frees is outside the updated window, so it is counted.
 - A nak of next is not counted, also with an empty window, since it forces
   SEQ on the next new flit.
-- Events during ``core_rst_n`` are not captured, so they are not counted.
+- Events are not captured, so not counted, while the core is in reset:
+  during ``core_rst_n`` and on the two core_clk edges after its release
+  that the reset synchronizer takes (Resets). The first event captured is
+  sampled on the first edge at which a west transfer can take place.
   ``core_rst_n`` clears both counts, and ``tx_rst_n`` and ``cfg_rst_n`` leave
   them.
 
