@@ -194,8 +194,9 @@ and all four may arrive in the same cycle.
 Events are ignored while the core is in reset. That lasts while
 ``core_rst_n`` is asserted and for the two core_clk edges after its release
 that its reset synchronizer takes (three where the release meets the
-synchronizer's setup window). The first event that the core captures is the
-one sampled on the first edge at which a west transfer can take place.
+synchronizer's setup window). The first event captured is the one sampled
+on the next edge, normally the third. The west readies rise after that edge,
+so the first west transfer takes place one edge later.
 
 East port
 ---------
@@ -318,8 +319,9 @@ a transfer while the logic behind it is in reset: ``mc_ndr_ready`` and
 ``mc_drs_ready`` fall when ``core_rst_n`` falls, ``cfg_ack`` stays low while
 ``cfg_rst_n`` is low, and ``rxl_`` events are ignored until the core has
 left reset. The first transfer after a reset can take place in the first
-cycle in which ready is high again, and the first ``rxl_`` event is captured
-in that same cycle.
+cycle in which ready is high again. The ``rxl_`` inputs, which have no
+ready, are captured from the edge at which the core leaves reset, one edge
+before that cycle (North port).
 
 A reset of ``core_rst_n`` alone is a link-layer reset: the far end must
 reset its receiver too, and sequence numbers restart at 0. A reset of

@@ -433,7 +433,8 @@ look like a quiet link. The counts follow the window logic above exactly.
 - Events are not captured, so not counted, while the core is in reset:
   during ``core_rst_n`` and on the two core_clk edges after its release
   that the reset synchronizer takes (Resets). The first event captured is
-  sampled on the first edge at which a west transfer can take place.
+  sampled on the next edge, normally the third, one edge before the first
+  west transfer can take place.
   ``core_rst_n`` clears both counts, and ``tx_rst_n`` and ``cfg_rst_n`` leave
   them.
 
