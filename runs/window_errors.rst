@@ -199,6 +199,38 @@ supply pins open on M7, nothing above), idle power, the Liberty check and
 the equivalence of the routed netlist with the patched RTL. Their results
 are in the README.
 
+The equiv check's undecided registers
+-------------------------------------
+
+Sign-off's equiv check compares the routed netlist of the change with the
+synthesized netlist of the patched RTL. It proves every register but 122 of
+u_build (``c_half_q``, the CRC and check bytes of stage C), which it leaves
+undecided, so the check fails and stands as a 'tool:' row in
+``signoff/pending``. The u_build of the layout keeps the release 1.1 cells,
+while synthesis of the patched RTL draws every large unit anew. A one-line
+change of the core-word decode alone (release 1.1 RTL with only the patched
+fpk_regs) already does so (``make window-errors-redraw``, run on the working
+build of this record):
+
+.. code-block:: text
+
+    module      cells:release_1.1  cells:regs_only  cells:patched
+    fpk_build   12211              12136            12209
+    fpk_crc     11822              12673            11914
+    fpk_fec     12329              12996            12205
+    fpk_pool    12034              11927            11857
+    fpk_select  6994               7080             7168
+
+None of these modules' netlists is the same as release 1.1's in either run.
+Synthesis told to follow the operator choices of the release 1.1 run built
+22 of 24 operators as that run did and still gave fpk_crc 11,943 cells
+(tried by hand, not part of the build). Any resynthesis of the change
+therefore puts two different CRC networks against each other, which the
+check's proof does not decide. The row was run again on 2026-12-25 with the
+same sign-off version (1.6d) on the working build (``--only equiv``, 1,447 s)
+and left the same 122 registers. The project's equivalence run proves the
+routed netlist of the change against the patched RTL.
+
 What is left unchecked
 ----------------------
 
