@@ -193,7 +193,10 @@ Verification plan, Runs.
      - The release 1.2 specification states the built behaviour, and the
        counter follows it.
      - bench ``test=window``, reset-interval case, with the counts and the
-       first flit's command checked
+       first flit's command checked, and one reset for each core_clk edge
+       from the release of core_rst_n to the first west transfer, with an
+       ack and a nak on that edge alone (edges 1 and 2 are still in reset,
+       edges 3 and 4 are captured)
    * - R21
      - 32 new scan flops on one chain would make its length differ from the
        others by 32, where the layout check holds them within one, and the

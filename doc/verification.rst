@@ -224,6 +224,113 @@ about 60 us and take close to 3 s after the build, well inside the
      - idle power window; R1
      - ``idle_start_ns``, ``idle_end_ns``
 
+Release 1.2 runs
+----------------
+
+The release 1.2 bench, in the patch of that release, adds two runs to the
+ten above, and sign-off of the release 1.2 configuration runs all twelve.
+Together they take 6 to 8 s after the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 63 25
+
+   * - Run
+     - What it does and checks beyond the common checks
+     - Covers
+   * - ``+test=window``
+     - Acks and naks at the window's edge and far outside it, R19's cases A
+       and B, a nak inside the range that the same cycle's ack frees, the
+       reset-interval case with the first flit's command, each count
+       wrapping from 65,535 to 0, each reset alone, and events while the
+       core clock is stopped at idle. WINDOW_ERRORS is read while both
+       counts rise every cycle, and each read must equal the model's pair
+       after one single core_clk edge between the request and the
+       acknowledge. Then one core reset for each edge from the release to
+       the first edge with a west ready high, with one ack and one nak on
+       that edge alone: an event on the two edges that the reset
+       synchronizer takes leaves no trace, and from the third edge on it
+       counts as the reset-interval rules say. West ready must stay low
+       through the third edge.
+     - WINDOW_ERRORS, North port, Resets; R19, R20
+   * - ``+test=corners``
+     - Replay corner cases. About 120 flits are left unacknowledged, a nak
+       names the oldest and, once the replay has started, an ack frees the
+       whole window: at most 35 replayed flits (the FIFO and stages S to W)
+       may follow it. Then 24 times a second nak of the same flit 1 to 24
+       cycles after the first, so that one lands at the end of the drain:
+       every flit from the nak to the newest must be sent again, as SEQ and
+       in order.
+     - Replay and acknowledgement
+
+In the random runs (``mixed``, ``rate``, ``cdc``) the far end also sends
+stale acks and naks from generators of their own, so the rest of a run's
+stimulus does not move. A stale number falls far behind the window or just
+below the oldest flit. In free cycles where the model knows next exactly
+(a full window, or nothing accepted, waiting or offered), an ack of next or
+a nak one past next is sent as well. The model counts every ignored event,
+and the register must equal its counts at the end of each run. With seed 1
+(the function run on the patched RTL), ``mixed`` sent 15 acks and 21 naks
+just below the oldest flit, and 44 acks of next and 46 naks past it in 356
+free cycles with next known; ``rate`` 32, 34, 4 and 11 in 65 such cycles;
+``cdc``, whose traffic never stops, 18, 20, 1 and 1 in 5.
+
+Mutants of other draws
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``--seed 2`` and ``--seed 3`` the mutant check draws other mutants.
+``+test=corners`` catches two that survived before (``pointer_freed``
+stuck at 0, and the drain request restarted while one is pending). The
+survivors left, all in release 1.1 logic, are below. With seed 2 the check
+fails its bar for all modules (25 of 30, 26 needed); seed 3 (26 of 30, 18
+of 20 in control) and the default draw pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why the bench does not catch it
+   * - Age tree of the select, one node term changed (seed 2 entry 22,
+       seed 3 entry 10)
+     - Not caught. The node matters only where a given entry holds a ready
+       NDR with a given set of older ready NDRs in neighbouring entries, a
+       layout that the pool's allocation rule did not produce in random
+       searches of its sequences or in 20 us of random traffic. Open.
+   * - Age tree, term of entry 39
+     - Entry 39 never holds an NDR: the ready rule keeps at least two
+       entries free when an NDR's entry is chosen, and the lowest free
+       entry is taken.
+   * - Staging line counter, increment or reset value with one bit stuck
+     - The counter still cycles through 64 or more distinct lines, more
+       than the 40 DRS entries in use, and each entry reads by its own line
+       number.
+   * - Staging slice write enable stuck at 1
+     - The extra writes go only to the next line handed out, which no entry
+       holds yet.
+   * - Pool age cell written when an NDR and a DRS arrive together
+     - These cells order an NDR against a DRS, which no reader uses, and the
+       cell is written again with either entry.
+   * - ``half_pending`` without ``half_b_q``
+     - ``half_b_q`` implies ``pick_valid_q``, so the term is redundant.
+   * - ``write_valid`` inverted in the in-flight retire
+     - The FIFO room margin moves, as for the two retire mutants above; no
+       overflow or check failure in 3 us of saturated traffic at each rate.
+   * - FIFO wake with ``tx_in_reset`` stuck at 1
+     - The core clock gate never closes, which costs power only. The idle
+       power check of a release would show it; the bench cannot.
+   * - ``room_two`` threshold with both ingress registers full
+     - Ready stays low one cycle longer, only when a release meets a pair
+       arriving as ready falls. The specification does not fix the cycle of
+       a release, so the bench checks the ready rule only behind a full
+       window.
+   * - Register port test clock mux select stuck at 1
+     - cfg_clk is then ORed with scan_clk, which the bench holds at 0.
+
+For each survivor above but the two age-tree nodes, the retire and the
+``room_two`` mutants, a copy of the bench that prints a signature of every
+port gave the same traces in all twelve runs as the unmutated design.
+
 Four-state checks
 -----------------
 
@@ -259,7 +366,7 @@ Where the specification leaves a choice, the bench takes the reading below.
   acknowledgement requests waiting at a core reset may be lost, so the bench
   sends none near a core reset.
 - North events are sent in the first cycle in which a west ready is high
-  again after core_rst_n.
+  again after core_rst_n, except in the reset cases of ``+test=window``.
 - The acknowledgement carried by a flit that a drain or a discard lost is not
   sent again, so the end-of-run check on requests is skipped after a nak or
   tx_rst_n.
