@@ -243,7 +243,7 @@ index d888f94..8cd1dc4 100644
      endfunction
  
 diff --git a/tb/fpk_tb.sv b/tb/fpk_tb.sv
-index c423ce2..8422e4d 100644
+index c423ce2..f5f0966 100644
 --- a/tb/fpk_tb.sv
 +++ b/tb/fpk_tb.sv
 @@ -25,6 +25,7 @@ module fpk_tb;
@@ -263,7 +263,7 @@ index c423ce2..8422e4d 100644
    } north_event_t;
  
    north_event_t north_queue [$];
-@@ -268,11 +271,44 @@ module fpk_tb;
+@@ -268,11 +271,48 @@ module fpk_tb;
    realtime last_nak_time = 0;
    bit last_nak_taken = 0;
  
@@ -275,6 +275,10 @@ index c423ce2..8422e4d 100644
 +  realtime core_edge_time = -1;
 +  int  edges_since_release = 0;
 +  bit  release_on_edge = 0;       // release and clock edge at one instant, so the synchronizer may take three edges
++  bit  core_reset_seen = 0;       // ready is judged only once a reset has acted
++
++  always @(negedge core_rst_n)
++    core_reset_seen = 1;
 +
 +  always @(posedge core_rst_n) begin
 +    core_release_time = $realtime;
@@ -294,7 +298,7 @@ index c423ce2..8422e4d 100644
 +        release_on_edge = 1;
 +      else
 +        edges_since_release++;
-+      if (mc_ndr_ready === 1'b1 || mc_drs_ready === 1'b1)
++      if (core_reset_seen && (mc_ndr_ready === 1'b1 || mc_drs_ready === 1'b1))
 +        bench_error($sformatf("west ready high on edge %0d after the release of core_rst_n, before the core captures rxl_ events",
 +                              edges_since_release));
 +      if (edges_since_release + int'(release_on_edge) > CORE_SYNC_EDGES)
@@ -308,7 +312,7 @@ index c423ce2..8422e4d 100644
          rx.north_event(rxl_ack_valid, rxl_ack_seq, rxl_nak_valid, rxl_nak_seq,
                         rxl_txack_valid, rxl_txack_seq, rxl_crd_valid, rxl_crd_count,
                         $realtime, nak_taken);
-@@ -280,6 +316,9 @@ module fpk_tb;
+@@ -280,6 +320,9 @@ module fpk_tb;
            last_nak_time = $realtime;
            last_nak_taken = nak_taken;
          end
@@ -318,7 +322,7 @@ index c423ce2..8422e4d 100644
        end
      end
  
-@@ -302,6 +341,13 @@ module fpk_tb;
+@@ -302,6 +345,13 @@ module fpk_tb;
      if (north_queue.size() > 0)
        next_event = north_queue.pop_front();
      #(INPUT_DELAY);
@@ -332,7 +336,7 @@ index c423ce2..8422e4d 100644
      rxl_ack_valid = next_event.ack_valid;
      rxl_ack_seq = next_event.ack_seq;
      rxl_nak_valid = next_event.nak_valid;
-@@ -366,8 +412,89 @@ module fpk_tb;
+@@ -366,8 +416,89 @@ module fpk_tb;
      end
    end
  
@@ -422,7 +426,7 @@ index c423ce2..8422e4d 100644
    bit cfg_ack_last = 0;
    longint cfg_acks = 0;
    realtime cfg_ack_time = 0;
-@@ -695,10 +822,31 @@ module fpk_tb;
+@@ -695,10 +826,31 @@ module fpk_tb;
        #2;
    endtask
  
@@ -454,7 +458,7 @@ index c423ce2..8422e4d 100644
      if (rx.credits_sent != rx.credits_received)
        bench_error($sformatf("credits returned %0d, sent by the receive side %0d",
                              rx.credits_received, rx.credits_sent));
-@@ -709,6 +857,16 @@ module fpk_tb;
+@@ -709,6 +861,16 @@ module fpk_tb;
               test_name, rx.full_ndr_halves, rx.replay_idle_least);
      $display("run %s: %0d halves checked, %0d rate switches, shortest pipe_tx_clk pulses %0.3f ns high, %0.3f ns low",
               test_name, rx.halves_seen, switch_count, shortest_high, shortest_low);
@@ -471,7 +475,7 @@ index c423ce2..8422e4d 100644
      if (bench_errors != 0)
        $display("BENCH FAIL %s with %0d errors", test_name, bench_errors);
      else
-@@ -937,6 +1095,7 @@ module fpk_tb;
+@@ -937,6 +1099,7 @@ module fpk_tb;
      start_up();
      auto_ack = 1;
      north_noise = 1;
@@ -479,7 +483,7 @@ index c423ce2..8422e4d 100644
      for (int phase = 0; phase < 20; phase++) begin
        ndr_percent = levels[rng.range(0, 4)];
        drs_percent = levels[rng.range(0, 4)];
-@@ -958,6 +1117,7 @@ module fpk_tb;
+@@ -958,6 +1121,7 @@ module fpk_tb;
      if (ndr_stalled_cycles == 0)
        bench_error("the NDR port never pushed back");
      north_noise = 0;
@@ -487,7 +491,7 @@ index c423ce2..8422e4d 100644
  
      // pool fill behind a full window
      quiesce(6000);
-@@ -1171,6 +1331,7 @@ module fpk_tb;
+@@ -1171,6 +1335,7 @@ module fpk_tb;
      start_up();
      auto_ack = 1;
      north_noise = 1;
@@ -495,7 +499,7 @@ index c423ce2..8422e4d 100644
      drs_percent = 100;
      ndr_percent = 30;
      wait_ns(400);
-@@ -1230,6 +1391,7 @@ module fpk_tb;
+@@ -1230,6 +1395,7 @@ module fpk_tb;
      rate_write(0);
      rate_settle(0, 400);
      north_noise = 0;
@@ -503,7 +507,7 @@ index c423ce2..8422e4d 100644
      finish_run();
    endtask
  
-@@ -1507,6 +1669,7 @@ module fpk_tb;
+@@ -1507,6 +1673,7 @@ module fpk_tb;
      start_up();
      auto_ack = 1;
      north_noise = 0;
@@ -511,7 +515,7 @@ index c423ce2..8422e4d 100644
      for (int trial = 0; trial < 12; trial++) begin
        int kind = trial % 3;
        int step = trial / 3;
-@@ -1536,6 +1699,139 @@ module fpk_tb;
+@@ -1536,6 +1703,139 @@ module fpk_tb;
        auto_ack = 1;
        wait_ns(200);
      end
@@ -651,7 +655,7 @@ index c423ce2..8422e4d 100644
      finish_run();
    endtask
  
-@@ -1553,9 +1849,10 @@ module fpk_tb;
+@@ -1553,9 +1853,10 @@ module fpk_tb;
      cfg_expect(ADDR_FLIT_COUNT, 0, "FLIT_COUNT reset value");
      cfg_expect(ADDR_NAK_COUNT, 0, "NAK_COUNT reset value");
      cfg_expect(ADDR_SEQ_STATE, 0, "SEQ_STATE reset value");
@@ -663,7 +667,7 @@ index c423ce2..8422e4d 100644
        foreach (unmapped[i]) begin
          cfg_write(unmapped[i], 32'hFFFF_FFFF);
          cfg_expect(unmapped[i], 0, "unmapped address");
-@@ -1565,10 +1862,12 @@ module fpk_tb;
+@@ -1565,10 +1866,12 @@ module fpk_tb;
      cfg_write(ADDR_STATUS, 32'hFFFF_FFFF);
      cfg_write(ADDR_FLIT_COUNT, 32'hFFFF_FFFF);
      cfg_write(ADDR_SEQ_STATE, 32'hFFFF_FFFF);
@@ -676,7 +680,7 @@ index c423ce2..8422e4d 100644
      cfg_write(ADDR_CTRL, 32'hFFFF_FFFE);
      cfg_expect(ADDR_CTRL, 0, "CTRL after writing all ones but RATE");
      wait_ns(100);
-@@ -1643,6 +1942,443 @@ module fpk_tb;
+@@ -1643,6 +1946,443 @@ module fpk_tb;
      finish_run(0);
    endtask
  
@@ -1120,7 +1124,7 @@ index c423ce2..8422e4d 100644
    // MAIN
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1653,6 +2389,9 @@ module fpk_tb;
+@@ -1653,6 +2393,9 @@ module fpk_tb;
        core_period = 0.952;
      void'($value$plusargs("pool_entries=%d", pool_entries));
      rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name[0]));
@@ -1130,7 +1134,7 @@ index c423ce2..8422e4d 100644
      rx = new();
      rx.core_period = core_period;
      $display("run %s seed %0d core_clk %0.3f ns", test_name, seed, core_period);
-@@ -1664,9 +2403,11 @@ module fpk_tb;
+@@ -1664,9 +2407,11 @@ module fpk_tb;
        "rate":     begin run_limit = 20000; test_rate(); end
        "resets":   begin run_limit = 40000; test_resets(); end
        "wake":     begin run_limit = 12000; test_wake(); end
