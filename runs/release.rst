@@ -393,3 +393,79 @@ and its checks, whose final DEF and netlist equal the release build's
 The second build is tagged ``v1.2.1`` on the commit that adds these
 results, and the tag's message says that it is not signed off and why;
 ``v1.2`` stays on the first build.
+
+Release 1.2, bench update
+-------------------------
+
+The layout of the second build stands. Only the bench of the patch, the
+specification's reset wording and the documents changed: the per-edge reset
+cases of ``test=window``, the single-edge check of a read during
+increments, stale acks and naks at the window's edge in the random runs,
+and the ``test=corners`` run (``doc/verification.rst``, Release 1.2 runs).
+A first whole run of 283711e was stopped when the gate-level runs failed:
+the new check that west ready stays low until the core captures ``rxl_``
+events judged ready from time 0, where the netlists start from random
+states, before any reset. The check now starts at the first core reset
+(e24d303), and the gate-level runs pass.
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of e24d303
+beside the locked limits, with an empty build folder and HOME, took 4,012 s
+(67 minutes), exit 0. Its final DEF and its synthesized netlist of the
+patched RTL equal those of the second build byte for byte, and the figures
+that it wrote to ``runs/signoff.csv`` are the recorded ones unchanged.
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 246 s
+    PASS  bench        18 of 18 items passed, 580 s
+    PASS  slack        66 of 66 items passed, 744 s
+    PASS  coverage     3 of 3 items passed, 1010 s
+    PASS  gatesim      24 of 24 items passed, 1532 s
+    OPEN  equiv        5 of 6 items passed, 1679 s
+    PASS  mutants      2 of 2 items passed, 1850 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       15 of 15 items passed, 247 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN fpk_top_window_errors (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, record
+
+The equiv row leaves the same 122 registers of u_build undecided. The own
+checks all pass with the second build's figures: four-state reset (680
+core cycles), layout check, abstract (2 supply pins open on M7), SLVT
+12.2%, scan flush 1,048 bits on 16 chains, core_clk 6,416 flops and 36
+macro pins with skew 28.8 ps SS and 26.0 ps FF and latest 293.2 ps SS,
+Gray spread 60.1 / 37.0 ps at SS, idle power 7.8%, the Liberty models in
+every mode and corner, and the equivalence of the routed netlist with the
+patched RTL.
+
+``signoff run signoff/fpk_top_window_errors.toml --release`` in the same
+checkout, on that build, took 3,178 s (53 minutes) and ends in
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 18 s
+    PASS  bench        18 of 18 items passed, 1175 s
+    PASS  gatesim      24 of 24 items passed, 1477 s
+    ERROR equiv        5 of 6 items passed, 1576 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 1216 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF FAIL fpk_top_window_errors (not signed off): 31 passed; failed: equiv; not applicable: antenna, levels
+
+As before, the one failure is the equiv check's 'tool:' row, which a
+release does not allow; every other check passes and every recorded figure
+is met.
+
+``.ci/run`` in a clean clone of e24d303 with an empty HOME passed in
+1,443 s (24 minutes), beside the end of the recorded build and the release
+run: the function checks of the release 1.2 configuration on the patched
+RTL, and the release 1.1 layout and its checks, whose final DEF and netlist
+equal the release build's (sha256).
+
+With other mutant draws on a working build of e24d303, ``--seed 2`` gives
+25 of 30 (26 needed) and 17 of 20 in control, and ``--seed 3`` 26 of 30 and
+18 of 20; the survivors are listed in the verification plan.
+
+This build is tagged ``v1.2.2`` on the commit that adds these results, and
+the tag's message says that it is not signed off and why.

@@ -22,15 +22,25 @@ Release 1.2), the review rows R19 to R21 in `doc/design_review.rst`, and the
 layout change's record in `runs/window_errors.rst`.
 
 Status of release 1.2. Every figure below comes from `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of commit 7d66b29 beside the
-locked limits (empty build folder and HOME, 4,389 s), which rebuilt release
+SIGNOFF_FLAGS=--record` in a clean checkout of commit e24d303 beside the
+locked limits (empty build folder and HOME, 4,012 s), which rebuilt release
 1.1, applied the change, wrote the hand-off views, ran every sign-off check
 of `signoff/fpk_top_window_errors.toml` and then the own checks, and from
-the runs named in the table. Its final DEF equals, byte for byte, that of a
-working build of the same change files (commit 6c33056). The commits after
-7d66b29 add the recorded figures (c9fd6fa), documents, and a tidy-up of the
-patch generator (98b651c) that writes the same patch and report byte for
-byte.
+the runs named in the table. Its final DEF equals, byte for byte, that of
+the recorded build of 7d66b29, and the recorded figures in
+`runs/signoff.csv` came out unchanged.
+
+Since that build (tag `v1.2.1`) only the bench and the documents have
+changed. The specification now says that the core ignores `rxl_` events
+until it has left reset, two core_clk edges after core_rst_n is released,
+and captures them from the next edge, one before the first west transfer
+(release 1.1 named only the time while core_rst_n is asserted). The bench
+tests each of those edges, checks a WINDOW_ERRORS read during increments
+against one single edge, sends stale acks and naks just below the oldest
+flit and at next in the random runs, and has a new run of replay corner
+cases that catches two mutants of other draws (`doc/verification.rst`,
+Release 1.2 runs). A one-line resynthesis probe (`make
+window-errors-redraw`) shows why the equiv row stays open.
 
 This build replaces the first build of release 1.2 (tag `v1.2`), whose
 netlist patch copied the whole new cones of the changed registers and
@@ -43,16 +53,17 @@ removes one and reroutes 526 nets (`runs/window_errors.rst`).
 checks pass, the lock among them, and one stands open in `signoff/pending`,
 the 'tool:' row of the equiv check. `signoff run --release` on the same
 build ends in SIGNOFF FAIL on that row alone (31 passed, faults 17 of 17,
-record 24 of 24), since a release allows nothing open. The tag `v1.2.1`
-names these files and says the same. The release runs are in
-`runs/release.rst` (Release 1.2, second build).
+record 24 of 24, 3,178 s), since a release allows nothing open. The tag
+`v1.2.2` names these files and says the same. The release runs are in
+`runs/release.rst` (Release 1.2, bench update).
 
 | Item | Result | Run |
 |---|---|---|
 | Release 1.1 underneath | the rebuilt 1.1 final DEF and netlist equal the release build's (sha256) | `make release-1.1-identity`, in `make signoff` |
-| Bench on the patched RTL, with the new `test=window` | 17 of 17 items pass | whole run (bench check) |
+| Bench on the patched RTL, twelve runs with the new `test=window` and `test=corners` | 18 of 18 items pass, 5.1 s of simulation; the gate-level runs pass on both netlists (24 of 24) | whole run (bench, gatesim) |
 | Planted fault in the new logic (a nak of the next number counted) | caught; faults 15 of 15 | whole run (faults check) |
 | Coverage and mutants on the patched RTL | lines 529 of 529, branches 201 of 201; mutants 29 of 30 and 17 of 20 in control, no survivor in the new logic | whole run |
+| Mutants of other draws | `--seed 2`: 25 of 30 (26 needed) and 17 of 20; `--seed 3`: 26 of 30 and 18 of 20; survivors all in release 1.1 logic, listed in the verification plan | function checks with `--seed 2` and `--seed 3` on a working build of e24d303 |
 | Netlist patch | 204 cells (32 scan flops, 32 AND-OR gates ahead of the status registers, 140 gates of the counters and the word-7 select) and 33 reconnected 1.1 pins; simulated equal to the patched synthesis at every register and output before the layout is touched | `make window-errors-patch` (`flow/window_errors/netlist_patch.py`) |
 | Cells | 247 added (204 of the patch, 43 repair buffers), 1 dead gate removed, no 1.1 cell moved or resized | sign-off's frozen check and goals (at most 850, 400, 0, 0); `flow/window_errors/def_changes.py` on the two final DEFs |
 | Nets rerouted | 526 against the goal of at most 800: 247 new, 1 removed, 119 1.1 nets with new pins, 159 1.1 nets moved by the router | goals check; `def_changes.py` |
@@ -68,15 +79,19 @@ names these files and says the same. The release runs are in
 | Other own checks | four-state reset (680 core cycles), abstract (LEF unchanged, 2 supply pins open on M7), SLVT 12.2%, Gray spread 60.1 / 37.0 ps SS, idle power 7.8% (4.47 of 57.24 mW), Liberty models within 1% or 0.5 ps in every mode and corner: all pass | own checks |
 | Equivalence, routed ECO netlist and patched RTL | proved equal, with scan_en and scan_mode at 0 | own check `equivalence` |
 | Hand-off views | rebuilt from the ECO database; the LEF equals release 1.1's byte for byte, the six Liberty models are new and equal the committed ones | `make window-errors-handoff`; rebuilt check |
-| CI | passed in 1,528 s: function checks of the release 1.2 configuration on the patched RTL, the release 1.1 layout and its checks (the change's layout is left to `make signoff`) | `.ci/run` in a clean clone of 1534a5e, empty HOME |
+| CI | passed in 1,443 s: function checks of the release 1.2 configuration on the patched RTL, the release 1.1 layout and its checks (the change's layout is left to `make signoff`) | `.ci/run` in a clean clone of e24d303, empty HOME |
 
 What is open in release 1.2:
 
 - Sign-off's equiv check leaves 122 registers of u_build (the CRC and check
   bytes of stage C) undecided between the patched synthesis and the changed
-  layout, whose u_build keeps the cells of the 1.1 synthesis. It was tried
-  again in the recorded run with the same result, and stands in
-  `signoff/pending` as a 'tool:' row; the project's equivalence run
+  layout, whose u_build keeps the cells of the 1.1 synthesis. Synthesis of
+  the release 1.1 RTL with nothing but the one-line decode change of
+  fpk_regs already draws fpk_crc with 12,673 cells where 1.1 has 11,822
+  (`make window-errors-redraw`), so any resynthesis puts two different CRC
+  networks against each other. The row was tried again on this build and
+  alone on the working build (signoff 1.6d, same 122 registers), and stands
+  in `signoff/pending` as a 'tool:' row; the project's equivalence run
   (`make window-errors-check-equivalence`) proves the routed netlist of the
   change equal to the patched RTL at every output and macro pin, with
   scan_en and scan_mode at 0.
@@ -88,16 +103,18 @@ What is open in release 1.2:
 - The change costs 12 ps of setup on the status-read crossing, now the
   block's worst setup path (+27.0 ps at SS); the 1.1 hold buffers on that
   net, which the frozen layout keeps, take most of its delay.
-- Bench weaknesses: events between core_rst_n release and the west port's
-  ready are not tested, the read-during-increment check accepts a bounded
-  range rather than an exact value, and the random runs never place a
-  number at the window's edge (only the directed cases do). With other
-  mutant draws (`--seed 2`) the all-mutants bar fell to 25 of 30, all
-  survivors outside the new logic.
+- Bench weaknesses: the `cdc` run has next known in only 5 free cycles, so
+  its stale events at next are few (1 ack, 1 nak); the release of
+  core_rst_n on a core_clk edge, where the synchronizer may take a third
+  edge, is not driven with an event; `rxl_txack` and `rxl_crd` events are
+  not sent inside the reset interval. With `--seed 2` the all-mutants bar
+  fails (25 of 30): two nodes of the select's age tree need a layout of
+  ready NDRs in the pool that no search of the allocation rule produced,
+  and the other survivors change no port trace.
 - CI runs the function checks on the patched RTL and the release 1.1
   layout with its checks; it leaves out the change's layout, its hand-off
   views, its sign-off and its own checks, and the clock tree, Gray spread
-  and idle power checks, which `make signoff` runs (73 minutes).
+  and idle power checks, which `make signoff` runs (67 minutes).
 
 The release 1.1 section below describes the frozen design, whose figures
 are those of its own release.
@@ -257,12 +274,13 @@ through detailed routing, the route ECO stage and GDS with the floorplan
 rules, the early sign-off on the placed design, the sign-off command's
 routing and slack checks on the routed design, the SLVT share, the scan
 flush, the abstract check and equivalence of the routed netlist with the RTL.
-From a clean clone of commit 7a574a4, with an empty HOME, `.ci/run` passed
-in 25 minutes (1,514 s) on this machine, beside the release 1.2 release run,
-and built the release 1.1 DEF and netlist byte for byte. CI leaves out the
+From a clean clone of commit e24d303, with an empty HOME, `.ci/run` passed
+in 24 minutes (1,443 s) on this machine, beside the end of the recorded
+build and the release run, and built the release 1.1 DEF and netlist byte for byte
+(`make release-1.1-identity` on its build). CI leaves out the
 release 1.2 layout change, its hand-off views, its sign-off and its own
 checks, and the clock tree, Gray spread and idle power checks: `make
-signoff` runs them (73 minutes from a clean checkout).
+signoff` runs them (67 minutes from a clean checkout).
 
 | Target | Result |
 |---|---|
