@@ -30,7 +30,7 @@ the runs named in the table. Its final DEF equals, byte for byte, that of
 the recorded build of 7d66b29, and the recorded figures in
 `runs/signoff.csv` came out unchanged.
 
-Since that build (tag `v1.2.1`) only the bench and the documents have
+Since the second build (tag `v1.2.1`) only the bench and the documents have
 changed. The specification now says that the core ignores `rxl_` events
 until it has left reset, two core_clk edges after core_rst_n is released,
 and captures them from the next edge, one before the first west transfer
