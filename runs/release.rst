@@ -467,5 +467,5 @@ With other mutant draws on a working build of e24d303, ``--seed 2`` gives
 25 of 30 (26 needed) and 17 of 20 in control, and ``--seed 3`` 26 of 30 and
 18 of 20; the survivors are listed in the verification plan.
 
-This build is tagged ``v1.2.2`` on the commit that adds these results, and
+This build is tagged ``v1.2.2`` on a commit that holds these results, and
 the tag's message says that it is not signed off and why.
