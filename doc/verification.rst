@@ -230,7 +230,7 @@ Release 1.2 runs
 The release 1.2 bench, in the patch of that release, adds two runs to the
 ten above, and sign-off of the release 1.2 configuration runs all twelve.
 Together they take 5 to 8 s after the build (5.1 s in the recorded run of
-e24d303, 8.1 s in a function run on a loaded machine).
+e24d303, 8.1 s in the function run of 283711e on a loaded machine).
 
 .. list-table::
    :header-rows: 1
