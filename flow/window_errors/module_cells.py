@@ -1,6 +1,5 @@
 """Cells of each module in several synthesized netlists, and whether each
 module's netlist text is the same as in the first."""
-import collections
 import re
 import sys
 
@@ -25,15 +24,13 @@ def main():
         name, _, path = argument.partition("=")
         names.append(name)
         netlists.append(modules(path))
+    cells = [{module: len(CELL.findall(text)) for module, text in netlist.items()} for netlist in netlists]
 
     header = ["module"] + [f"cells:{name}" for name in names] + [f"same:{name}" for name in names[1:]]
     print("  ".join(header))
     base = netlists[0]
     for module in sorted(set().union(*netlists)):
-        counts = []
-        for netlist in netlists:
-            text = netlist.get(module)
-            counts.append("-" if text is None else str(len(CELL.findall(text))))
+        counts = [str(count[module]) if module in count else "-" for count in cells]
         same = []
         for netlist in netlists[1:]:
             if module not in netlist or module not in base:
@@ -42,7 +39,7 @@ def main():
                 same.append("yes" if netlist[module] == base[module] else "no")
         print("  ".join([module] + counts + same))
 
-    totals = [str(sum(len(CELL.findall(text)) for text in netlist.values())) for netlist in netlists]
+    totals = [str(sum(count.values())) for count in cells]
     print("  ".join(["total"] + totals))
 
 
