@@ -209,8 +209,8 @@ undecided, so the check fails and stands as a 'tool:' row in
 ``signoff/pending``. The u_build of the layout keeps the release 1.1 cells,
 while synthesis of the patched RTL draws every large unit anew. A one-line
 change of the core-word decode alone (release 1.1 RTL with only the patched
-fpk_regs) already does so (``make window-errors-redraw``, run on the working
-build of this record):
+fpk_regs) already does so (``make window-errors-redraw`` of commit 1651ce3, run on the
+working build of this record):
 
 .. code-block:: text
 
@@ -227,7 +227,7 @@ Synthesis told to follow the operator choices of the release 1.1 run built
 (tried by hand, not part of the build). Any resynthesis of the change
 therefore puts two different CRC networks against each other, which the
 check's proof does not decide. The row was run again on 2026-12-25 with the
-same sign-off version (1.6d) on the working build (``--only equiv``, 1,447 s)
+same sign-off version (1.6d) on the working build of e0f54db (``--only equiv``, 1,447 s)
 and left the same 122 registers. The project's equivalence run proves the
 routed netlist of the change against the patched RTL.
 

@@ -90,7 +90,7 @@ What is open in release 1.2:
   fpk_regs already draws fpk_crc with 12,673 cells where 1.1 has 11,822
   (`make window-errors-redraw`), so any resynthesis puts two different CRC
   networks against each other. The row was tried again on this build and
-  alone on the working build (signoff 1.6d, same 122 registers), and stands
+  alone on the working build of e0f54db (signoff 1.6d, same 122 registers), and stands
   in `signoff/pending` as a 'tool:' row; the project's equivalence run
   (`make window-errors-check-equivalence`) proves the routed netlist of the
   change equal to the patched RTL at every output and macro pin, with
