@@ -19,7 +19,6 @@ all: final
 -include tools/equivalence.mk
 -include tools/handoff.mk
 -include tools/checks.mk
--include tools/window_errors.mk
 -include flow/checks/slvt_share.mk
 -include flow/checks/idle_power.mk
 -include flow/checks/abstract_check.mk
@@ -45,21 +44,10 @@ early: place
 layout-signoff: final
 	signoff run $(SIGNOFF_CONFIG) --only routing,slack -j 6 --out $(BUILD)/signoff/layout-ci
 
-# Release 1.2 is the release 1.1 layout with the WINDOW_ERRORS change. The
-# release 1.1 layout is rebuilt and held to the released one, the change is
-# applied, its hand-off views are written, and then come every sign-off check
-# of the change's configuration in every mode and the own checks on it.
+# Every sign-off check in every mode on the built layout and its hand-off
+# views, then the own checks.
 SIGNOFF_FLAGS ?=
-signoff: final window-errors-final window-errors-handoff
-	status=0; \
-	$(MAKE) release-1.1-identity || status=1; \
-	signoff run $(WINDOW_ERRORS_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/window_errors || status=1; \
-	$(MAKE) window-errors-own-checks || status=1; \
-	exit $$status
-
-# Release 1.1 alone, as it was signed off.
-.PHONY: signoff-release-1.1
-signoff-release-1.1: final handoff
+signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -70,11 +58,10 @@ signoff-release-1.1: final handoff
 own-checks: xcheck layout-check abstract-check slvt-share scan-flush clock-tree gray-spread idle-power liberty-check
 
 # CONTINUOUS INTEGRATION
-# The function checks run on the patched RTL of release 1.2, and the release
-# 1.1 layout is built and checked as before. The layout change, its sign-off
-# and own checks, and the clock tree, Gray spread and idle power checks run
-# with make signoff, so that CI stays near half an hour.
-ci: lint window-errors-function xcheck synth final layout-check early layout-signoff slvt-share scan-flush \
+# The function checks, synthesis, the layout with its floorplan, routing and
+# slack checks, and the own checks that take minutes. The whole sign-off, the
+# clock tree, Gray spread and idle power checks run with make signoff.
+ci: lint function xcheck synth final layout-check early layout-signoff slvt-share scan-flush \
   $(BUILD)/handoff/$(TOP).lef abstract-check
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/layout/final.v
 

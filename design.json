@@ -84,9 +84,11 @@
       "+test=rate",
       "+test=resets",
       "+test=wake",
+      "+test=corners",
       "+test=cdc",
       "+test=regs",
-      "+test=idle"
+      "+test=idle",
+      "+test=window"
     ],
     "timescale": "1ns/1ps"
   },

@@ -60,7 +60,7 @@ module fpk_regs (
   assign select_id     = word_in_range && (word == 4'd0);
   assign select_ctrl   = word_in_range && (word == 4'd1);
   assign select_status = word_in_range && (word == 4'd2);
-  assign select_core   = word_in_range && (word >= 4'd4) && (word <= 4'd6);
+  assign select_core   = word_in_range && (word >= 4'd4) && (word <= 4'd7);
 
   logic [31:0] local_data;
 
@@ -87,7 +87,7 @@ module fpk_regs (
 
   state_t     state_q;
   logic       ack_q;
-  logic [2:0] address_q;                // core words 4 to 6 only
+  logic [2:0] address_q;                // core words 4 to 7 only
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin

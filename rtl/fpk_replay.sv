@@ -349,6 +349,8 @@ module fpk_replay (
   // STATUS READ
   logic [31:0] flit_count_q;
   logic [31:0] nak_count_q;
+  logic [15:0] ack_ignored_q;           // captured acks outside the window
+  logic [15:0] nak_ignored_q;           // captured naks neither accepted nor of the next number
   logic        status_acknowledge_q;
   logic [31:0] status_data_q;
   logic [31:0] status_value;
@@ -358,6 +360,7 @@ module fpk_replay (
       4'd4: status_value = flit_count_q;
       4'd5: status_value = nak_count_q;
       4'd6: status_value = {6'd0, oldest_q, 6'd0, next_seq_q};
+      4'd7: status_value = {nak_ignored_q, ack_ignored_q};
       default: status_value = 32'd0;
     endcase
   end
@@ -366,6 +369,8 @@ module fpk_replay (
     if (!rst_n) begin
       flit_count_q         <= '0;
       nak_count_q          <= '0;
+      ack_ignored_q        <= '0;
+      nak_ignored_q        <= '0;
       status_acknowledge_q <= 1'b0;
       status_data_q        <= '0;
     end else begin
@@ -374,6 +379,12 @@ module fpk_replay (
       end
       if (nak_accept) begin
         nak_count_q <= nak_count_q + 32'd1;
+      end
+      if (ack_valid_q && !ack_accept) begin
+        ack_ignored_q <= ack_ignored_q + 16'd1;
+      end
+      if (nak_valid_q && !nak_accept && !nak_names_next) begin
+        nak_ignored_q <= nak_ignored_q + 16'd1;
       end
       if (status_request_sync && !status_acknowledge_q) begin
         status_acknowledge_q <= 1'b1;

@@ -216,6 +216,11 @@ patch = "tests/cases/fec_check_bytes_r12.patch"
 fails = "bench"
 
 [[fault]]
+name = "window_errors_nak_of_next_counted"
+patch = "tests/cases/window_errors_nak_of_next.patch"
+fails = "bench"
+
+[[fault]]
 name = "liberty_model_underated"
 build = "sh tests/cases/liberty_model_underated.sh && make handoff"
 command = "make liberty-check LIBERTY_CHECK_SCENES='func_64g_ss func_64g_ff'"
