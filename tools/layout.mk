@@ -126,6 +126,15 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_RESULTS)/6_final.gds
 $(LAYOUT_DIR)/place_report.log: $(LAYOUT_RESULTS)/3_place.odb flow/place_report.tcl
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report > $@ 2>&1
 
+# Flat timing of the placed netlist: the loop, stage C and the worst paths.
+.PHONY: place-timing
+place-timing: $(LAYOUT_DIR)/place_timing.log
+$(LAYOUT_DIR)/place_timing.log: $(LAYOUT_RESULTS)/3_place.odb flow/place_timing.tcl flow/path_groups.tcl
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/place_timing.tcl) RUN_LOG_NAME_STEM=3_place_timing > $@.partial 2>&1 \
+	  || { tail -5 $@.partial; exit 1; }
+	mv $@.partial $@
+	sed -n '/^worst setup/,/^fec_stage/p' $@ | grep -v WARNING
+
 $(LAYOUT_DIR)/cts_report.log: $(LAYOUT_RESULTS)/4_cts.odb flow/timing_report.tcl
 	REPORT_STAGE=4_cts REPORT_PARASITICS=placement \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=4_cts_report > $@ 2>&1

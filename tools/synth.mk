@@ -2,14 +2,15 @@
 SYNTH_DIR := $(BUILD)/synth
 CONSTRAINT_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 POOL_ENTRIES ?=
+SYNTH_BORDERS ?= tools/borders.txt
 
 .PHONY: synth synth-pool-%
 
 synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl $(SYNTH_BORDERS)
 	mkdir -p $(SYNTH_DIR)
-	POOL_ENTRIES=$(POOL_ENTRIES) gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
+	POOL_ENTRIES=$(POOL_ENTRIES) SYNTH_BORDERS=$(abspath $(SYNTH_BORDERS)) gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/units.txt
@@ -26,3 +27,39 @@ synth-pool-%: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl
 	POOL_ENTRIES=$* gatesyn tools/synth.tcl $(SYNTH_DIR)/pool_$* $(RTL_FILES) \
 	  > $(SYNTH_DIR)/pool_$*/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/pool_$*/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/pool_$*/units.txt
+
+# BORDER BUDGETS
+# tools/borders.txt holds the times at the units' borders. It is made from the
+# border run: every unit built with synthesis's own guess of its borders,
+# placed on the floorplan and timed flat there. The slack of the worst path
+# through each border bit is shared between the units on either side in
+# proportion to their delay, so the budgets along a path add up to its period.
+BORDER_RUN := $(BUILD)/border_run
+
+.PHONY: border-run borders
+border-run: $(BORDER_RUN)/layout/border_timing.csv
+
+$(BORDER_RUN)/synth/$(TOP).v: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_BORDERS= gatesyn tools/synth.tcl $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+
+$(BORDER_RUN)/layout/border_timing.csv: $(BORDER_RUN)/synth/$(TOP).v flow/border_timing.tcl
+	$(MAKE) --no-print-directory place BUILD=$(BORDER_RUN) -o $<
+	BORDER_TIMING=$(abspath $@) BORDER_NETLIST=$(abspath $<) $(LAYOUT_FLOW) WORK_HOME=$(abspath $(BORDER_RUN)/layout) \
+	  run RUN_SCRIPT=$(abspath flow/border_timing.tcl) RUN_LOG_NAME_STEM=3_place_borders > $(@D)/border_timing.log 2>&1 \
+	  || { tail -20 $(@D)/border_timing.log; exit 1; }
+
+borders: $(BORDER_RUN)/layout/border_timing.csv tools/border_budgets.py
+	$(PYTHON) tools/border_budgets.py --borders $(BORDER_RUN)/synth/borders.txt --timing $< \
+	  --netlist $(BORDER_RUN)/synth/$(TOP).v --run "$$(git rev-parse --short HEAD)" --out tools/borders.txt
+
+# Flat timing of the synthesized netlist: ideal clocks, no wires, no repair.
+.PHONY: synth-timing
+synth-timing: $(SYNTH_DIR)/synth_timing.log
+$(SYNTH_DIR)/synth_timing.log: $(SYNTH_DIR)/$(TOP).v flow/synth_timing.tcl flow/path_groups.tcl $(CONSTRAINT_FILES)
+	TIMING_NETLIST=$(abspath $<) TIMING_SDC=$(abspath constraints/func_64g.sdc) \
+	  sta -no_splash -exit flow/synth_timing.tcl > $@.partial 2>&1 || { tail -5 $@.partial; exit 1; }
+	mv $@.partial $@
+	sed -n '/^worst setup/,/^fec_stage/p' $@

@@ -37,19 +37,25 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # HIERARCHY
-# Every module stays with its own borders, so cells carry their unit's name and the
-# constraints find the clock cells and synchronizer stages under their instance paths.
-# Logic moved across the borders (-across) left a quarter of the cells at the top,
-# and wrapped a reset synchronizer's test bypass into its neighbours, which gave the
-# raw reset a timed path around the flops.
-set_keep_hierarchy -all
+# Every module is built once, alone, with the names and ports of the text, so
+# cells carry their unit's name, the constraints find the clock cells and
+# synchronizer stages under their instance paths, and an edit inside one unit
+# leaves the netlists of the others as they were. The times at the units'
+# borders come from the border budgets (SYNTH_BORDERS); without them each
+# unit takes the synthesis's own guess of its share, as in the run that the
+# budgets are made from.
+set_keep_hierarchy -all -ports
 
 # DESIGN
 read_rtl -top fpk_top {*}$parameters $rtl_files
 read_sdc -read_dir /opt/signoff constraints/func_64g.sdc
 
 set_thread_count 8
-synthesize
+set border_options {}
+if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+    set border_options [list -borders $::env(SYNTH_BORDERS)]
+}
+synthesize {*}$border_options
 
 # RESULTS
 write_netlist $out_dir/fpk_top.v
@@ -57,6 +63,7 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 10 > $out_dir/paths.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
+report_borders > $out_dir/borders.txt
 
 # CELLS BY UNIT AND THRESHOLD VOLTAGE
 set units {}
