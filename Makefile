@@ -24,6 +24,7 @@ all: final
 -include flow/checks/abstract_check.mk
 -include flow/pictures.mk
 -include flow/integration.mk
+-include flow/eco_change/eco_change.mk
 
 # RTL LINT
 lint:

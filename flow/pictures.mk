@@ -11,12 +11,3 @@ floorplan-picture: flow/floorplan_picture.py
 	@test -f $(FLOORPLAN_DEF) || { echo "floorplan-picture: $(FLOORPLAN_DEF) not found, build the layout first" >&2; exit 1; }
 	@test -n "$(wildcard $(FLOORPLAN_LEF_DIR)/*.lef)" || { echo "floorplan-picture: no LEF files in '$(FLOORPLAN_LEF_DIR)' (is FLOW_HOME set?)" >&2; exit 1; }
 	$(PICTURE_PYTHON) flow/floorplan_picture.py --def $(FLOORPLAN_DEF) --lef $(FLOORPLAN_LEF_DIR)/*.lef --out doc/floorplan.png
-
-# The WINDOW_ERRORS change against the release 1.1 layout: new cells red (new
-# flops dark red), removed gates blue, 1.1 cells grey
-.PHONY: window-errors-picture
-window-errors-picture: doc/window_errors_change.png
-doc/window_errors_change.png: $(LAYOUT_DIR)/final.def $(BUILD)/window_errors/layout/final.def \
-  flow/window_errors/change_picture.py flow/window_errors/def_changes.py
-	$(PYTHON) flow/window_errors/change_picture.py $(LAYOUT_DIR)/final.def $(BUILD)/window_errors/layout/final.def $@ \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/*.lef
