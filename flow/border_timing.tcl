@@ -2,19 +2,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
-# BORDER NETS
-# Nets of the top level keep their names through placement, and the units'
-# cells carry their instance path, so a top net whose driver sits in a unit
-# crosses a border. Each gets the worst setup path through its driver: its
-# clocks, the launch edge, the arrival at the driver, the required time at the
-# endpoint and the slack, in ps.
+# NETS OF THE UNITS
+# Nets keep their synthesized names through placement, with the instance path
+# of the highest module that holds them, and the units' cells carry theirs.
+# Each net driven by a cell of a unit gets the worst setup path through its
+# driver: its clocks, the launch edge, the arrival at the driver, the required
+# time at the endpoint and the slack, in ps. Which of them cross a border is
+# read from the synthesized netlist.
 set out [open $::env(BORDER_TIMING) w]
 puts $out "net,driver,launch_clock,capture_clock,launch_ps,arrival_ps,required_ps,slack_ps"
 set timed 0
 set untimed 0
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
-  if { [string first / $name] >= 0 || [$net getSigType] != "SIGNAL" } {
+  if { [$net getSigType] != "SIGNAL" } {
     continue
   }
   set driver ""
@@ -50,4 +51,4 @@ foreach net [[ord::get_db_block] getNets] {
   incr timed
 }
 close $out
-puts "border nets: $timed timed, $untimed without a constrained path"
+puts "unit nets: $timed timed, $untimed without a constrained path"
