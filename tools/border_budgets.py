@@ -6,14 +6,11 @@ import sys
 
 
 # NETLIST
-def read_module(path, name):
+def read_modules(path):
+    """Module name -> body text, for every module of the netlist."""
     text = open(path).read()
-    start = text.find(f"module {name}(")
-    if start < 0:
-        start = text.find(f"module {name} (")
-    if start < 0:
-        sys.exit(f"{path}: no module {name}")
-    return text[start:text.find("endmodule", start)]
+    return {match.group(1): match.group(0)
+            for match in re.finditer(r"^module\s+(\S+?)\s*\(.*?^endmodule", text, re.S | re.M)}
 
 
 def expand(expression):
@@ -44,16 +41,69 @@ def split_top(text):
     return parts
 
 
-def instances(top):
-    """Kept units of the top: instance -> (module, {port: [nets, msb first]})."""
-    found = {}
-    for match in re.finditer(r"^\s*(fpk_\S+)\s+(\S+)\s*\((.*?)\n\s*\);", top, re.S | re.M):
-        module, instance, body = match.groups()
+def instances(body, modules):
+    """Instances of kept modules in a module body: (module, instance, {port: [nets, msb first]})."""
+    found = []
+    for match in re.finditer(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\n\s*\);", body, re.S | re.M):
+        module, instance, connections = match.groups()
+        if module not in modules:
+            continue
         ports = {}
-        for port in re.finditer(r"\.(\w+)\((.*?)\)(?=,\s*\n|\s*$)", body, re.S):
+        for port in re.finditer(r"\.(\w+)\((.*?)\)(?=,\s*\n|\s*$)", connections, re.S):
             ports[port.group(1)] = expand(port.group(2))
-        found[instance] = (module, ports)
+        found.append((module, instance, ports))
     return found
+
+
+def port_widths(body, module):
+    """Declared ports of a module, in order: (name, direction, msb, lsb)."""
+    header = body[:body.find(";")]
+    names = re.findall(r"\b(\w+)\b", header[header.find("(") + 1:])
+    declared = {}
+    for kind, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;",
+                                           body, re.M):
+        declared[name] = (kind, int(msb) if msb else None, int(lsb) if lsb else None)
+    missing = [name for name in names if name not in declared]
+    if missing:
+        sys.exit(f"{module}: no declaration for ports {missing[:4]}")
+    return [(name, *declared[name]) for name in names]
+
+
+def width(msb, lsb):
+    return 1 if msb is None else abs(msb - lsb) + 1
+
+
+def bit_names(name, msb, lsb):
+    if msb is None:
+        return [name]
+    step = -1 if msb >= lsb else 1
+    return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
+
+
+def border_ends(modules, top):
+    """Flat net name -> kept module ports on it, at every level of the hierarchy.
+    A net keeps the name of the highest module that holds it, so a module's
+    port bits are bound to their nets in the parent."""
+    declared = {name: port_widths(body, name) for name, body in modules.items()}
+    ends = {}
+
+    def walk(module, path, binding):
+        for child, instance, ports in instances(modules[module], modules):
+            child_binding = {}
+            for name, kind, msb, lsb in declared[child]:
+                nets = ports.get(name, [])
+                if not nets or any("'" in net for net in nets):
+                    continue
+                if len(nets) != width(msb, lsb):
+                    sys.exit(f"{path}{instance}.{name}: {len(nets)} nets for {width(msb, lsb)} bits")
+                for bit, net in zip(bit_names(name, msb, lsb), nets):
+                    flat = binding.get(net, path + net)
+                    child_binding[bit] = flat
+                    ends.setdefault(flat, []).append((child, name, kind))
+            walk(child, f"{path}{instance}/", child_binding)
+
+    walk(top, "", {})
+    return declared, ends
 
 
 # BORDER FILE
@@ -72,21 +122,6 @@ def read_borders(path):
             sys.exit(f"{path}: '{fields[0]}' before the first module")
         blocks[module].append(fields)
     return order, blocks
-
-
-def port_widths(source, module):
-    """Declared ports of a module in the synthesized netlist, in order, with widths."""
-    body = read_module(source, module)
-    header = body[:body.find(";")]
-    names = re.findall(r"\b(\w+)\b", header[header.find("(") + 1:])
-    widths = {}
-    for kind, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;",
-                                           body, re.M):
-        widths[name] = (kind, abs(int(msb) - int(lsb)) + 1 if msb else 1)
-    missing = [name for name in names if name not in widths]
-    if missing:
-        sys.exit(f"{module}: no declaration for ports {missing[:4]}")
-    return [(name, *widths[name]) for name in names]
 
 
 # BUDGETS
@@ -131,21 +166,11 @@ def main():
     if not windows:
         sys.exit(f"{args.timing}: no timed border net")
 
-    # DRIVERS AND RECEIVERS OF EACH NET
-    top = read_module(args.netlist, "fpk_top")
-    units = instances(top)
-    modules = {module for module, _ in units.values()}
-    declared = {module: port_widths(args.netlist, module) for module in modules}
-    sides = {}
-    for instance, (module, ports) in units.items():
-        for name, kind, width in declared[module]:
-            nets = ports.get(name, [])
-            if any("'" in net for net in nets):
-                continue
-            if nets and len(nets) != width:
-                sys.exit(f"{instance}.{name}: {len(nets)} nets for {width} bits")
-            for net in nets:
-                sides.setdefault(net, []).append((module, name))
+    # KEPT MODULE PORTS ON EACH NET
+    modules = read_modules(args.netlist)
+    if "fpk_top" not in modules:
+        sys.exit(f"{args.netlist}: no module fpk_top")
+    declared, sides = border_ends(modules, "fpk_top")
 
     # PORTS THAT SHARE A BUDGET
     # Each module is built once for all its places, and each port carries one
@@ -160,8 +185,8 @@ def main():
 
     crossing = {}
     for net, timing in windows.items():
-        ends = sides.get(net, [])
-        if len(ends) < 2:
+        ends = [(module, port) for module, port, _ in sides.get(net, [])]
+        if not ends:
             continue
         crossing[net] = ends
         for end in ends[1:]:
@@ -200,11 +225,12 @@ def main():
                 if fields[0] == "port" and module in declared:
                     values = fields[1:]
                     position = 0
-                    for name, kind, width in declared[module]:
+                    for name, kind, msb, lsb in declared[module]:
+                        bits = width(msb, lsb)
                         if (module, name) in budget:
-                            values[position:position + width] = [f"{budget[(module, name)]:.6f}"] * width
+                            values[position:position + bits] = [f"{budget[(module, name)]:.6f}"] * bits
                             changed += 1
-                        position += width
+                        position += bits
                     if position != len(values):
                         sys.exit(f"{module}: {len(values)} port times for {position} port bits")
                     fields = ["port"] + values
