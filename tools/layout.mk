@@ -51,7 +51,8 @@ $(eval $(call layout_stage,2_1_floorplan,$(LAYOUT_RESULTS)/1_synth.odb flow/conf
 $(eval $(call layout_stage,2_2_floorplan_macro,$(LAYOUT_RESULTS)/2_1_floorplan.odb flow/macro_plan.tcl flow/macros.tcl \
   flow/regions.tcl))
 $(eval $(call layout_stage,2_3_floorplan_tapcell,$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb flow/taps.tcl))
-$(eval $(call layout_stage,2_4_floorplan_pdn,$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl))
+$(eval $(call layout_stage,2_4_floorplan_pdn,$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl \
+  flow/spares.tcl flow/spare_plan.tcl flow/scan_cells.tcl))
 $(eval $(call layout_stage,3_1_place_gp_skip_io,$(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_cells.tcl flow/scan_stitch.tcl))
 $(eval $(call layout_stage,3_2_place_iop,$(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb))
 $(eval $(call layout_stage,3_3_place_gp,$(LAYOUT_RESULTS)/3_2_place_iop.odb))
