@@ -14,10 +14,77 @@ foreach inst [$block getInsts] {
 
 # FIRST PLACEMENT
 # With every pin fixed in the floorplan the flow skips this placement, and the
-# chains need locations.
-if { ![[lindex $flops 0] isPlaced] } {
+# chains need locations. The spare flops are fixed from the floorplan on, so
+# a functional flop tells.
+set functional [lsearch -inline -not -glob [lmap flop $flops { $flop getName }] spare_*]
+if { ![[$block findInst $functional] isPlaced] } {
   global_placement -density [place_density_with_lb_addon]
 }
+
+# SPARE FLOP CLOCKS
+# The spare flops of a group take the clock trees of the functional flops
+# within 10 um: the first takes the tree with the most of them, the second
+# the next tree if there is one. A group with no flop that near takes the
+# tree of the nearest. The status group stands beside u_regs by its rule,
+# wherever the first placement puts the registers, so its first flop takes
+# cfg_clk. The trees are cfg_clk, tx_clk and the free and gated
+# branches of core_clk, so a fix that uses a spare flop changes no clock and
+# adds no crossing.
+set spare_trees {}
+foreach {name pin} {u_cfg_test_mux/u_cell Y u_txclk/u_rate_mux/u_cell Y u_core_test_mux/u_cell Y
+  u_core_gate/u_cell GCLK} {
+  lappend spare_trees [[[$block findInst $name] findITerm $pin] getNet]
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+  if { [is_register $inst] && ![string match spare_* [$inst getName]] } {
+    set net [[clock_pin $inst] getNet]
+    if { [lsearch -exact $spare_trees $net] >= 0 } {
+      lassign [$inst getLocation] x y
+      lappend neighbours [list $x $y $net]
+    }
+  }
+}
+set spare_groups [dict create]
+foreach flop $flops {
+  if { [regexp {^(spare_g[0-9]+)_sdfh_[0-9]+$} [$flop getName] -> group] } {
+    dict lappend spare_groups $group [$flop getName]
+  }
+}
+set near [expr { 10 * $dbu }]
+set spare_clocks [dict create]
+dict for {group names} $spare_groups {
+  set members [lmap name [lsort $names] { $block findInst $name }]
+  lassign [[lindex $members 0] getLocation] x y
+  set counts [dict create]
+  set nearest ""
+  foreach entry $neighbours {
+    lassign $entry nx ny net
+    set distance [expr { hypot($nx - $x, $ny - $y) }]
+    if { $distance <= $near } {
+      dict incr counts $net
+    }
+    if { $nearest == "" || $distance < [lindex $nearest 0] } {
+      set nearest [list $distance $net]
+    }
+  }
+  if { [dict size $counts] == 0 } {
+    dict set counts [lindex $nearest 1] 1
+  }
+  set ranked [lsort -stride 2 -index 1 -integer -decreasing $counts]
+  if { [$block findInst ${group}_ao22_0] != "NULL" } {
+    set cfg_tree [lindex $spare_trees 0]
+    set ranked [concat [list $cfg_tree 0] [dict remove $ranked $cfg_tree]]
+  }
+  set index 0
+  foreach flop $members {
+    set net [lindex $ranked [expr { min(2 * $index, [llength $ranked] - 2) }]]
+    [$flop findITerm CLK] connect $net
+    dict incr spare_clocks [$net getName]
+    incr index
+  }
+}
+puts "Spare flop clocks: [join [lmap {net count} $spare_clocks { list $count on $net }] {, }]"
 
 proc upstream_register { net } {
   if { $net == "NULL" } {
