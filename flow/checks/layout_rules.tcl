@@ -254,6 +254,119 @@ foreach net_name {VDD VSS} {
 }
 check "grid on M1, M2, M5, M6 and M7 with its pins on M7" [expr { $bad == {} }] [lrange $bad 0 3]
 
+# SPARE CELLS
+# The expected cells come from the rule that placed them, run on this
+# database's floorplan.
+source [file join [file dirname [info script]] .. spare_plan.tcl]
+set expected [dict get [spares::plan $block] cells]
+set bad {}
+dict for {name entry} $expected {
+  lassign $entry kind master_name x y orient
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    lappend bad "$name missing"
+    continue
+  }
+  if { [[$inst getMaster] getName] != $master_name } {
+    lappend bad "$name resized to [[$inst getMaster] getName]"
+  }
+  lassign [$inst getLocation] found_x found_y
+  if { $found_x != $x || $found_y != $y || [$inst getOrient] != $orient || ![$inst isFixed] } {
+    lappend bad [format "%s moved to %.3f %.3f %s %s" $name [expr { double($found_x) / $dbu }] \
+      [expr { double($found_y) / $dbu }] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && ![dict exists $expected [$inst getName]] } {
+    lappend bad "[$inst getName] not in the plan"
+  }
+}
+check "[dict size $expected] spare cells in place and size" [expr { $bad == {} }] "[llength $bad] faults, [lrange $bad 0 3]"
+
+# A scan flop's output may drive the next element of its chain alone, through
+# buffers that repair put in.
+proc chain_loads { net } {
+  set loads 0
+  set others {}
+  foreach bterm [$net getBTerms] {
+    if { [string match scan_out* [$bterm getName]] } {
+      incr loads
+    } else {
+      lappend others [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if { ([string match SDF* $master] && $pin == "SI") || ([string match DLL* $master] && $pin == "D") } {
+      incr loads
+    } elseif { [is_buffer $inst] && [[lindex [signal_pins $inst OUTPUT] 0] getNet] != "NULL" } {
+      lassign [chain_loads [[lindex [signal_pins $inst OUTPUT] 0] getNet]] below below_others
+      incr loads $below
+      lappend others {*}$below_others
+    } else {
+      lappend others "[$inst getName]/$pin"
+    }
+  }
+  list $loads $others
+}
+
+set bad {}
+set kept {}
+dict for {name entry} $expected {
+  lassign $entry kind master_name x y orient group tie
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    continue
+  }
+  if { $kind != "sdfh" && ![$inst isDoNotTouch] } {
+    lappend kept $name
+  }
+  if { $kind == "tielo" } {
+    set net [[$inst findITerm L] getNet]
+    if { $net == "NULL" } {
+      lappend bad "$name drives nothing"
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] && ![dict exists $expected [[$iterm getInst] getName]] } {
+        lappend bad "$name drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    continue
+  }
+  set tie_inst [$block findInst $tie]
+  set tie_net [expr { $tie_inst == "NULL" ? "NULL" : [[$tie_inst findITerm L] getNet] }]
+  set inputs [expr { $kind == "sdfh" ? [list [$inst findITerm D]] : [signal_pins $inst INPUT] }]
+  foreach iterm $inputs {
+    if { $tie_net == "NULL" || [$iterm getNet] != $tie_net } {
+      lappend bad "$name/[[$iterm getMTerm] getName] not tied by $tie"
+    }
+  }
+  foreach iterm [signal_pins $inst OUTPUT] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if { $kind == "sdfh" && $stage != "floorplan" } {
+      if { $net == "NULL" } {
+        lappend bad "$name/$pin on no scan chain"
+        continue
+      }
+      lassign [chain_loads $net] loads others
+      if { $loads != 1 || $others != {} } {
+        lappend bad "$name/$pin drives [concat $others] and $loads chain elements"
+      }
+    } elseif { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend bad "$name/$pin connected to [$net getName]"
+    }
+  }
+}
+check "spare inputs tied low and outputs open" [expr { $bad == {} }] "[llength $bad] faults, [lrange $bad 0 3]"
+check "spare gates and tie cells kept from repair" [expr { $kept == {} }] "[llength $kept] not kept, [lrange $kept 0 3]"
+
 # SCAN CHAINS
 if { $stage == "place" } {
   source [file join [file dirname [info script]] scan_trace.tcl]
