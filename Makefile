@@ -23,6 +23,7 @@ all: final
 -include flow/checks/idle_power.mk
 -include flow/checks/abstract_check.mk
 -include flow/pictures.mk
+-include flow/spares.mk
 -include flow/integration.mk
 
 # RTL LINT
