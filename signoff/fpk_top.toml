@@ -170,6 +170,20 @@ says = "every scan flop on a chain: 1 of"
 needs = ["build/layout/results/asap7/fpk_top/base/2_floorplan.odb", "build/layout/results/asap7/fpk_top/base/3_place.odb"]
 
 [[fault]]
+name = "spare_cell_moved"
+build = "make database-edit EDIT_SCRIPT=tests/cases/spare_damage.tcl"
+command = "make layout-check"
+says = "spare_g4_nand2_0 moved to"
+needs = ["build/layout/results/asap7/fpk_top/base/2_floorplan.odb", "build/layout/results/asap7/fpk_top/base/3_place.odb"]
+
+[[fault]]
+name = "spare_output_used"
+build = "SPARE_DAMAGE=used make database-edit EDIT_SCRIPT=tests/cases/spare_damage.tcl"
+command = "make layout-check"
+says = "spare_g4_nand2_0/Y connected"
+needs = ["build/layout/results/asap7/fpk_top/base/2_floorplan.odb", "build/layout/results/asap7/fpk_top/base/3_place.odb"]
+
+[[fault]]
 name = "phase_register_without_reset"
 patch = "tests/cases/pipe_phase_no_reset.patch"
 command = "make xcheck"
