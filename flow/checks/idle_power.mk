@@ -16,4 +16,5 @@ idle-power:
 	    -D power_run=$$run -D power_from=$${run}_start_ns -D power_to=$${run}_end_ns \
 	    > $(IDLE_POWER_DIR)/$$run.log 2>&1; tail -1 $(IDLE_POWER_DIR)/$$run.log; \
 	done
-	$(PYTHON) flow/checks/idle_power.py $(IDLE_POWER_DIR)/workload/report.json $(IDLE_POWER_DIR)/idle/report.json
+	$(PYTHON) flow/checks/idle_power.py $(IDLE_POWER_DIR)/workload/report.json $(IDLE_POWER_DIR)/idle/report.json \
+	  --layout $(IDLE_POWER_LAYOUT)
