@@ -1,5 +1,13 @@
 set block [ord::get_db_block]
 
+# SPARE FLOPS
+# They are sinks of the tree now, so repair may no longer size them.
+foreach inst [$block getInsts] {
+  if { [string match spare_*_sdfh_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # DIVIDER AT THE ROOT
 # The divider flop takes pclk from the test mux and not from a leaf of the
 # tree, so the divided clock, and tx_clk at 32 GT/s, start about as early as
