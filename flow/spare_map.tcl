@@ -108,6 +108,12 @@ foreach tree [lsort [dict keys $trees]] {
   out [format "%-16s %6d" $tree [dict get $trees $tree]]
 }
 
+if { $groups == {} } {
+  out "No spare cells"
+  close $report
+  exit
+}
+
 # REACH
 # The distance from each placed standard cell's centre to the nearest group
 # centre. The groups are binned on a 20 um grid, and a cell looks at its own
