@@ -425,6 +425,50 @@ on a synchronizer's first stage. Only shift is constrained and checked.
 There is no capture mode in the constraints, and no fault coverage has been
 measured.
 
+Spare cells
+-----------
+
+Release 2.0 carries 1,263 spare cells in 89 groups, placed and fixed in the
+floorplan on a grid of about 20 um, so that no placed cell is more than
+15 um from a group. A group holds two NAND2x1, two NOR2x1, two INVx1, one
+AOI22x1, OAI22x1, XOR2x1 and BUFx2, two SDFHx1 and a TIELOx1. The five
+groups along the south edge between the ``cfg_rdata`` pins and the TX FIFO
+hold 16 AO22x1, 4 INVx1 and 2 TIELOx1 more each, for fixes of the status
+word path from ``u_replay`` to ``cfg_rdata``. Spare instances are named
+``spare_gN_KIND_M`` (``spare_g12_nand2_0``), and each group's tie nets
+``spare_gN_tielo_M_low``. The rule is in the specification (Lifeline-FPK
+transmit flit packer, Spare cells), and ``make spare-map`` writes the groups
+with their places, counts and flop clocks from the last layout database.
+
+Every data input is tied low through a tie cell of its group, and the gate
+outputs are open. Gates and tie cells are dont_touch from the floorplan on,
+and the spare flops from the clock tree stage on. The flops are scan flops
+on the 16 chains, so chain lengths count them. Each is clocked from the tree
+of the flops around it:
+
+================  =====  =======================================
+Tree              Flops  Where
+================  =====  =======================================
+core_clk, gated   116    core, replay channels, staging columns
+core_clk, free    22     ingress strip, a few second flops
+tx_clk            31     output strip and the FIFO's west face
+cfg_clk           5      status groups beside ``u_regs``
+================  =====  =======================================
+
+The counts are from the placement and clock tree of the release 1.1 netlist
+(Spare cells run). Spare flops on the free trees are clocked at idle and
+count in the idle power check.
+
+A metal-only change uses a spare in place:
+
+- the spare's inputs are disconnected from its tie net and wired to the new
+  signals, and the tie cell stays for the inputs left unused;
+- its output is wired to the loads, and for a flop the scan chain is kept;
+- no cell is added, moved or resized, so sign-off's frozen check can hold
+  the base layers and list the used spares under its exceptions;
+- the layout check then reports the used spares as connected, and the fix
+  must name them.
+
 Idle and rate-switch results
 ----------------------------
 

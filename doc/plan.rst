@@ -674,6 +674,84 @@ clock-to-output, the output buffer and the wire to the pin. At 32 GT/s the
 divider's clock-to-output and the slow gate come before the tx_clk tree, so
 the 450 ps are shared between them and the tree.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a small logic fix be made later by a change of the metal
+layers alone. They stand in groups, each placed and tied off in the
+floorplan before any other cell is placed, so their places follow from the
+macro placement, the regions and the pins alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Every group
+     - Status groups, in addition
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - --
+   * - INVx1
+     - 2
+     - 4
+   * - AOI22x1, OAI22x1, XOR2x1, BUFx2
+     - 1 each
+     - --
+   * - AO22x1
+     - --
+     - 16
+   * - SDFHx1 (the scan twin)
+     - 2
+     - --
+   * - TIELOx1
+     - 1
+     - 2
+
+Group centres lie on a grid over the core with a pitch of the core size
+divided into whole steps nearest 20 um (20.15 x 19.71 um), which keeps every
+point of the open rows within 14.1 um of a grid point. A grid point on a
+macro, its halo or the line-rate clock unit's region is dropped, unless a free
+site lies within 2.5 um. Groups are then added, each at the row site farthest
+from every group, until every row site lies within 15 um of one. Those added
+groups form columns along the staging and FIFO macros and fill the replay
+channels. The cells of a group take the free sites nearest its centre, on
+the rows and outside the taps, with the strips in front of the macro pin
+faces taken only where nothing else lies within 8 um, and never leave a gap
+of one site.
+
+The status groups are those within 15 um of the south edge, from half a
+pitch west of the ``cfg_rdata`` pins to the TX FIFO. The ``cfg_rdata``
+registers of ``u_regs`` and the status registers of ``u_replay`` are placed
+along that edge, but the place differs by up to 50 um from one placement to
+the next. Any register there within 10 um of the edge has two status groups
+within 20 um, so each bit of a 32-bit status word can have an AND-OR cell of
+its own.
+
+Each bank of a group (the regular mix, and each set of eight AO22 and two
+INV) has its own tie cell, and every data input of the bank, the flops' D
+included, is tied low through it. Outputs are left open. The spare flops
+are on the scan chains, so their scan input comes from the chain, the scan
+enable from ``scan_en`` and the output goes to the next chain element. Each
+spare flop is clocked from the trees of the functional flops within 10 um
+after the first placement, so that using it changes no clock net and adds
+no crossing. The first flop of a group takes the tree that most of those
+flops have, the second the next tree if there is one. The first flop of each
+status group takes cfg_clk.
+
+At 40 pool entries this gives 89 groups with 1,263 cells, 174 of them
+flops, which is 1.6% of the placed cells and about 1.5% of the routed count.
+The 15 um reach sets the number of groups, because the ingress and output
+strips, the replay channels and the columns beside the staging and FIFO
+macros each need groups of their own. Two groups in the last replay channel
+have rows of 1.15 um, where no scan flop fits, so they hold the gates alone.
+
+A fix uses a spare where it stands. Its inputs are cut from the tie net and
+wired to the new signals, and its output is wired to its loads, in metal
+only. No cell is added, moved or resized, so the base layers stay as they
+are. A spare flop keeps its clock and its place on the scan chain, and its D
+is wired like a gate's input. The layout check holds every spare cell to the
+rule above until such a fix is made.
+
 Sizes
 -----
 

@@ -128,6 +128,16 @@ decided something has a short record beside this file.
      - 0
      - --
      - Supply pins on M7
+   * - spares on the release 1.1 netlist
+     - ae9ccbe
+     - clock tree
+     - -117.2
+     - -2.5
+     - -5.3
+     - 5,096 tracks
+     - --
+     - 10,672
+     - Spare cells
 
 Whole sign-off runs
 -------------------
