@@ -65,7 +65,7 @@ cfg_clk     49 sinks, max        54 sinks, max
 
 Figures are in ps, and sinks are flops. The repair
 after the tree warns that the tie nets hold too many pins to be left as they
-are (RSZ-9918, 99 tie outputs), and leaves them because they are
+are (99 tie outputs), and leaves them because they are
 dont_touch.
 
 ``make scan-flush`` on the netlist of the clock tree database passes::
