@@ -24,33 +24,21 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die keeps the aspect ratio, and the core inside the margin holds cells and
-# macros at the target utilization.
-set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
-set ratio $::env(CORE_ASPECT_RATIO)
+# The core is that of release 1.1 (CORE_WIDTH by CORE_HEIGHT inside the margin),
+# so the parent's floorplan and the abstract stay as they were. It was sized
+# for the planned utilization (CORE_UTILIZATION) at the aspect ratio of the
+# plan, and the utilization that this netlist gives in it is reported.
 set margin $::env(CORE_MARGIN)
-set core_target [expr { ($cell_area + $macro_area) / $utilization }]
-set b [expr { -2.0 * $margin * (1.0 + $ratio) }]
-set c [expr { 4.0 * $margin * $margin - $core_target }]
-set die_width [expr { (-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio) }]
-
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if { $site != "NULL" } {
-    break
-  }
-}
-set site_width [expr { double([$site getWidth]) / $dbu }]
-set row_height [expr { double([$site getHeight]) / $dbu }]
-set core_width [expr { ceil(($die_width - 2.0 * $margin) / $site_width) * $site_width }]
-set core_height [expr { ceil(($ratio * $die_width - 2.0 * $margin) / $row_height) * $row_height }]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr { $core_width + 2.0 * $margin }] \
   [expr { $core_height + 2.0 * $margin }]]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
+set planned $::env(CORE_UTILIZATION)
 unset ::env(CORE_UTILIZATION)
 
-puts [format "Outline: cells %.1f um2 with scan flops, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+puts [format "Outline: cells %.1f um2 with scan flops, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%% (planned %s%%)" \
   $cell_area $macro_area $core_width $core_height \
-  [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+  [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }] $planned]
