@@ -26,6 +26,8 @@ CLOCK_COLOUR = "#000000"
 FLOW_COLOUR = "#a3a3a3"
 FILL_COLOUR = "#ebebeb"
 MARKER_COLOUR = "#ffd700"
+SPARE_COLOUR = "#ff00ff"
+SPARE_GROUP = re.compile(r"^spare_(g\d+)_")
 FILL_MASTERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 MACRO_GROUPS = [
@@ -254,6 +256,7 @@ def make_layers(picture):
     layers["line"] = picture.layer("#000000")
     layers["back"] = picture.layer("#ffffff")
     layers["marker"] = picture.layer(MARKER_COLOUR, "#000000", 2)
+    layers["spares"] = picture.layer(SPARE_COLOUR, "#000000", 1)
     # Width zero keeps the view from marking each text origin.
     layers["text"] = picture.layer("#000000", width=0)
     return layers
@@ -267,6 +270,7 @@ def draw_components(picture, layers, design, sizes, scale):
     locations = {}
     missing = set()
     unknown = set()
+    spare_groups = {}
     for name, master, place in design["components"]:
         if master not in sizes:
             missing.add(master)
@@ -283,6 +287,12 @@ def draw_components(picture, layers, design, sizes, scale):
             macros.append((name, master, box))
             continue
         unit = name.split("/", 1)[0] if "/" in name else None
+        spare = SPARE_GROUP.match(name)
+        if spare:
+            counts["spares"] = counts.get("spares", 0) + 1
+            group = spare_groups.setdefault(spare.group(1), db.DBox())
+            spare_groups[spare.group(1)] = group + box
+            continue
         if FILL_MASTERS.match(master):
             key, layer = "fill", layers["fill"]
         elif unit in layers["units"]:
@@ -305,6 +315,12 @@ def draw_components(picture, layers, design, sizes, scale):
             fail(f"clock root {name} not in the DEF")
     for layer, region in boxes.items():
         picture.top.shapes(layer).insert(region.merged())
+
+    # Each spare group is drawn as one box over its cells, a little enlarged
+    # so that groups of a few sites stay visible.
+    for group in spare_groups.values():
+        picture.box(layers["spares"], group.enlarged(0.6, 0.6))
+    counts["spare_groups"] = len(spare_groups)
     return counts, macros, locations
 
 
@@ -438,6 +454,11 @@ def draw_legend(picture, layers, column, top, macro_count, counts):
         picture.box(layer, db.DBox(column, cursor - 0.4, column + 5.0, cursor + 4.0))
         picture.text(text, label, column + 7.5, cursor, ENTRY)
         picture.text(text, f"{counts.get(key, 0):,}", column + LEGEND_WIDTH - 3.0, cursor, ENTRY, "right")
+    if counts.get("spares"):
+        cursor -= LINE
+        picture.box(layers["spares"], db.DBox(column, cursor - 0.4, column + 5.0, cursor + 4.0))
+        picture.text(text, f"spares, {counts['spare_groups']} groups", column + 7.5, cursor, ENTRY)
+        picture.text(text, f"{counts['spares']:,}", column + LEGEND_WIDTH - 3.0, cursor, ENTRY, "right")
     return cursor
 
 
@@ -519,7 +540,7 @@ def main():
 
     view = db.DBox(die.left - 12.0, die.bottom - 12.0, column + LEGEND_WIDTH, die.top + 14.0)
     width, height = picture.save(arguments.out, view, arguments.height)
-    cells = sum(value for key, value in counts.items() if key != "fill")
+    cells = sum(value for key, value in counts.items() if key not in ("fill", "spare_groups"))
     print(f"floorplan picture: {arguments.out}, {width} x {height} pixels, "
           f"{len(macros)} macros, {cells:,} placed cells")
 
