@@ -17,6 +17,7 @@ all: final
 -include tools/sim.mk
 -include model/model.mk
 -include tools/equivalence.mk
+-include tools/probes.mk
 -include tools/handoff.mk
 -include tools/checks.mk
 -include flow/checks/slvt_share.mk
