@@ -37,7 +37,9 @@ synth-pool-%: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl
 BORDER_RUN := $(BUILD)/border_run
 
 .PHONY: border-run borders
-border-run: $(BORDER_RUN)/layout/border_timing.csv
+border-run: $(BORDER_RUN)/synth/$(TOP).v
+	$(MAKE) --no-print-directory place BUILD=$(BORDER_RUN) -o $<
+	$(MAKE) --no-print-directory $(BORDER_RUN)/layout/border_timing.csv
 
 $(BORDER_RUN)/synth/$(TOP).v: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl
 	mkdir -p $(@D)
@@ -45,14 +47,15 @@ $(BORDER_RUN)/synth/$(TOP).v: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(@D)/synth.log
 
-$(BORDER_RUN)/layout/border_timing.csv: $(BORDER_RUN)/synth/$(TOP).v flow/border_timing.tcl
-	$(MAKE) --no-print-directory place BUILD=$(BORDER_RUN) -o $<
-	BORDER_TIMING=$(abspath $@) BORDER_NETLIST=$(abspath $<) $(LAYOUT_FLOW) WORK_HOME=$(abspath $(BORDER_RUN)/layout) \
+$(BORDER_RUN)/layout/border_timing.csv: $(BORDER_RUN)/layout/results/asap7/$(TOP)/base/3_place.odb flow/border_timing.tcl
+	BORDER_TIMING=$(abspath $@) $(LAYOUT_FLOW) WORK_HOME=$(abspath $(BORDER_RUN)/layout) \
+	  SDC_FILE=$(abspath $(BORDER_RUN)/synth/$(TOP).sdc) \
 	  run RUN_SCRIPT=$(abspath flow/border_timing.tcl) RUN_LOG_NAME_STEM=3_place_borders > $(@D)/border_timing.log 2>&1 \
 	  || { tail -20 $(@D)/border_timing.log; exit 1; }
+	tail -1 $(@D)/border_timing.log
 
-borders: $(BORDER_RUN)/layout/border_timing.csv tools/border_budgets.py
-	$(PYTHON) tools/border_budgets.py --borders $(BORDER_RUN)/synth/borders.txt --timing $< \
+borders: border-run tools/border_budgets.py
+	$(PYTHON) tools/border_budgets.py --borders $(BORDER_RUN)/synth/borders.txt --timing $(BORDER_RUN)/layout/border_timing.csv \
 	  --netlist $(BORDER_RUN)/synth/$(TOP).v --run "$$(git rev-parse --short HEAD)" --out tools/borders.txt
 
 # Flat timing of the synthesized netlist: ideal clocks, no wires, no repair.
