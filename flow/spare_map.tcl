@@ -33,7 +33,13 @@ proc tree_name { net } {
   if { $net == "NULL" } {
     return none
   }
-  switch [$inst getName] {
+  # The tree builder may clone a root cell, as clone_N_ and the cell's path
+  # with underscores.
+  set root [$inst getName]
+  if { [regsub {^clone_[0-9]+_} $root {} root] } {
+    set root [string map {_u_cell /u_cell u_txclk_u_rate_mux u_txclk/u_rate_mux} $root]
+  }
+  switch $root {
     u_cfg_test_mux/u_cell { return cfg_clk }
     u_txclk/u_rate_mux/u_cell { return tx_clk }
     u_core_test_mux/u_cell { return "core_clk free" }

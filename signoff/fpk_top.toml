@@ -156,6 +156,13 @@ says = "limit 400: FAIL"
 needs = ["build/layout/results/asap7/fpk_top/base/6_final.odb", "build/layout/results/asap7/fpk_top/base/6_final.spef"]
 
 [[fault]]
+name = "outline_grown"
+build = "make database-edit EDIT_SCRIPT=tests/cases/die_grown.tcl"
+command = "make layout-check"
+says = "FAIL outline of release 1.1, 183.546 x 238.680 um: 183.546 x 238.950 um"
+needs = ["build/layout/results/asap7/fpk_top/base/2_floorplan.odb", "build/layout/results/asap7/fpk_top/base/3_place.odb"]
+
+[[fault]]
 name = "macro_turned"
 build = "make database-edit EDIT_SCRIPT=tests/cases/turn_macro.tcl"
 command = "make layout-check"
