@@ -165,6 +165,16 @@ in the same or nearby cycles may leave in either order.
 ``mc_ndr_ready`` and ``mc_drs_ready`` are low while ``core_rst_n`` is
 asserted, from the moment it falls, and until the core has left reset.
 
+Ready follows the pool rule of the specification (Lifeline-FPK transmit
+flit packer, Core pipeline). A pool entry is freed at the core_clk edge that
+ends the cycle in which the half carrying its header is chosen, and the rule
+counts it as free from that edge on. Behind a full window (128 flits
+unacknowledged), with no replay pending and the TX FIFO empty, an ack
+sampled at core_clk edge a that frees k flits lets them launch back to back.
+Their halves then free their entries at edges a+2 to a+2k+1, one half at
+each edge, so ready can be high from edge a+3 and the first west transfer
+can take place at edge a+4.
+
 North port
 ----------
 
@@ -178,6 +188,12 @@ and all four may arrive in the same cycle.
   the replay from its number.
 - ``rxl_nak_seq`` equal to next, one past the newest flit, frees every flit
   and replays nothing, and the next new flit carries SEQ.
+- An ack during a replay that frees the whole window ends the replay. The
+  flits already read from the replay buffer are still sent, at most 32 of
+  them, counted as flits whose first half leaves on ``pipe_tx_data`` after
+  the core_clk edge that samples the ack. The replay reads a flit only while
+  the flits it has read and not yet seen leave the TX FIFO fit in the FIFO's
+  32 flits.
 - Numbers outside the window are ignored, and counted in WINDOW_ERRORS. An
   ack and a nak in the same cycle are applied ack first, and the nak is
   judged against the window that the ack leaves.
@@ -194,8 +210,10 @@ and all four may arrive in the same cycle.
 Events are ignored while the core is in reset. That lasts while
 ``core_rst_n`` is asserted and for the two core_clk edges after its release
 that its reset synchronizer takes (three where the release meets the
-synchronizer's setup window). The first event captured is the one sampled
-on the next edge, normally the third. The west readies rise after that edge,
+synchronizer's setup window). A release that falls on a core_clk edge meets
+that edge's setup window, and the edge counts as the first after the
+release. The first event captured is the one sampled on the next edge,
+normally the third. The west readies rise after that edge,
 so the first west transfer takes place one edge later.
 
 East port
@@ -336,6 +354,10 @@ In scan_shift, ``scan_mode`` and ``scan_en`` are 1, every flop is clocked by
 chains are inserted in the layout. In the RTL, ``scan_out`` is 0 and
 ``scan_in`` is unused.
 
+In the functional modes ``scan_clk`` may run, at up to 100 MHz, or be held.
+With ``scan_mode`` at 0 the test muxes keep it from every flop, so each
+output has the same value at the same time as with ``scan_clk`` held low.
+
 Release 1.2
 -----------
 
@@ -348,3 +370,9 @@ after ``core_rst_n`` is released, where release 1.1 named only the time
 while ``core_rst_n`` is asserted. Ports,
 timing and every other register are those of release 1.1. In release 1.1,
 0x01C reads as 0.
+
+Release 2.0 has the same ports and registers as release 1.2. It states three
+behaviours that release 1.2 left open, none of which the design changed for:
+the edge at which a pool entry is freed (West port), the replayed flits
+still sent after an ack that ends a replay (North port) and ``scan_clk`` in
+the functional modes (Scan).

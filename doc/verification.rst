@@ -27,8 +27,9 @@ first ones stay readable. The first flit that fails a CRC, FEC or packing
 check is printed whole.
 
 Clocks are core_clk at ``+period_ns`` (0.952 ns), pclk at 1.0 ns and
-cfg_clk at 5.0 ns, each started at a random phase. scan_clk, ``scan_mode``,
-``scan_en`` and ``scan_in`` are held at 0. Inputs change 0.2 ns after their
+cfg_clk at 5.0 ns, each started at a random phase. ``scan_mode``,
+``scan_en`` and ``scan_in`` are held at 0, and so is scan_clk except in the
+second pass of ``+test=regs``, where it runs at 10 ns. Inputs change 0.2 ns after their
 core_clk edge (1 ns after cfg_clk), because flops on the derived clocks
 inside the block would otherwise see a same-edge change. ``+seed=N`` picks
 the random stream (default 1). The bench uses its own generator, so a run
@@ -76,9 +77,11 @@ Checks in every run
        before a release of the full window
      - specification, Core pipeline, Latency
    * - ``mc_ndr_ready`` equals ``mc_drs_ready``, and behind a full window,
-       where no pool entry is released, ready follows the rule of the
-       core pipeline cycle by cycle with ``POOL_ENTRIES`` at 40
-     - specification, Core pipeline
+       where no pool entry is released or the entries of the first flits
+       after an ack are freed at the edges that the interface gives, ready
+       follows the rule of the core pipeline cycle by cycle with
+       ``POOL_ENTRIES`` at 40
+     - specification, Core pipeline; interface, West port
    * - After a nak of a flit already received, the replayed flit is
        preceded by at least two idle flits, because after the drain it
        crosses the drain_done synchronizer, stages B to W and the pointer
@@ -107,9 +110,11 @@ Checks in every run
 Runs
 ----
 
-Sign-off runs the ten entries below in Verilator. Together they simulate
-about 60 us and take close to 3 s after the build, well inside the
-40 s that sign-off allows, so the gate-level repeats stay affordable.
+Sign-off runs the ten entries below and the two of the next section in
+Verilator. Together the twelve simulate about 162 us and take 4.7 s after
+the build (the bench check of 2.0 took 44 s with the build), well inside the
+40 s that sign-off allows for the runs, so the gate-level repeats stay
+affordable. ``+test=window`` alone takes 75 us and 2.1 s of it.
 
 .. list-table::
    :header-rows: 1
@@ -149,10 +154,16 @@ about 60 us and take close to 3 s after the build, well inside the
        lowest free entry, DRS in the highest) with single-flit releases:
        three older NDRs in entries 8 to 10 and a younger one in entry 0,
        and four older NDRs in entries 8 to 11 with a younger one in entry
-       34 among DRS entries. Fails if the ready threshold was never met
-       with exactly one response in I0.
-     - packing rules under mixed load, pool full, ready rule, NDR rank;
-       R6, R13
+       34 among DRS entries. Last, three release cases: the pool is filled
+       behind a full window with DRSs alone (then an ack frees two flits) or
+       NDRs alone (one flit, then two), both ports offer through the
+       release, and the ready model takes each half's entries off at the
+       edge that the interface gives (edges 2 to 2k+1 after the ack, one DRS
+       or four NDRs a half). Fails if the ready threshold was never met
+       with exactly one response in I0, or never with ready low and a pair
+       in I0.
+     - packing rules under mixed load, pool full, ready rule, NDR rank,
+       pool release edge; R6, R13
      -
    * - ``+test=nak``
      - Under full load: a nak of an older unacknowledged flit (time to the
@@ -205,7 +216,13 @@ about 60 us and take close to 3 s after the build, well inside the
      - Under heavy traffic, twelve resets: core_rst_n alone, tx_rst_n alone
        and both, each at four phases of a flit across the pointer crossing,
        at their minimum lengths plus up to 10 ns. Traffic and every check
-       continue across them.
+       continue across them. Then acknowledgements stop four times until
+       the window is full and traffic runs on behind it for 260 ns, the
+       third time with a tx_rst_n that replays the whole window. The free
+       cycles there carry the stale events at next, and the run fails with
+       fewer than 50 acks of next or 50 naks past next in free cycles
+       (printed as ``COUNT cdc_acks_of_next`` and ``COUNT
+       cdc_naks_past_next``).
      - Crossings, Resets; R3
      -
    * - ``+test=regs``
@@ -215,8 +232,16 @@ about 60 us and take close to 3 s after the build, well inside the
        (monotonic, within the flits seen and 40 more), a nak inside and one
        outside the window, a CTRL write at address 005, cfg_rst_n alone at
        32 GT/s with traffic (no rate change, CTRL reads 0, RATE_ACTIVE
-       reads 1), then counters at rest.
-     - Register port, Access rules; R8
+       reads 1), then counters at rest. Last, two passes of 1.4 us from
+       all three resets, 1,785 ns apart (three periods of the clocks'
+       common 595 ns), with traffic, stale events, requests and credits, a
+       nak, register reads and a rate switch there and back. Every generator
+       is reseeded and the bench's state cleared at each start. The second
+       pass runs scan_clk at 10 ns with ``scan_mode`` at 0, and from 20 ns
+       into the resets every ``pipe_tx`` half (value and time),
+       west ready at each core_clk edge and ``cfg_ack``, with
+       ``cfg_rdata`` in its cycles, must equal the first pass.
+     - Register port, Access rules, Scan; R8
      -
    * - ``+test=idle``
      - Link up with no traffic for 2 us from a random clock phase. Every
@@ -227,10 +252,11 @@ about 60 us and take close to 3 s after the build, well inside the
 Release 1.2 runs
 ----------------
 
-The release 1.2 bench, in the patch of that release, adds two runs to the
-ten above, and sign-off of the release 1.2 configuration runs all twelve.
-Together they take 5 to 8 s after the build (5.1 s in the recorded run of
-e24d303, 8.1 s in the function run of 283711e on a loaded machine).
+Release 1.2 added two runs to the ten above, and release 2.0, which folds
+WINDOW_ERRORS into the RTL, keeps them. Sign-off allows twelve runs, so the
+checks that release 2.0 adds go into existing runs. In release 1.2 the
+twelve took 5 to 8 s after the build (5.1 s in the recorded run of e24d303,
+8.1 s in the function run of 283711e on a loaded machine).
 
 .. list-table::
    :header-rows: 1
@@ -253,15 +279,26 @@ e24d303, 8.1 s in the function run of 283711e on a loaded machine).
        synchronizer takes leaves no trace, and from the third edge on it
        counts as the reset-interval rules say. West ready must stay low
        through the third edge.
+       Then acknowledgement requests (number 77) and credits (200) on every
+       edge from the fall of core_rst_n to the second edge after its
+       release: no flit may follow them, FLIT_COUNT, SEQ_STATE and
+       WINDOW_ERRORS must read 0 and the first new flit, launched by a
+       credit of 3, must be SEQ 0 returning 3 credits. Last, two core
+       resets released on a rising edge (edge 0), ahead of it and behind
+       it in the same time step, with ack 1023 on edges 0 to 4, nak 0 on
+       edges 0 to 2 and nak 1 on edges 3 and 4 (see below).
      - WINDOW_ERRORS, North port, Resets; R19, R20
    * - ``+test=corners``
-     - Replay corner cases. About 120 flits are left unacknowledged, a nak
-       names the oldest and, once the replay has started, an ack frees the
-       whole window: at most 35 replayed flits (the FIFO and stages S to W)
-       may follow it. Then 24 times a second nak of the same flit 1 to 24
-       cycles after the first, so that one lands at the end of the drain:
-       every flit from the nak to the newest must be sent again, as SEQ and
-       in order.
+     - Replay corner cases. At least 80 flits are left unacknowledged, a
+       nak names the oldest and, a set number of cycles after the first
+       replayed flit is seen, an ack frees the whole window. At most 32
+       replayed flits may start on ``pipe_tx`` after the edge that samples
+       the ack. This is done twice at 64 GT/s (5 flits follow) and eight
+       times at 32 GT/s, 100 to 114 cycles after the first replayed flit,
+       where the FIFO is full and 31 or 32 follow. Then 24 times a second
+       nak of the same flit 1 to 24 cycles after the first, so that one
+       lands at the end of the drain: every flit from the nak to the newest
+       must be sent again, as SEQ and in order.
      - Replay and acknowledgement
 
 In the random runs (``mixed``, ``rate``, ``cdc``) the far end also sends
@@ -270,11 +307,35 @@ stimulus does not move. A stale number falls far behind the window or just
 below the oldest flit. In free cycles where the model knows next exactly
 (a full window, or nothing accepted, waiting or offered), an ack of next or
 a nak one past next is sent as well. The model counts every ignored event,
-and the register must equal its counts at the end of each run. With seed 1
-(the function run on the patched RTL), ``mixed`` sent 15 acks and 21 naks
-just below the oldest flit, and 44 acks of next and 46 naks past it in 356
-free cycles with next known; ``rate`` 32, 34, 4 and 11 in 65 such cycles;
-``cdc``, whose traffic never stops, 18, 20, 1 and 1 in 5.
+and the register must equal its counts at the end of each run. With seed 1,
+``mixed`` sent 15 acks and 21 naks just below the oldest flit, and 44 acks
+of next and 46 naks past it in 356 free cycles with next known, and
+``rate`` 32, 34, 4 and 11 in 65 such cycles. In ``cdc`` the traffic never
+stops, so next is known only behind the full windows of its last part,
+which gave 27, 35, 113 and 162 in 1,242 such cycles (release 1.2 had 1 ack
+and 1 nak at next, in 5).
+
+Release on a rising edge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock generator releases core_rst_n in the time step of a rising
+edge, either before it sets core_clk (the synchronizer's first stage sees
+the release) or after a zero delay behind it (the stage misses it). Both are
+releases on the edge, which the interface counts as the first after the
+release. The bench judges the events of edges 0 to 4 itself and accepts
+exactly two outcomes:
+
+- capture from edge 2: west ready first high on edge 3, ACK_IGNORED 3 and
+  NAK_IGNORED 2, and the first new flit SEQ 0, since the nak 0 of edge 2
+  named next;
+- capture from edge 3: west ready first high on edge 4, ACK_IGNORED 2 and
+  NAK_IGNORED 2, and the first new flit carrying the acknowledgement that
+  the bench then requests.
+
+The capture edge is taken from the ready edge, so ready on any other edge,
+or counts and a first flit that do not match it, fail. In both simulators
+the release ahead of the edge gives the first outcome and the one behind it
+the second.
 
 Mutants of other draws
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -282,7 +343,8 @@ Mutants of other draws
 With ``--seed 2`` and ``--seed 3`` the mutant check draws other mutants.
 ``+test=corners`` catches two that survived before (``pointer_freed``
 stuck at 0, and the drain request restarted while one is pending). The
-survivors left, all in release 1.1 logic, are below. With seed 2 the check
+survivors, all in release 1.1 logic, are below, and the bench catches the
+last two since release 2.0. With seed 2 the check
 fails its bar for all modules (25 of 30, 26 needed); seed 3 (26 of 30, 18
 of 20 in control) and the default draw pass.
 
@@ -322,14 +384,19 @@ of 20 in control) and the default draw pass.
        power check of a release would show it; the bench cannot.
    * - ``room_two`` threshold with both ingress registers full
      - Ready stays low one cycle longer, only when a release meets a pair
-       arriving as ready falls. The specification does not fix the cycle of
-       a release, so the bench checks the ready rule only behind a full
-       window.
+       arriving as ready falls. Caught since release 2.0, whose interface
+       gives the edge of a release: a copy of the RTL with this threshold
+       one lower fails the first release case of ``+test=mixed`` (west
+       ready 0 after a cycle with 38 responses held and ready 0, where the
+       rule gives 1). The seed 2 and 3 draws have not been run again.
    * - Register port test clock mux select stuck at 1
-     - cfg_clk is then ORed with scan_clk, which the bench holds at 0.
+     - cfg_clk is then ORed with scan_clk. Caught since release 2.0 by the
+       second pass of ``+test=regs``, which runs scan_clk: a copy of the
+       RTL whose register clock is cfg_clk ORed with scan_clk fails there,
+       first with a ``cfg_ack`` that differs 554 ns into the pass.
 
-For each survivor above but the two age-tree nodes, the retire and the
-``room_two`` mutants, a copy of the bench that prints a signature of every
+For each survivor above but the two age-tree nodes, the retire, the
+``room_two`` and the test clock mux mutants, a copy of the bench that prints a signature of every
 port gave the same traces in all twelve runs as the unmutated design.
 
 Four-state checks
@@ -365,7 +432,8 @@ Where the specification leaves a choice, the bench takes the reading below.
 - After core_rst_n, payload flits are dropped by the far end until the first
   idle flit after release, which shows the drain. Credits and
   acknowledgement requests waiting at a core reset may be lost, so the bench
-  sends none near a core reset.
+  sends none near a core reset, apart from the ones that ``+test=window``
+  sends inside it to show that none is captured.
 - North events are sent in the first cycle in which a west ready is high
   again after core_rst_n, except in the reset cases of ``+test=window``.
 - The acknowledgement carried by a flit that a drain or a discard lost is not
@@ -380,6 +448,12 @@ Where the specification leaves a choice, the bench takes the reading below.
 - The NDR that a half can take is any NDR accepted two or more cycles
   before its choice at S, and a half that carries a DRS accepted at edge e
   was chosen at edge e+3 or later (Latency).
+- A flit launched behind a full window takes one DRS in each half while
+  the pointer finds DRS entries, and four NDRs while four or more are
+  ready, so the release cases fill the pool with one kind only.
+- Outputs equal "at the same time" to the picosecond, from 20 ns into the
+  resets that start a scan clock pass, and ``cfg_rdata`` only in the cycles
+  of ``cfg_ack``, where the interface defines it.
 
 Mutants left alive
 ------------------
@@ -526,6 +600,56 @@ The clock tree and Gray spread faults read the flow's extracted parasitics
 unrouted nets, and the inserted buffers have no wires. These faults therefore
 do not exercise the extraction step of the two checks.
 
+Checks added in release 2.0
+---------------------------
+
+Each check below was shown failing once on a copy of the RTL or the bench
+that breaks it. The copies were made by hand and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check, run
+     - Copy
+     - Failure seen
+   * - stale events at next, ``cdc``
+     - the four stalls behind a full window left out
+     - 1 ack of next and 1 nak past next in free cycles, at least 50 of
+       each wanted
+   * - release on a rising edge, ``window``
+     - ack and nak capture registers loading during the reset
+     - ACK_IGNORED 4 where ready on edge 3 allows 3 (ahead), and 3 where
+       edge 4 allows 2 (behind), with a SEQ first flit
+   * - requests and credits inside a core reset, ``window``
+     - acknowledgement request and credit capture registers loading during
+       the reset
+     - flit 0 carries ACK 77, which was never requested, one new flit where
+       none was expected, FLIT_COUNT 1, first flit returning 203 credits
+   * - scan_clk pass, ``regs``
+     - register port clock ORed with scan_clk
+     - ``cfg_ack`` and then ``pipe_tx`` halves differ from the first pass
+   * - 32 flits after an ack that ends a replay, ``corners``
+     - replay read allowed with the FIFO free count equal to the flits in
+       flight
+     - 33 replayed flits after the ack, in four of the eight 32 GT/s cases
+   * - pool release edge, ``mixed``
+     - released entries counted one cycle longer, or no longer counted in
+       their choice cycle
+     - west ready against the ready rule, from the first release case on;
+       the late copy also never meets the pair threshold
+   * - pair threshold under the ready rule, ``mixed``
+     - ``room_two`` with two responses in I0 one entry lower
+     - west ready 0 after a cycle with 38 responses held and ready 0
+
+Release 2.0 removes four weaknesses of release 1.2: the ``cdc`` run had
+next known in 5 free cycles only, no release of core_rst_n fell on a
+core_clk edge, no acknowledgement request or credit was sent inside a core
+reset, and the replay after an ack of the whole window was bounded at 35
+flits counted from a few cycles after the ack. It also checks two behaviours
+that the interface did not give before (the edge of a pool release and
+scan_clk in the functional modes).
+
 Weaknesses
 ----------
 
@@ -541,3 +665,22 @@ Weaknesses
   the bench.
 - The idle power fault is planted only at a release, because its two power
   runs take about 12 minutes in each copy.
+- The release on a rising edge takes its two outcomes from the simulator's
+  ordering inside one time step. Both are allowed, so a design that always
+  took the extra synchronizer edge would pass, as the interface permits.
+- Acknowledgement requests and credits inside a core reset are sent only
+  with a release between edges. With a release on an edge, the third edge
+  is not surely in reset, and a later request would hide a captured one.
+- The pool release edge is checked only behind a full window, for the first
+  one or two flits after an ack, with a pool of DRSs alone or NDRs alone.
+  Releases of mixed halves and releases in flowing traffic are not timed,
+  because the model would need the slot choice of each half.
+- The 32-flit bound after an ack that ends a replay is reached only at
+  32 GT/s. At 64 GT/s the FIFO does not fill, and 5 flits follow.
+- The stale events at next in ``cdc`` come from stalls behind a full
+  window. While traffic flows, next is not known to the model and none is
+  sent.
+- The scan_clk pass covers one 1.4 us scenario at one scan_clk period and
+  phase. ``scan_en`` and ``scan_in`` are not driven in the functional
+  modes, and ``scan_out``, which the inserted chains drive in the netlist,
+  is not compared.
