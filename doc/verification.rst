@@ -344,9 +344,12 @@ With ``--seed 2`` and ``--seed 3`` the mutant check draws other mutants.
 ``+test=corners`` catches two that survived before (``pointer_freed``
 stuck at 0, and the drain request restarted while one is pending). The
 survivors, all in release 1.1 logic, are below, and the bench catches the
-last two since release 2.0. With seed 2 the check
-fails its bar for all modules (25 of 30, 26 needed); seed 3 (26 of 30, 18
-of 20 in control) and the default draw pass.
+last two since release 2.0. With seed 2 the check fails its bar for all
+modules (25 of 30, 26 needed, also with the release 2.0 bench). Seed 3 gave
+26 of 30 and 18 of 20 in control, and with the release 2.0 bench 27 of 30
+and 19 of 20, the ``mixed`` run catching the ``room_two`` mutant (entry 107)
+and the ``regs`` run the test clock mux mutant (entry 5). The default draw
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -388,12 +391,14 @@ of 20 in control) and the default draw pass.
        gives the edge of a release: a copy of the RTL with this threshold
        one lower fails the first release case of ``+test=mixed`` (west
        ready 0 after a cycle with 38 responses held and ready 0, where the
-       rule gives 1). The seed 2 and 3 draws have not been run again.
+       rule gives 1). The seed 3 draw (entry 107) is now caught by
+       ``+test=mixed``.
    * - Register port test clock mux select stuck at 1
      - cfg_clk is then ORed with scan_clk. Caught since release 2.0 by the
        second pass of ``+test=regs``, which runs scan_clk: a copy of the
        RTL whose register clock is cfg_clk ORed with scan_clk fails there,
-       first with a ``cfg_ack`` that differs 554 ns into the pass.
+       first with a ``cfg_ack`` that differs 554 ns into the pass, and the
+       seed 3 draw (entry 5) is now caught by ``+test=regs``.
 
 For each survivor above but the two age-tree nodes, the retire, the
 ``room_two`` and the test clock mux mutants, a copy of the bench that prints a signature of every
@@ -460,7 +465,11 @@ Mutants left alive
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic. The ones the bench does not catch change nothing that the
-specification defines at the ports.
+specification defines at the ports. With the release 2.0 bench, the function
+run (``--only lock,design,bench,coverage,mutants -j 4``) covers 529 of 529
+lines and 201 of 201 branches and catches 29 of 30 mutants (one set aside)
+and 17 of 20 in control logic, in 4 min 53 s. Its four survivors fall in
+the four rows below, one in each.
 
 .. list-table::
    :header-rows: 1
