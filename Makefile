@@ -43,9 +43,10 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def -j 8 --out $(BUILD)/signoff/early
 
-# Router markers and slack on the routed design, held against signoff/pending.
+# Router markers, slack and the routed netlist's equivalence with the
+# synthesized one, held against signoff/pending.
 layout-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --only routing,slack -j 6 --out $(BUILD)/signoff/layout-ci
+	signoff run $(SIGNOFF_CONFIG) --only routing,slack,equiv -j 6 --out $(BUILD)/signoff/layout-ci
 
 # Every sign-off check in every mode on the built layout and its hand-off
 # views, then the own checks.
@@ -58,15 +59,18 @@ signoff: final handoff
 
 # OWN CHECKS
 .PHONY: own-checks
-own-checks: xcheck layout-check abstract-check slvt-share scan-flush clock-tree gray-spread idle-power liberty-check
+own-checks: xcheck layout-check spare-map abstract-check slvt-share scan-flush clock-tree gray-spread idle-power \
+  liberty-check equivalence probe-check
+	$(MAKE) probe-equivalence PROBE_REFERENCE=$(LAYOUT_DIR)/final.v
 
 # CONTINUOUS INTEGRATION
-# The function checks, synthesis, the layout with its floorplan, routing and
-# slack checks, and the own checks that take minutes. The whole sign-off, the
-# clock tree, Gray spread and idle power checks run with make signoff.
-ci: lint function xcheck synth final layout-check early layout-signoff slvt-share scan-flush \
-  $(BUILD)/handoff/$(TOP).lef abstract-check
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/layout/final.v
+# The function checks, synthesis, the layout with its floorplan, routing,
+# slack and equiv checks, and the own checks that take minutes. The whole
+# sign-off, the clock tree, Gray spread and idle power checks run with make
+# signoff.
+ci: lint function xcheck synth final layout-check spare-map early layout-signoff slvt-share scan-flush \
+  $(BUILD)/handoff/$(TOP).lef abstract-check equivalence probe-check
+	$(MAKE) probe-equivalence PROBE_REFERENCE=$(BUILD)/layout/final.v
 
 clean:
 	rm -rf $(BUILD)/*

@@ -257,9 +257,12 @@ says = "liberty check: FAIL func_32g"
 needs = ["build/layout/results/asap7/fpk_top/base/6_final.odb", "build/handoff/fpk_top_func_32g_ss.lib", "build/handoff/fpk_top_func_32g_ff.lib"]
 
 # HAND-OFF VIEWS
-# The committed views are those of release 1.2, held by its configuration
-# (fpk_top_window_errors.toml). The LEF of release 1.1 is the same; its
-# Liberty models are those of the tag v1.1.
+# The committed views are those of release 2.0, written by make views from
+# the build that the record names.
 [[rebuilt]]
 committed = "views/fpk_top.lef"
 built = "build/handoff/fpk_top.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
