@@ -3,8 +3,9 @@ Design review
 
 Each row is a fault found in the specification before design work, with a
 failing case worked through it; cases R12 to R16 came from a second reading
-of the specification against the requirements, and R17 and R18 from the
-hand-off views of the first release. The table keeps the result
+of the specification against the requirements, R17 and R18 from the
+hand-off views of the first release, R19 to R21 from the WINDOW_ERRORS
+change and R22 to R25 from the plan of release 2.0. The table keeps the result
 and names the test or run that checks each case. The runs are listed in the
 Verification plan, Runs.
 
@@ -207,3 +208,46 @@ Verification plan, Runs.
        written from the changed database.
      - ``make window-errors-check-layout-check`` and
        ``make window-errors-check-scan-flush`` on the changed layout
+   * - R22
+     - Border times measured in one run give each unit on a path the whole
+       slack of that path, so the budgets along the slot-choice loop or
+       stage C add up to more than the period, and units built alone to
+       them miss it together.
+     - serious
+     - The border file holds budgets. ``make borders`` times the border run
+       (units on synthesis's own guesses, placed on the release floorplan)
+       flat, and shares the slack of the worst path through each border bit
+       between the units on either side in proportion to their delay, at
+       every level of the hierarchy.
+     - flat timing of the synthesized and placed netlists against release
+       1.1 (``make synth-timing``, ``make place-timing``), recorded with the
+       border file (Synthesis run record, Release 2.0)
+   * - R23
+     - A group that joins u_build to a unit where late changes land brings
+       back the 1.2 equivalence failure, and a probe in fpk_regs alone
+       cannot show it.
+     - serious
+     - No group is used: every unit is built alone. Probes change u_select,
+       u_replay, u_regs and u_ingress, and one adds a status word in
+       u_replay.
+     - ``make probe-check`` (every other unit byte for byte) and ``make
+       probe-equivalence`` against the routed netlist (every register
+       decided, the changed ones differ)
+   * - R24
+     - Spare flops only on the gated core tree cannot serve fixes in the
+       cfg_clk, tx_clk or ungated core logic.
+     - serious
+     - Each spare flop takes the tree of the functional flops within 10 um,
+       and the first flop of each status group takes cfg_clk. Spare flops
+       are on the scan chains, with lockup latches where a chain changes
+       tree.
+     - ``make spare-map`` (flops by tree), sign-off's crossings check, the
+       clock tree check and the idle power run with the spares
+   * - R25
+     - One AOI22 and two inverters a group cannot carry a 32-bit status
+       change within 20 um of its registers.
+     - minor
+     - The groups along the south edge by the ``cfg_rdata`` pins add 16 AO22
+       and 4 inverters each.
+     - ``make spare-map`` (AND-OR cells within 20 um of each status word's
+       registers)

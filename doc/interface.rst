@@ -295,7 +295,7 @@ address is acknowledged at once.
      - 0
      - bits 15:0 ACK_IGNORED, bits 31:16 NAK_IGNORED: captured acks and
        naks that the window logic ignored, 16 bits each, wrapping, core
-       domain (new in release 1.2)
+       domain
 
 Unused bits read as 0.
 
@@ -358,21 +358,19 @@ In the functional modes ``scan_clk`` may run, at up to 100 MHz, or be held.
 With ``scan_mode`` at 0 the test muxes keep it from every flop, so each
 output has the same value at the same time as with ``scan_clk`` held low.
 
-Release 1.2
------------
+Changes since release 1.1
+-------------------------
 
-This document describes release 1.2. Against release 1.1 it adds the
-WINDOW_ERRORS register at 0x01C and its counting rules (Register port), and
-it states how acks and naks between ``core_rst_n`` and the first new flit
-are taken (North port), which release 1.1 described as all ignored, and
-that events are ignored until the core has left reset, two core_clk edges
-after ``core_rst_n`` is released, where release 1.1 named only the time
-while ``core_rst_n`` is asserted. Ports,
-timing and every other register are those of release 1.1. In release 1.1,
-0x01C reads as 0.
+This document describes release 2.0. Its ports and timing are those of
+release 1.1. Against release 1.1 it:
 
-Release 2.0 has the same ports and registers as release 1.2. It states three
-behaviours that release 1.2 left open, none of which the design changed for:
-the edge at which a pool entry is freed (West port), the replayed flits
-still sent after an ack that ends a replay (North port) and ``scan_clk`` in
-the functional modes (Scan).
+- adds the WINDOW_ERRORS register at 0x01C and its counting rules (Register
+  port, North port), which read as 0 in release 1.1;
+- states how acks and naks between ``core_rst_n`` and the first new flit are
+  taken, which release 1.1 described as all ignored, and that events are
+  ignored until the core has left reset, where release 1.1 named only the
+  time while ``core_rst_n`` is asserted (North port);
+- states the edge at which a pool entry is freed (West port), the replayed
+  flits still sent after an ack that ends a replay (North port) and
+  ``scan_clk`` in the functional modes (Scan), none of which the design
+  changed for.

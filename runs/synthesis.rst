@@ -199,3 +199,64 @@ units. The cells by unit are in the specification (Sizes).
 Not checked here: timing and sign-off of the 8- and 32-entry layouts, whose
 detailed routes ended with no violations, and utilizations between whole
 percents.
+
+Release 2.0: units built alone
+------------------------------
+
+Release 1.1 kept every module's borders but built each with the times of the
+whole design, so a one-line change of ``u_regs`` moved the border times of
+``u_crc`` and ``u_fec`` and drew them anew (release 1.2's equiv failure).
+Release 2.0 builds every module once, alone, with the ports of its text, and
+reads the times at the borders from the committed border budgets
+(``tools/borders.txt``). No group of units is used.
+
+The border budgets come from the border run: the same RTL synthesized on
+synthesis's own guess of each module's share of the period, then placed on
+the release floorplan with the spares. Its placed timing is read at the
+driver of every net that a unit's cell drives, and the slack of each net's
+worst path is shared between the two sides of each border on it in
+proportion to their delay (``make borders``). Ports that such nets join take
+one time, an output the earliest and an input the latest. Macro outputs,
+crossings and unconstrained ports keep the guessed times.
+
+We made the budgets three times. The first covered only the top's nets, and
+the replay buffer's enable, which crosses into the SRAM wrappers inside
+``u_replay``, stayed on its guess and was the worst path after the clock tree
+(-94 ps). The second covered every level. The third was the same rule on a
+border run placed on release 1.1's outline with the spares, after the first
+full layouts had grown the die to the netlist's area. The file of the third
+(commit dc69161, from the border run of fe0a04a) is the release's.
+
+==========================  ==========  ============  ===============  ==========
+Setup slack (ps), SS        1.1         border run    budgets, top     2.0
+                                        (own guess)   nets only
+==========================  ==========  ============  ===============  ==========
+Synthesized, loop           +173.2      --            +333.3           +274.6
+Synthesized, stage C        +242.3      --            +269.9           +275.3
+Synthesized, worst          +113.2      --            --               -602.8
+Placed, loop                +70.4       +114.3        +101.0           +100.3
+Placed, stage C             -116.6      -167.3        -118.0           -160.5
+Routed, worst (ECO stage)   +38.9       --            -3.7             +10.3
+==========================  ==========  ============  ===============  ==========
+
+Synthesized figures are ``make synth-timing`` (ideal clocks, no wires, no
+repair), placed figures ``make place-timing`` (placement parasitics, ideal
+clocks), and the routed figure the route ECO stage's own after repair. The
+"top nets only" run had no spares and the netlist's own outline; the 1.1
+column is the netlist and layout of release 1.1 under the same scripts.
+
+- The loop and stage C keep release 1.1's margins in the synthesized netlist
+  and gain on them. The worst synthesized path is the synchronous reset's
+  fan-out into ``u_replay``: a unit built alone leaves the buffering of a
+  net that enters it and fans out to layout, which repairs it at placement.
+- Placed, stage C is 44 ps worse than in release 1.1. The placement carries
+  the spares and 1.9 points more utilization on the same outline, so the
+  figure compares layouts as much as netlists. Routed and repaired, every
+  mode closes at +10.3 ps against release 1.1's +38.9 ps.
+- Synthesis gave ``u_crc`` 16,011 cells (1.1: 11,822), since the budget
+  leaves it 457 ps between its borders. The netlist has 68,566 cells
+  against 62,960, and its utilization in the release outline is 63.5%.
+
+What stays open: the placed stage C and the routed margin are below release
+1.1's, and no run tried a group of ``u_build`` with ``u_crc`` and ``u_fec``,
+which the plan allows where a border costs setup.
