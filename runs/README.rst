@@ -138,6 +138,56 @@ decided something has a short record beside this file.
      - --
      - 10,672
      - Spare cells
+   * - 2.0 border run
+     - ae7d542
+     - placement
+     - -167.3
+     - -13.8
+     - -8.4
+     - --
+     - --
+     - --
+     - Synthesis (Release 2.0)
+   * - 2.0, budgets on top nets
+     - 409b38c
+     - GDS
+     - -3.7
+     - -0.01
+     - +15.5
+     - --
+     - 0
+     - --
+     - Synthesis (Release 2.0)
+   * - 2.0 with spares, die from the netlist
+     - efcfed9
+     - GDS
+     - -30.3
+     - -0.18
+     - +13.5
+     - --
+     - 0
+     - --
+     - Synthesis (Release 2.0)
+   * - 2.0 on the 1.1 outline
+     - 6220209
+     - GDS
+     - -17.5
+     - -0.04
+     - +16.5
+     - --
+     - 0
+     - --
+     - Synthesis (Release 2.0)
+   * - 2.0, budgets remade
+     - dc69161
+     - GDS
+     - +10.3
+     - 0
+     - +16.6
+     - --
+     - 0
+     - 12,256
+     - Synthesis (Release 2.0), Spare cells
 
 Whole sign-off runs
 -------------------

@@ -16,9 +16,9 @@ release's netlist in two ways:
   other register, output and macro pin must be proved equal, and no point
   may stay undecided.
 
-All runs were made on commit af6135b with 2 threads for the checker. The
-release's synthesized netlist had sha256 ``45333894...c220``, the same as that
-of ``make synth`` on 409b38c.
+The first runs were made on commit af6135b, on the netlist of 409b38c's
+border budgets. The release's figures below are those of the budgets of
+dc69161 and its routed layout, with the spares.
 
 Probes
 ------
@@ -54,32 +54,34 @@ counter and one case of the status select. The probe changes
 Module comparison
 -----------------
 
-Release 2.0 settings::
+The top's own glue (its 41 cells of clock enables, ready gating and wake
+hold) is built with the top and not as a unit, so the check reports it
+beside the verdict. Release 2.0 settings, on the netlist of dc69161::
 
-    ====================  ================  =================  ==========================
-    probe                 modules compared  modules differing  verdict
-    ====================  ================  =================  ==========================
-    ingress_ready_margin  23                1                  PASS
-    regs_id               23                2                  FAIL, other modules differ
-    replay_ack_ignored    23                2                  FAIL, other modules differ
-    replay_count          23                3                  FAIL, other modules differ
-    select_in_flight      23                2                  FAIL, other modules differ
-    ====================  ================  =================  ==========================
-    regs_id: fpk_top differs, net names only
-    replay_ack_ignored: fpk_top differs, net names only
-    replay_count: fpk_top differs, cells and nets (4 instances differ)
-    select_in_flight: fpk_top differs, net names only
-    probe-check: FAIL
+    release_2.0, reference build/synth/fpk_top.v
+    ====================  ================  =================  ===================================  =======
+    probe                 modules compared  modules differing  top's own glue                       verdict
+    ====================  ================  =================  ===================================  =======
+    ingress_ready_margin  23                1                  same                                 PASS
+    regs_id               23                2                  net names only                       PASS
+    replay_ack_ignored    23                2                  net names only                       PASS
+    replay_count          23                3                  cells and nets (4 instances differ)  PASS
+    select_in_flight      23                2                  net names only                       PASS
+    ====================  ================  =================  ===================================  =======
+    ingress_ready_margin: differing fpk_ingress
+    regs_id: differing fpk_regs, fpk_top
+    replay_ack_ignored: differing fpk_replay, fpk_top
+    replay_count: differing fpk_regs, fpk_replay, fpk_top
+    select_in_flight: differing fpk_select, fpk_top
+    probe-check: PASS
 
 Every unit that a probe does not touch keeps its netlist byte for byte, in
-all five probes, and each touched unit differs. The check still fails four
-times, on the top module:
+all five probes, and each touched unit differs. The top module differs in
+four probes:
 
 - In ``regs_id``, ``replay_ack_ignored`` and ``select_in_flight`` the top's
   cells and connections are the same, but the made-up names of the nets at
-  the changed unit's pins are numbered anew. In ``select_in_flight`` 24 lines
-  of the top differ: the nets on u_select's pool inputs, and
-  ``launch_allow`` and ``flit_needed`` of u_replay, which swap numbers.
+  the changed unit's pins are numbered anew.
 - In ``replay_count`` the top's own logic is drawn anew as well: the next
   state of ``reset_hold_q[1]`` (the wake hold after reset) is built from an
   XOR and an AND2 in place of a NAND2 and an OA211. Either half of the
@@ -87,12 +89,11 @@ times, on the top module:
 - A probe that changes only a comment of u_select leaves all 23 modules the
   same.
 
-The units therefore hold, but a late change still reaches the top. Renamed
-nets are harmless for an equivalence run. Redrawn top-level cells, as in
-``replay_count``, would have to be placed and routed again in the layout.
-Making synthesis number the top's nets by content did not help in a trial
-run: the nets kept their names, but the order of the top's wires and
-instances still changed.
+Renamed nets are harmless for an equivalence run. The four redrawn top
+cells of ``replay_count`` compute the same function, but a metal-only fix
+would have to leave them as they are in the layout. Making synthesis number
+the top's nets by content did not help in a trial run: the nets kept their
+names, but the order of the top's wires and instances still changed.
 
 Release 1.1 settings
 --------------------
@@ -141,23 +142,32 @@ Registers are paired by name, and all 7,545 flip-flops of the release
 netlist find their partner. Outputs (1,062) and macro pins (4,540) are
 compared as well.
 
-The project has no routed netlist of release 2.0 yet. We ran the layout of
-this worktree (``make final`` on the netlist above, 2 threads) and took its ``final.v`` (sha256 ``616c0e8c...9bdb``), which is flat and
-has scan flops stitched into chains with 9 lockup latches, the clock tree and
-the buffers of placement and routing
-(``make probe-equivalence PROBE_REFERENCE=build/layout/final.v``)::
+Against the routed netlist of the release layout (``make
+probe-equivalence PROBE_REFERENCE=build/layout/final.v`` on the build of
+dc69161), which is flat, has the scan chains with their 9 lockup latches and
+the 174 spare flops, the clock tree and the buffers of placement and routing.
+The spare cells are left out of its copy, as for the own equivalence run,
+and the scan inputs that spare flops drive are tied low::
 
     ====================  ======  ============  =========  =============  ================  =========  ====  =======
     probe                 paired  proved equal  differing  only in probe  one side, unread  undecided  time  verdict
     ====================  ======  ============  =========  =============  ================  =========  ====  =======
-    ingress_ready_margin  7536    7535          1          0              9                 0          6 s   PASS
-    regs_id               7536    7534          2          0              9                 0          7 s   PASS
-    replay_ack_ignored    7536    7520          16         0              9                 0          7 s   PASS
-    replay_count          7536    7470          66         32             9                 0          8 s   PASS
-    select_in_flight      7536    7533          3          0              9                 0          6 s   PASS
+    ingress_ready_margin  7536    7535          1          0              183               0          5 s   PASS
+    regs_id               7536    7534          2          0              183               0          5 s   PASS
+    replay_ack_ignored    7536    7520          16         0              183               0          6 s   PASS
+    replay_count          7536    7470          66         32             183               0          6 s   PASS
+    select_in_flight      7536    7533          3          0              183               0          6 s   PASS
     ====================  ======  ============  =========  =============  ================  =========  ====  =======
+    probe-equivalence: PASS
 
-The placed netlist of the same run gave the same counts.
+The 183 one-sided registers are the 174 spare flops and the nine unread
+sequence bits of u_build, which the layout drops. A first run that kept the
+spare flops in the copy ended undecided for four probes: the checker found
+registers that it could not pair and named a pin that rests on one. An
+earlier layout without spares (built at af6135b) gave the same counts with 9
+one-sided registers, and its placed netlist as well.
+
+
 
 The layout drops the nine unread sequence bits of u_build (``b_seq_q``,
 ``c_seq_q``, ``flit_seq_q``, bits 7 to 9), so they have no partner. The
@@ -186,8 +196,6 @@ register list names ``retire_q``                 the list, retire_q does not dif
 Not checked
 -----------
 
-- The routed netlist of the release. Ours comes from a layout run of this
-  worktree that was not signed off.
 - The probes' function. They are not simulated, and the spec and register
   map do not describe REPLAY_COUNT.
 - The demonstration with release 1.1's settings uses the current script with

@@ -1,7 +1,7 @@
 Spare cells
 ===========
 
-The spare cells were placed by the flow of this branch on the synthesized
+The spare rule was first run, at commit ae9ccbe, on the synthesized
 netlist of release 1.1 (62,930 cells and 28 macros, the same floorplan as
 release 2.0), with ``make floorplan place cts LAYOUT_THREADS=4``. The same
 netlist through the flow of e801cb7, without spares, gives the figures
@@ -75,15 +75,18 @@ dont_touch.
 Spare map
 ---------
 
-As ``make spare-map`` wrote it from the placed database (``3_place.odb``).
-On the clock tree database it is the same but for the greatest distance
-(14.01 um).
+The map of the release 2.0 layout, as ``make spare-map`` wrote it from the
+routed database (``6_final.odb``) of the build of dc69161, which the release
+record names. The spare rule placed the same 1,263 cells in the same 89
+groups as on the release 1.1 netlist, since it reads only the floorplan.
+The tree builder cloned the cfg_clk root mux there, and the flops behind a
+clone count on cfg_clk.
 
 ::
 
-   Spare map of 3_place.odb
-   1263 spare cells in 89 groups, 75658 other standard cells, spares 1.64% of 76921
-   
+   Spare map of 6_final.odb
+   1263 spare cells in 89 groups, 91952 other standard cells, spares 1.35% of 93215
+
    group      x um     y um  cells  flops  flop trees
    g0        11.07    10.96     13      2  core_clk free, core_clk free
    g1        35.43     1.69     13      2  core_clk gated, core_clk gated
@@ -92,11 +95,11 @@ On the clock tree database it is the same but for the greatest distance
    g4        91.76    10.94     35      2  cfg_clk, core_clk gated
    g5       111.90    10.94     35      2  cfg_clk, core_clk gated
    g6       132.04    10.94     35      2  cfg_clk, core_clk gated
-   g7       148.16     2.23     35      2  cfg_clk, core_clk free
+   g7       148.16     2.23     35      2  cfg_clk, cfg_clk
    g8       172.26    10.96     13      2  tx_clk, tx_clk
    g9        11.07    30.67     13      2  core_clk free, core_clk free
    g10       36.16    20.30     13      2  core_clk gated, core_clk gated
-   g11       51.35    30.67     13      2  core_clk gated, core_clk gated
+   g11       51.35    30.67     13      2  core_clk gated, core_clk free
    g12       71.50    30.67     13      2  core_clk gated, core_clk free
    g13       91.69    30.67     13      2  core_clk gated, core_clk gated
    g14      111.83    30.67     13      2  core_clk gated, core_clk free
@@ -108,9 +111,9 @@ On the clock tree database it is the same but for the greatest distance
    g20       51.35    50.38     13      2  core_clk gated, core_clk gated
    g21       71.50    50.38     13      2  core_clk gated, core_clk gated
    g22       91.69    50.38     13      2  core_clk gated, core_clk gated
-   g23      111.83    50.38     13      2  core_clk gated, core_clk gated
+   g23      111.83    50.38     13      2  core_clk gated, core_clk free
    g24      131.98    50.38     13      2  core_clk gated, core_clk gated
-   g25      148.41    40.91     13      2  tx_clk, tx_clk
+   g25      148.41    40.91     13      2  core_clk gated, tx_clk
    g26      172.26    50.38     13      2  tx_clk, tx_clk
    g27       11.07    70.09     13      2  core_clk free, core_clk free
    g28       36.16    60.26     13      2  core_clk gated, core_clk gated
@@ -118,17 +121,17 @@ On the clock tree database it is the same but for the greatest distance
    g30       71.50    70.09     13      2  core_clk gated, core_clk gated
    g31       91.69    70.09     13      2  core_clk gated, core_clk gated
    g32      111.83    70.09     13      2  core_clk gated, core_clk gated
-   g33      131.98    70.09     13      2  core_clk gated, core_clk gated
-   g34      148.41    60.34     13      2  tx_clk, tx_clk
+   g33      131.98    70.09     13      2  tx_clk, tx_clk
+   g34      148.41    60.34     13      2  tx_clk, core_clk free
    g35      172.26    70.09     13      2  tx_clk, tx_clk
    g36       11.07    89.80     13      2  core_clk free, core_clk gated
    g37       36.16    79.70     13      2  core_clk gated, core_clk gated
-   g38       51.35    89.80     13      2  core_clk gated, core_clk gated
-   g39       71.50    89.80     13      2  core_clk gated, core_clk gated
+   g38       51.35    89.80     13      2  core_clk gated, core_clk free
+   g39       71.50    89.80     13      2  core_clk gated, core_clk free
    g40       91.69    89.80     13      2  core_clk gated, core_clk gated
    g41      111.83    89.80     13      2  core_clk gated, core_clk gated
    g42      131.98    89.80     13      2  core_clk gated, core_clk gated
-   g43      148.41    79.78     13      2  tx_clk, tx_clk
+   g43      148.41    79.78     13      2  core_clk gated, core_clk gated
    g44      172.26    89.80     13      2  tx_clk, tx_clk
    g45       11.07   109.51     13      2  core_clk free, core_clk gated
    g46       36.16    99.14     13      2  core_clk gated, core_clk gated
@@ -146,26 +149,26 @@ On the clock tree database it is the same but for the greatest distance
    g58       71.50   129.22     13      2  core_clk gated, core_clk gated
    g59       91.69   129.22     13      2  core_clk gated, core_clk gated
    g60      111.83   129.22     13      2  core_clk gated, core_clk gated
-   g61      131.98   129.22     13      2  core_clk gated, core_clk free
-   g62      147.20   137.05     13      2  core_clk gated, core_clk free
+   g61      131.98   129.22     13      2  core_clk gated, core_clk gated
+   g62      147.20   137.05     13      2  core_clk gated, core_clk gated
    g63      148.41   119.75     13      2  core_clk gated, core_clk gated
-   g64      172.26   129.22     13      2  tx_clk, tx_clk
-   g65       11.07   148.93     13      2  core_clk free, core_clk free
+   g64      172.26   129.22     13      2  tx_clk, core_clk gated
+   g65       11.07   148.93     13      2  core_clk gated, core_clk gated
    g66       31.21   148.93     13      2  core_clk gated, core_clk gated
    g67       51.44   148.93     13      2  core_clk gated, core_clk gated
    g68       71.50   148.93     13      2  core_clk gated, core_clk gated
    g69       91.69   148.93     13      2  core_clk gated, core_clk free
    g70      111.83   148.93     13      2  core_clk gated, core_clk free
    g71      131.98   148.93     13      2  core_clk gated, core_clk free
-   g72      148.43   152.44     13      2  core_clk free, core_clk gated
+   g72      148.43   152.44     13      2  core_clk gated, core_clk free
    g73      172.26   148.93     13      2  tx_clk, core_clk gated
    g74       38.76   170.42     13      2  core_clk gated, core_clk gated
    g75      111.76   168.62     13      2  core_clk gated, core_clk gated
-   g76      172.26   168.64     13      2  tx_clk, core_clk gated
+   g76      172.26   168.64     13      2  tx_clk, tx_clk
    g77       38.76   193.10     13      2  core_clk gated, core_clk gated
    g78      111.76   188.32     13      2  core_clk gated, core_clk gated
    g79      148.50   178.14     11      0  
-   g80      172.26   188.35     13      2  tx_clk, tx_clk
+   g80      172.26   188.35     13      2  tx_clk, core_clk gated
    g81       38.76   215.78     13      2  core_clk gated, core_clk gated
    g82      111.76   208.03     13      2  core_clk gated, core_clk gated
    g83      148.50   202.98     11      0  
@@ -174,7 +177,7 @@ On the clock tree database it is the same but for the greatest distance
    g86      152.29   228.43     13      2  core_clk gated, core_clk gated
    g87      172.25   227.77     13      2  tx_clk, tx_clk
    g88       36.25   236.90     13      2  core_clk gated, core_clk gated
-   
+
    kind     cell                    count
    ao22     AO22x1_ASAP7_75t_R         80
    aoi22    AOI22x1_ASAP7_75t_R        89
@@ -186,20 +189,20 @@ On the clock tree database it is the same but for the greatest distance
    sdfh     SDFHx1_ASAP7_75t_R        174
    tielo    TIELOx1_ASAP7_75t_R        99
    xor2     XOR2x1_ASAP7_75t_R         89
-   
+
    flop tree         flops
-   cfg_clk               5
+   cfg_clk               6
    core_clk free        22
-   core_clk gated      116
-   tx_clk               31
-   
-   Greatest distance from a placed cell to a group: 13.99 um (u_pool/_12403_ at 81.54 40.63 um)
+   core_clk gated      118
+   tx_clk               28
+
+   Greatest distance from a placed cell to a group: 14.09 um (hold30683 at 182.22 99.77 um)
    Placed cells more than 15 um from a group: 0
-   
+
    word                  bits registers, um            AND-OR matched   inverters near
-   u_replay status         32 130.0-144.0, 2.0-9.0                 32               15
-   u_regs cfg_rdata        32 124.0-144.0, 1.0-3.0                 32               20
-   both words              64                                      41
+   u_replay status         32 125.0-139.0, 3.0-11.0                32               22
+   u_regs cfg_rdata        32 121.0-140.0, 1.0-4.0                 32               19
+   both words              64                                      53
 
 Checks
 ------
@@ -226,15 +229,17 @@ power tables: FAIL``).
 Open and unchecked
 ------------------
 
-- 1,263 spares are 1.6% of the placed cells, against about 1% planned. The
-  15 um reach sets the count (The spare rule in the specification).
-- Nothing was routed, so the idle power check, with the spare flops in its
-  tables, has not run on a layout with spares. Its new lines were run only on
-  the release 1.1 tables, where they fail as they should.
-- The status registers stood 124 to 144 um from the west edge in this run
-  and 90 to 102 um in the run without spares. Both words get 32 AND-OR
-  spares of their own within 20 um, but both at once only 41 of 64.
+- In the release 2.0 layout the 1,263 spares are 1.35% of the 93,215 placed
+  cells, against about 1% planned. The 15 um reach sets the count (The spare
+  rule in the specification).
+- In the release 2.0 layout the status registers stand 121 to 140 um from
+  the west edge. Each word alone gets 32 AND-OR spares of its own within
+  20 um, both at once 53 of 64.
 - The neighbour rule for the spare flops reads the first placement, and the
   functional flops move in the later placement. Whether every spare flop
   still stands among flops of its tree was not measured.
-- The two faults were run by hand on copies, not yet by ``signoff run``.
+- The layout check does not test that the spare flops are kept from sizing
+  after the tree is built; that was looked at by hand on the clock tree
+  database.
+- A metal-only fix that uses a spare will fail the layout check until the
+  check is told which spares the fix uses, for which it has no input yet.
