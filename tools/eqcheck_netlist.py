@@ -10,6 +10,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--spares", default="spare_",
+                        help="name prefix of the spare cells, which the copy leaves out")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -44,6 +46,24 @@ def main():
     unconnected = re.compile(r"^\s*[A-Za-z_][\w$]*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\)\s*;[ \t]*\n", re.M)
     body, removed = unconnected.subn("", body)
     print(f"{removed} unconnected instances left out of {args.output}")
+
+    # SPARE CELLS
+    # Spare gates have open outputs, and a spare flop drives only the next scan
+    # input of its chain (the layout check holds both), so with scan_en at 0
+    # neither reaches anything that is compared. They are left out, and the
+    # scan inputs that spare flops drove are tied low.
+    spare = re.compile(r"^\s*[A-Za-z_][\w$]*\s+%s\S*\s*\((.*?)\);[ \t]*\n" % re.escape(args.spares), re.M | re.S)
+    outputs = []
+    for instance in spare.finditer(body):
+        outputs += re.findall(r"\.(?:QN|Q|Y|H|L)\((.*?)\)", instance.group(1))
+    body, spares = spare.subn("", body)
+    ties = 0
+    for net in outputs:
+        net = net.strip()
+        if net and re.search(r"\(%s\s*\)" % re.escape(net), body):
+            body += f"  assign {net} = 1'b0;\n"
+            ties += 1
+    print(f"{spares} spare cells left out of {args.output}, {ties} scan inputs that they drove tied low")
 
     with open(args.output, "w") as target:
         target.write(text[:match.start()])

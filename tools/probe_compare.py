@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--reference", required=True, help="netlist of the unchanged RTL")
     parser.add_argument("--probe", action="append", required=True,
                         help="NAME:PATCH:SOURCE:NETLIST, SOURCE being the patched copy of the RTL")
+    parser.add_argument("--top", default="fpk_top", help="the top module, whose own glue is not a unit")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
@@ -93,7 +94,11 @@ def main():
         candidate = modules(netlist)
         names = sorted(set(reference) | set(candidate))
         differing = [module for module in names if reference.get(module) != candidate.get(module)]
-        outside = [module for module in differing if not belongs(module, changed)]
+        # The top's own glue is built with the top and not as a unit, so it is
+        # reported beside the verdict rather than in it.
+        top = "same" if args.top not in differing else difference_kind(reference.get(args.top),
+                                                                          candidate.get(args.top))
+        outside = [module for module in differing if not belongs(module, changed) and module != args.top]
         untouched = sorted(module for module in changed
                            if not any(belongs(netlist_module, {module}) for netlist_module in differing))
         if outside:
@@ -103,15 +108,15 @@ def main():
         else:
             verdict = "PASS"
         failed = failed or verdict != "PASS"
-        rows.append((name, str(len(names)), str(len(differing)), verdict))
+        rows.append((name, str(len(names)), str(len(differing)), top, verdict))
         notes.append(f"{name}: differing {', '.join(differing) or 'none'}")
         for module in outside:
             notes.append(f"{name}: {module} differs, {difference_kind(reference.get(module), candidate.get(module))}")
         for module in untouched:
             notes.append(f"{name}: {module} is changed by the patch and its netlist is not")
 
-    header = ("probe", "modules compared", "modules differing", "verdict")
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(4)]
+    header = ("probe", "modules compared", "modules differing", "top's own glue", "verdict")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     if args.title:
         print(args.title)
