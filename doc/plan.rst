@@ -4,8 +4,8 @@ Lifeline-FPK transmit flit packer
 ``fpk_top`` takes S2M responses from the DRAM controller of a CXL 3 memory
 expander and sends them to the PHY as latency-optimized 256-byte flits, one
 128-byte half per core cycle, on one x16 PIPE TX port at 64 GT/s or 32 GT/s.
-It is one hardened level in ASAP7 with core_clk at 1.05 GHz, about 83,500
-placed cells and 28 SRAM macros. This document is the specification. What is
+It is one hardened level in ASAP7 with core_clk at 1.05 GHz, about 93,200
+placed cells with the spares and 28 SRAM macros. This document is the specification. What is
 seen at the ports and registers is in the interface specification
 (fpk_top interface), which the testbench is written from.
 
@@ -403,8 +403,7 @@ After ``core_rst_n`` the window is empty, and no new flit is launched until
 the first drain has completed. Until then every ack is outside the window
 and ignored, and so is every nak but one of number 0. That nak names next,
 so it is taken like any nak of next, and the first new flit carries SEQ.
-Release 1.1 described every ack and nak of this interval as ignored, which
-the window logic never did. The receive link layer must be reset with the
+The receive link layer must be reset with the
 core, so that no ack or nak that the far end sent before the link-layer reset
 reaches ``fpk_top`` after that drain. The replay model (Replay protocol
 models, Rules added) found that such a message, accepted against the new
@@ -416,7 +415,7 @@ ahead of E while it waits. The replay model (Replay protocol models,
 Decisions) shows that a receiver that sends only one nak can hang the link
 when the replayed flit is corrupted again.
 
-Ignored acks and naks are counted in WINDOW_ERRORS (new in release 1.2),
+Ignored acks and naks are counted in WINDOW_ERRORS,
 so that a far end whose numbers have drifted out of the window does not
 look like a quiet link. The counts follow the window logic above exactly.
 
@@ -739,7 +738,8 @@ flops have, the second the next tree if there is one. The first flop of each
 status group takes cfg_clk.
 
 At 40 pool entries this gives 89 groups with 1,263 cells, 174 of them
-flops, which is 1.6% of the placed cells and about 1.5% of the routed count.
+flops, which is 1.35% of the 93,215 placed cells of release 2.0, against
+about 1% planned.
 The 15 um reach sets the number of groups, because the ingress and output
 strips, the replay channels and the columns beside the staging and FIFO
 macros each need groups of their own. Two groups in the last replay channel
@@ -758,7 +758,13 @@ Sizes
 ``POOL_ENTRIES`` may be set from 8 to 40 and is 40. The routed design of
 release 1.0 had 83,527 placed cells, 80,315 of them before the route ECO stage
 added its hold buffers. That of release 1.1, with the M7 supply pins and the
-ECO stage's slew repair, has 83,270. As in sign-off, every standard cell is counted except
+ECO stage's slew repair, has 83,270. That of release 2.0 has 93,215, of
+which 1,263 are spares. Its synthesis builds every unit alone to border
+budgets and gives 68,566 cells against 62,960, most of the difference in
+``u_crc`` (16,011 against 11,822), whose budget leaves it 457 ps between its
+borders, and placement and the route ECO stage add the rest, mostly buffers
+on the nets that enter a unit and fan out in it, which synthesis leaves to
+layout (Synthesis run record, Release 2.0). As in sign-off, every standard cell is counted except
 taps, end caps, fill and decap, and the macros are left out. The pool, the
 slot choice and part of the crossbar follow ``POOL_ENTRIES``. The CRC, the FEC,
 the replay unit and the PIPE side do not.
@@ -929,3 +935,22 @@ row from the final database, with the stage at its 20 ps hold margin. At 40
 entries that row is the placed cell count of the whole sign-off run of the
 layout of 05b6f3a. The runs are recorded in First full synthesis
 (Cells by pool size).
+
+Changes since release 1.1
+-------------------------
+
+Release 2.0 has the floorplan, macro placement, pins and pin order, power
+grid, clock plan and constraints of release 1.1, and the outline of
+183.546 x 238.680 um. Against release 1.1:
+
+- The replay unit counts the acks and naks that the window logic ignores, in
+  WINDOW_ERRORS (Replay and acknowledgement), which release 1.2 added as an
+  ECO on the 1.1 layout.
+- Every unit is synthesized once, alone, with the ports of its text, to the
+  committed border budgets, so that a late change inside one unit leaves the
+  netlists of the others as they were.
+- 89 groups of spare cells, placed after the power grid and fixed, serve
+  metal-only fixes (Spare cells).
+- The core is no longer sized from the netlist's area. The netlist and the
+  spares fill 63.9% of it at the start of placement, against the 62% that
+  sized it.
