@@ -57,6 +57,20 @@ signoff: final handoff
 .PHONY: own-checks
 own-checks: xcheck layout-check abstract-check slvt-share scan-flush clock-tree gray-spread idle-power liberty-check
 
+# POOL LAYOUT SEARCH
+# Finds a west port sequence behind a full window that shows an age tree
+# mutant of the select; the entry 22 search of seed 2 finds none.
+POOL_SEARCH_RELEASES ?= 9
+
+$(BUILD)/layouts/pool_search: tests/layouts/pool_search.cpp
+	mkdir -p $(dir $@)
+	g++ -O2 -std=c++17 -o $@ $<
+
+.PHONY: pool-layout-search
+pool-layout-search: $(BUILD)/layouts/pool_search
+	$< 10 21 3 26 20 1 8 50000000 plain
+	-$< 22 22 2 28 14 0 $(POOL_SEARCH_RELEASES) 50000000
+
 # CONTINUOUS INTEGRATION
 # The function checks, synthesis, the layout with its floorplan, routing and
 # slack checks, and the own checks that take minutes. The whole sign-off, the
