@@ -58,9 +58,9 @@ signoff: final handoff
 own-checks: xcheck layout-check abstract-check slvt-share scan-flush clock-tree gray-spread idle-power liberty-check
 
 # POOL LAYOUT SEARCH
-# Finds a west port sequence behind a full window that shows an age tree
-# mutant of the select; the entry 22 search of seed 2 finds none.
-POOL_SEARCH_RELEASES ?= 9
+# West port sequences behind a full window that show the age tree mutants of
+# seeds 3 and 2. The second search holds 36 million layouts (7.8 GB, 19 min).
+POOL_SEARCH_RELEASES ?= 10
 
 $(BUILD)/layouts/pool_search: tests/layouts/pool_search.cpp
 	mkdir -p $(dir $@)
@@ -69,7 +69,7 @@ $(BUILD)/layouts/pool_search: tests/layouts/pool_search.cpp
 .PHONY: pool-layout-search
 pool-layout-search: $(BUILD)/layouts/pool_search
 	$< 10 21 3 26 20 1 8 50000000 plain
-	-$< 22 22 2 28 14 0 $(POOL_SEARCH_RELEASES) 50000000
+	$< 22 22 2 28 14 0 $(POOL_SEARCH_RELEASES) 60000000
 
 # CONTINUOUS INTEGRATION
 # The function checks, synthesis, the layout with its floorplan, routing and
