@@ -149,8 +149,14 @@ about 60 us and take close to 3 s after the build, well inside the
        lowest free entry, DRS in the highest) with single-flit releases:
        three older NDRs in entries 8 to 10 and a younger one in entry 0,
        and four older NDRs in entries 8 to 11 with a younger one in entry
-       34 among DRS entries. Fails if the ready threshold was never met
-       with exactly one response in I0.
+       34 among DRS entries. Two more follow for the age tree: an NDR in
+       entry 10 whose older ready NDRs are those in entries 26 and 27 and
+       one other, reached with twenty DRSs in entries 20 to 39 and six
+       releases that rotate the NDRs below them; and an NDR in entry 22
+       whose only older ready NDRs are in entries 28 and 29, reached with
+       fourteen DRSs in entries 26 to 39 and ten releases, with the NDR
+       for entry 22 taken between the two halves of a release. Fails if
+       the ready threshold was never met with exactly one response in I0.
      - packing rules under mixed load, pool full, ready rule, NDR rank;
        R6, R13
      -
@@ -281,10 +287,92 @@ Mutants of other draws
 
 With ``--seed 2`` and ``--seed 3`` the mutant check draws other mutants.
 ``+test=corners`` catches two that survived before (``pointer_freed``
-stuck at 0, and the drain request restarted while one is pending). The
-survivors left, all in release 1.1 logic, are below. With seed 2 the check
-fails its bar for all modules (25 of 30, 26 needed); seed 3 (26 of 30, 18
-of 20 in control) and the default draw pass.
+stuck at 0, and the drain request restarted while one is pending), and two
+layouts of ``+test=mixed`` catch the age tree nodes of seeds 2 and 3. The
+survivors left, all in release 1.1 logic, are below. Seed 2 (26 of 30, 17
+of 20 in control), seed 3 (27 of 30, 18 of 20) and the default draw pass.
+
+Each age tree mutant changes one term of one merge node in the rank tree
+of one entry. It shows only at a choice where that entry holds a ready NDR
+and the older ready NDRs fall on the node's leaves in one way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 38 18
+
+   * - Draw
+     - Change
+     - Older ready NDRs at a choice that show it
+     - Result
+   * - seed 3, entry 10
+     - node over entries 24 to 27, ``a[1]`` inverted in ``a[1] & b[1]``
+       of count bit 3
+     - in entries 26 and 27 and at most one other, or in entries 24 to 27
+       and no other
+     - caught by ``+test=mixed``
+   * - seed 2, entry 22
+     - node over entries 28 to 31, ``b[0]`` inverted in ``a[1] & b[0]``
+       of count bit 2
+     - in entries 28 and 29, with at most one in entries 30 and 31 and at
+       most one elsewhere
+     - caught by ``+test=mixed``
+
+The bench can lay out the pool only through the allocation rule, with
+responses offered behind a full window and flits released one at a time.
+An NDR takes entry 10 only while entries 0 to 9 are occupied, and entry 0
+never holds a DRS. The NDRs in those entries are older than the new one,
+so all but one of them must leave before the choice while the two in
+entries 26 and 27 stay, and a choice releases the four oldest ready NDRs
+at once. The same holds for entry 22, with entries 0 to 21 below it and
+the pair in entries 28 and 29.
+
+The layout search (``make pool-layout-search``) looks for such sequences
+on a model of the allocation and release rules: an NDR takes the lowest
+free entry and a DRS the highest, and each half releases the four oldest
+NDRs and the oldest DRS. After a fixed number of DRSs it searches breadth
+first over the number of NDRs offered (0 to 12) before each single-flit
+release, and tries a few endings that offer the older pair and the late
+NDRs. The sequences it found are below (offers of NDRs, releases marked
+L), and ``+test=mixed`` plays both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Entry
+     - Sequence
+     - Search
+   * - 10
+     - 20 DRSs, L, 11 L 10 L 10 L 12 L 12 L 9 L 8, then 2 L 2 L L L
+     - 6 releases, 30,000 layouts, 4 s
+   * - 22
+     - 14 DRSs, L, 11 L 12 L 12 L 12 L 6 L 12 L 11 L L 12 L 12, then 2,
+       a release with one NDR taken between its halves, 1 L L L
+     - 10 releases, 36 million layouts, 19 min, 7.8 GB
+
+For entry 22 the search found nothing within 9 releases, and with endings
+of whole releases alone nothing within 8. The sequence found needs the NDR
+for entry 22 to be taken in the cycle of half B's choice, so that its
+entry is chosen after half A has freed entry 22 and before half B frees
+entries below it. The bench arms that offer four core_clk edges after it
+queues the ack, which puts the transfer one edge after the launch. The
+bench cannot see the launch at the ports, so a change of the latency from
+ack to launch would lose the layout without failing the run.
+
+On the RTL, a copy of the select that compared the mutated rank with the
+true one reported both layouts (entry 10 at 11,435 ns, rank 3 and mutated
+4; entry 22 at 12,785 ns, rank 2 and mutated 3) while the unmutated bench
+passed. Copies with the mutations failed the run:
+
+.. code-block:: text
+
+   BENCH ERROR at 11443.899 ns: flit 16 half A carries 3 NDRs while NDR 1bbdd6170542, accepted at 11342.259 ns, waits
+   BENCH ERROR at 12793.899 ns: half B: NDR position 3 used while position 2 is empty
+
+With the offer armed three, five, six, seven or eight edges after the ack,
+the entry 22 layout was not reached, and with six the mutated copy passed.
+With the bench of ae78374, sign-off's mutant check catches both mutants in
+``test=mixed``.
 
 .. list-table::
    :header-rows: 1
@@ -292,12 +380,6 @@ of 20 in control) and the default draw pass.
 
    * - Mutant
      - Why the bench does not catch it
-   * - Age tree of the select, one node term changed (seed 2 entry 22,
-       seed 3 entry 10)
-     - Not caught. The node matters only where a given entry holds a ready
-       NDR with a given set of older ready NDRs in neighbouring entries, a
-       layout that the pool's allocation rule did not produce in random
-       searches of its sequences or in 20 us of random traffic. Open.
    * - Age tree, term of entry 39
      - Entry 39 never holds an NDR: the ready rule keeps at least two
        entries free when an NDR's entry is chosen, and the lowest free
@@ -328,7 +410,7 @@ of 20 in control) and the default draw pass.
    * - Register port test clock mux select stuck at 1
      - cfg_clk is then ORed with scan_clk, which the bench holds at 0.
 
-For each survivor above but the two age-tree nodes, the retire and the
+For each survivor above but the retire and the
 ``room_two`` mutants, a copy of the bench that prints a signature of every
 port gave the same traces in all twelve runs as the unmutated design.
 

@@ -107,10 +107,12 @@ What is open in release 1.2:
   its stale events at next are few (1 ack, 1 nak); the release of
   core_rst_n on a core_clk edge, where the synchronizer may take a third
   edge, is not driven with an event; `rxl_txack` and `rxl_crd` events are
-  not sent inside the reset interval. With `--seed 2` the all-mutants bar
-  fails (25 of 30): two nodes of the select's age tree need a layout of
-  ready NDRs in the pool that no search of the allocation rule produced,
-  and the other survivors change no port trace.
+  not sent inside the reset interval. The age tree nodes of `--seed 2`
+  (entry 22) and `--seed 3` (entry 10) are caught only by pool layouts that
+  the mixed run builds from sequences of the layout search
+  (`make pool-layout-search`); the entry 22 layout needs an NDR taken in
+  the cycle after a launch, timed from the ack, which the bench cannot
+  confirm at the ports.
 - CI runs the function checks on the patched RTL and the release 1.1
   layout with its checks; it leaves out the change's layout, its hand-off
   views, its sign-off and its own checks, and the clock tree, Gray spread
