@@ -63,6 +63,20 @@ own-checks: xcheck layout-check spare-map abstract-check slvt-share scan-flush c
   liberty-check equivalence probe-check
 	$(MAKE) probe-equivalence PROBE_REFERENCE=$(LAYOUT_DIR)/final.v
 
+# POOL LAYOUT SEARCH
+# West port sequences behind a full window that show the age tree mutants of
+# seeds 3 and 2. The second search holds 36 million layouts (7.8 GB, 19 min).
+POOL_SEARCH_RELEASES ?= 10
+
+$(BUILD)/layouts/pool_search: tests/layouts/pool_search.cpp
+	mkdir -p $(dir $@)
+	g++ -O2 -std=c++17 -o $@ $<
+
+.PHONY: pool-layout-search
+pool-layout-search: $(BUILD)/layouts/pool_search
+	$< 10 21 3 26 20 1 8 50000000 plain
+	$< 22 22 2 28 14 0 $(POOL_SEARCH_RELEASES) 60000000
+
 # CONTINUOUS INTEGRATION
 # The function checks, synthesis, the layout with its floorplan, routing,
 # slack and equiv checks, and the own checks that take minutes. The whole
