@@ -121,29 +121,31 @@ and FF the fast one.
 ============  ========  ======  =====  ======  ======  ======  =====  ======
 Clock         Mode      Corner  Root   Min     Max     Mean    Skew   Sinks
 ============  ========  ======  =====  ======  ======  ======  =====  ======
-core_clk      both      SS      --     264.3   293.4   271.1   29.1   6,396
-core_clk      both      FF      --     165.2   191.3   170.9   26.1   6,396
-tx_clk        func_64g  SS      81.8   177.7   191.9   180.8   14.2   1,076
-tx_clk        func_64g  FF      47.4   109.0   120.4   111.7   11.4   1,076
-tx_clk        func_32g  SS      210.0  305.9   320.1   309.0   14.2   1,076
-tx_clk        func_32g  FF      119.1  180.7   192.1   183.4   11.4   1,076
-pclk          both      SS      --     42.6    44.1    43.7    1.5    10
-pclk          both      FF      --     24.5    26.2    25.8    1.6    10
-pclk_div2     both      SS      173.6  174.7   174.7   174.7   0.0    1
-pclk_div2     both      FF      97.6   98.8    98.8    98.8    0.0    1
-cfg_clk       both      SS      --     173.4   179.8   177.4   6.4    49
-cfg_clk       both      FF      --     113.9   117.1   116.2   3.2    49
+core_clk      both      SS      --     280.5   311.7   292.3   31.2   6,592
+core_clk      both      FF      --     180.9   210.4   189.4   29.6   6,592
+tx_clk        func_64g  SS      88.1   180.3   197.5   184.4   17.2   1,104
+tx_clk        func_64g  FF      50.3   107.9   121.2   112.4   13.3   1,104
+tx_clk        func_32g  SS      238.0  330.1   347.3   334.2   17.2   1,104
+tx_clk        func_32g  FF      132.2  189.9   203.2   194.3   13.3   1,104
+pclk          both      SS      --     42.5    43.7    43.5    1.2    10
+pclk          both      FF      --     24.5    25.8    25.6    1.3    10
+pclk_div2     both      SS      191.1  194.4   194.4   194.4   0.0    1
+pclk_div2     both      FF      105.3  108.6   108.6   108.6   0.0    1
+cfg_clk       both      SS      --     127.5   132.5   130.3   5.0    55
+cfg_clk       both      FF      --     82.7    85.4    83.6    2.7    55
 ============  ========  ======  =====  ======  ======  ======  =====  ======
 
-Sinks count register clock pins and macro clock pins (core_clk 6,384 flops
-and 12 macro pins, tx_clk 1,060 flops and 16 macro pins). core_clk, pclk and
-cfg_clk read the same in both functional modes.
+Sinks count register clock pins and macro clock pins (core_clk 6,556 flops
+and 36 macro pins, tx_clk 1,088 flops and 16 macro pins), the spare flops
+of each tree among them. core_clk, pclk and cfg_clk read the same in both
+functional modes. The figures are those of the release 2.0 layout (build of
+dc69161, which the clean checkout of 71699cd rebuilds byte for byte).
 
 Against the specification's budgets at the slow corner, core_clk reaches its
-last sink at 293.4 ps (limit 380 ps) and tx_clk at 320.1 ps at 32 GT/s and
-191.9 ps at 64 GT/s (limit 450 ps). The 32 GT/s figure includes the divider's
+last sink at 311.7 ps (limit 380 ps) and tx_clk at 347.3 ps at 32 GT/s and
+197.5 ps at 64 GT/s (limit 450 ps). The 32 GT/s figure includes the divider's
 clock-to-output and the slow gate ahead of the tx_clk tree, which is why it
-is the larger. Skew is at most 29.1 ps in any domain (limit 60 ps).
+is the larger. Skew is at most 31.2 ps in any domain (limit 60 ps).
 ``make clock-tree`` times func_64g and func_32g only. The scan_clk arrivals
 in scan_shift are not reported by it.
 
@@ -400,7 +402,7 @@ test enable. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, both on the
 south edge and budgeted at 2,000 ps from the mean scan_clk arrival. In functional mode ``scan_mode`` and ``scan_en`` must be
 tied to 0.
 
-The 16 chains hold 7,496 scan flops. The eight reset synchronizer stages
+The 16 chains hold 7,702 scan flops, 174 of them spare flops. The eight reset synchronizer stages
 have an asynchronous clear and no scan twin, so they are not scanned. Chain
 lengths are from the stitch report (``scan_chains.txt`` in the layout's
 reports) as ``flow/checks/scan_lengths.py`` reads it against the routed
@@ -409,15 +411,18 @@ netlist, and ``make scan-flush`` shifts every chain on the routed netlist.
 =====  ======  ==============  ===============================================
 Chain  Flops   Lockup latches  Clock trees crossed, in shift order
 =====  ======  ==============  ===============================================
-0-12   468 or  0               core_clk only
-       469
-13     469     2               core_clk, tx_clk, core_clk
-14     468     2               core_clk, tx_clk, core_clk
-15     469     5               core_clk, tx_clk, cfg_clk, pclk, pclk_div2,
+0-12   481 or  0               core_clk only
+       482
+13     482     2               core_clk, tx_clk, core_clk
+14     481     2               core_clk, tx_clk, core_clk
+15     482     5               core_clk, tx_clk, cfg_clk, pclk, pclk_div2,
                                core_clk
 =====  ======  ==============  ===============================================
 
-Even chains hold 468 flops and odd chains 469. A lockup latch
+Chains hold 481 or 482 flops, as ``flow/checks/scan_lengths.py`` reads them
+against the routed netlist of the release layout, which has the same nine
+lockup latches on the same chains as release 1.1. The order of the trees
+crossed was read for release 1.1 and not again. A lockup latch
 (``scan_lockup_C_N``) stands wherever a chain passes from one clock tree to
 another. It is transparent in the low phase and holds the shifted bit for
 half a cycle. Every chain starts and ends on a core_clk flop, and none ends
