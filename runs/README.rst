@@ -280,3 +280,19 @@ placement check.
      - 2.00%
      - 83,270
      - Clean rebuild and release
+   * - release 2.0, make signoff with record
+     - 71699cd (clean checkout)
+     - PASS
+     - +27.6
+     - +15.5
+     - 2.00%
+     - 93,215
+     - Clean rebuild and release
+   * - release 2.0, release bars
+     - 727aa17 (clean checkout, layout of 71699cd)
+     - PASS (release)
+     - +27.6
+     - +15.5
+     - 2.00%
+     - 93,215
+     - Clean rebuild and release

@@ -470,6 +470,108 @@ With other mutant draws on a working build of e24d303, ``--seed 2`` gives
 This build is tagged ``v1.2.2`` on a commit that holds these results, and
 the tag's message says that it is not signed off and why.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout of the release 1.2 function on the
+floorplan of release 1.1, with every unit synthesized alone to committed
+border budgets and 89 groups of spare cells. Its RTL froze at e801cb7. The
+layout of the release was first built at dc69161 and has not changed since:
+every later commit changes only the bench, documents, own checks or
+records, and the clean rebuild below gives its final DEF and netlist byte
+for byte.
+
+Clean rebuild
+~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 71699cd at
+``/work/rel21``, beside the locked limits, with an empty build folder and an
+empty HOME, took 3,024 s (50 minutes), exit 0. It synthesized the RTL,
+built the layout with the spares and the route ECO stage, wrote the hand-off
+views, ran every sign-off check and then every own check. Its final DEF and
+netlist equal those of the working build of dc69161 (sha256 ``8f5779b4``
+and ``796ab739``), whose pictures and figures the documents carry. The
+sign-off report ends::
+
+    PASS  slack        66 of 66 items passed, 433 s
+    PASS  drc          3 of 3 items passed, 1356 s
+    PASS  mutants      2 of 2 items passed, 1463 s
+    PASS  faults       18 of 18 items passed, 223 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fpk_top: 30 passed; not applicable: frozen, antenna, levels, record
+
+and the slack, drop and cell items read::
+
+    slack setup/func_64g/SS 0.027637 ns (at least 0), mc_drs_valid to u_ingress/drs_data_q[54]$_DFFE_PP_/D
+    slack hold/func_64g/SS 0.037432 ns (at least 0), u_txclk/divider_q$_SDFF_PP0_/QN to scan_lockup_15_7/D
+    ir drop/VSS 2.0004 % (at most 3), 14 mV at u_txfifo/u_lane11/u_macro (163.156, 156.48)
+    placed_cells 93215, synth_cells 68538, cell_area_um2 12054.2, power_mw 271.846
+
+Hold is worst at FF, +15.5 ps in every mode. The own checks after it all
+passed:
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+four-state reset       pass, 680 core cycles
+layout check           13 and 16 rules pass, outline of release 1.1,
+                       starting utilization 63.9% (planned 62%)
+spare map              1,263 spares in 89 groups, 1.35% of 93,215 cells,
+                       at most 14.09 um from a placed cell
+abstract check         pass, LEF equal to release 1.1's
+SLVT share             13.3%
+scan flush             1,050 bits on 16 chains
+clock tree             pass in both functional modes at both corners
+Gray spread            74.4 ps write, 33.0 ps read (SS)
+idle power             8.3% (4.80 of 57.87 mW), 56 spare flops at idle
+Liberty check          every mode and corner within 1% or 0.5 ps
+equivalence            synthesized netlist equal to the RTL
+probe check            5 of 5, no other unit differs
+probe equivalence      5 of 5 against the routed netlist, 0 undecided
+=====================  ====================================================
+
+The figures that it wrote to ``runs/signoff.csv`` are committed (727aa17).
+A first clean run of a027b6c was stopped in its clock tree stage, because
+the changes of the equivalence copy and the probe comparison were not yet
+committed.
+
+CI
+~~
+
+``.ci/run`` in a clean clone of 727aa17 with an empty HOME passed in 1,280 s
+(21 minutes), beside the release run below. It ran the function checks,
+synthesis, the layout through GDS, the layout check and spare map, the early
+sign-off, sign-off's routing, slack and equiv checks, the SLVT share, the
+scan flush, the abstract check, the equivalence of the synthesized netlist
+with the RTL and both probe checks.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/fpk_top.toml --release -j 6`` on the build of the
+clean rebuild, after that clone was brought to 727aa17 (the bench of the age
+tree layouts and the recorded figures; no layout input changed), with an
+empty HOME, took 3,104 s (52 minutes), exit 0::
+
+    PASS  mutants      2 of 2 items passed, 1407 s
+    PASS  faults       20 of 20 items passed, 1212 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS fpk_top: 31 passed; not applicable: frozen, antenna, levels
+
+Every planted fault was caught, the two that only a release plants among
+them, and every recorded figure lies within 2% of ``runs/signoff.csv``.
+``signoff/pending`` is empty. Release 2.0 is tagged ``v2.0`` on the commit
+that holds this record.
+
+Mutants of other draws
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the bench of 24cb710, which adds the age tree layouts to the mixed
+run, ``--seed 2`` catches 26 of 30 and 17 of 20 in control (the bar is 26),
+and ``--seed 3`` 28 of 30 and 19 of 20, on a working build. The record run
+of 71699cd, whose bench lacks those layouts, caught 29 of 30 and 17 of 20 at
+the default draw.
+
 Figures of releases 1.1 and 1.2
 -------------------------------
 
