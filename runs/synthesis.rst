@@ -215,8 +215,9 @@ synthesis's own guess of each module's share of the period, then placed on
 the release floorplan with the spares. Its placed timing is read at the
 driver of every net that a unit's cell drives, and the slack of each net's
 worst path is shared between the two sides of each border on it in
-proportion to their delay (``make borders``). Ports that such nets join take
-one time, an output the earliest and an input the latest. Macro outputs,
+proportion to their delay (``make borders``). Ports that such nets join,
+directly or through other ports, take one time, within the window from the
+latest arrival to the earliest latest arrival of their nets. Macro outputs,
 crossings and unconstrained ports keep the guessed times.
 
 We made the budgets three times. The first covered only the top's nets, and
