@@ -61,12 +61,12 @@ rest on the fake SRAM macros' typical timing and Liberty power.
 
 ## Releases
 
-| Release | Tag | Verdict | Record |
+| Release | Tag, commit | Verdict | Record |
 |---|---|---|---|
-| 1.0 | `v1.0` | SIGNOFF PASS | `runs/release.rst`, Release 1.0 |
-| 1.1 | `v1.1` | SIGNOFF PASS, M7 supply pins, forwarded-clock arcs | `runs/release.rst`, Release 1.1 |
-| 1.2 | `v1.2.2` | SIGNOFF OPEN, equiv 'tool:' row (122 registers undecided); WINDOW_ERRORS as an ECO on the 1.1 layout | `runs/release.rst`, Release 1.2 |
-| 2.0 | `v2.0` | SIGNOFF PASS | `runs/release.rst`, Release 2.0 |
+| 1.0 | `v1.0`, 3ee24ce | SIGNOFF PASS | `runs/release.rst`, Release 1.0 |
+| 1.1 | `v1.1`, 8ceec00 (layout of 0909f13) | SIGNOFF PASS, M7 supply pins, forwarded-clock arcs | `runs/release.rst`, Release 1.1 |
+| 1.2 | `v1.2.2`, d9ec714 | SIGNOFF OPEN, equiv 'tool:' row (122 registers undecided); WINDOW_ERRORS as an ECO on the 1.1 layout | `runs/release.rst`, Release 1.2 |
+| 2.0 | `v2.0` (layout of dc69161, recorded from 71699cd) | SIGNOFF PASS | `runs/release.rst`, Release 2.0 |
 
 Release 1.2 builds from its tag, whose README describes it. Main builds 2.0.
 
