@@ -75,6 +75,18 @@ def belongs(netlist_module, rtl_modules):
                for name in rtl_modules)
 
 
+def print_table(header, rows):
+    """A simple table of text columns, as reStructuredText reads it."""
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    print(rule)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Module by module comparison of probe netlists with a reference")
     parser.add_argument("--reference", required=True, help="netlist of the unchanged RTL")
@@ -115,17 +127,9 @@ def main():
         for module in untouched:
             notes.append(f"{name}: {module} is changed by the patch and its netlist is not")
 
-    header = ("probe", "modules compared", "modules differing", "top's own glue", "verdict")
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
     if args.title:
         print(args.title)
-    print(rule)
-    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    print(rule)
+    print_table(("probe", "modules compared", "modules differing", "top's own glue", "verdict"), rows)
     for note in notes:
         print(note)
     print(f"probe-check: {'FAIL' if failed else 'PASS'}")

@@ -8,6 +8,8 @@ import sys
 import time
 from pathlib import Path
 
+from probe_compare import print_table
+
 MODULE = re.compile(r"^module\s+(\S+?)\s*[(;].*?^endmodule\b[^\n]*\n?", re.M | re.S)
 INSTANCE = re.compile(r"^[ \t]*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,|$)", re.S)
@@ -363,15 +365,8 @@ def main():
         rows.append((result["probe"], str(result["paired"]), str(result["equal"]),
                      str(len(set(result["differing"]) - set(result["added"]))), str(len(result["added"])), str(len(result["one_side"])),
                      str(result["undecided"]), f"{result['seconds']:.0f} s", result["verdict"]))
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
     print(f"reference {arguments.reference}")
-    print(rule)
-    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    print(rule)
+    print_table(header, rows)
     for result in results:
         if result.get("differing"):
             changed = [register for register in result["differing"] if register not in result["added"]]
