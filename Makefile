@@ -25,6 +25,7 @@ all: final
 -include flow/checks/abstract_check.mk
 -include flow/pictures.mk
 -include flow/spares.mk
+-include flow/cells.mk
 -include flow/integration.mk
 -include flow/eco_change/eco_change.mk
 
