@@ -29,34 +29,39 @@ synth-pool-%: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl
 	cat $(SYNTH_DIR)/pool_$*/units.txt
 
 # BORDER BUDGETS
-# tools/borders.txt holds the times at the units' borders. It is made from the
-# border run: every unit built with synthesis's own guess of its borders,
-# placed on the floorplan and timed flat there. The slack of the worst path
-# through each border bit is shared between the units on either side in
-# proportion to their delay, so the budgets along a path add up to its period.
+# tools/borders.txt holds the times at the units' borders. They come from the
+# base release's routed and repaired layout, rebuilt from its commit by gatesyn
+# and the layout flow, and timed flat with ideal clocks on its extracted
+# parasitics. The slack of the worst path through each border bit is shared
+# between the units on either side (tools/border_budgets.py), so the budgets
+# along a path add up to the period less setup and uncertainty.
+BORDER_BASE_COMMIT ?= ed5d0ba
 BORDER_RUN := $(BUILD)/border_run
+BORDER_BASE_RESULTS := $(BORDER_RUN)/build/layout/results/asap7/$(TOP)/base
 
 .PHONY: border-run borders
-border-run: $(BORDER_RUN)/synth/$(TOP).v
-	$(MAKE) --no-print-directory place BUILD=$(BORDER_RUN) -o $<
-	$(MAKE) --no-print-directory $(BORDER_RUN)/layout/border_timing.csv
+border-run: $(BORDER_RUN)/border_timing.csv
 
-$(BORDER_RUN)/synth/$(TOP).v: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl
+$(BORDER_RUN)/source/Makefile:
+	rm -rf $(@D)
 	mkdir -p $(@D)
-	SYNTH_BORDERS= gatesyn tools/synth.tcl $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(@D)/synth.log
+	git archive $(BORDER_BASE_COMMIT) | tar -x -C $(@D)
 
-$(BORDER_RUN)/layout/border_timing.csv: $(BORDER_RUN)/layout/results/asap7/$(TOP)/base/3_place.odb flow/border_timing.tcl
-	BORDER_TIMING=$(abspath $@) $(LAYOUT_FLOW) WORK_HOME=$(abspath $(BORDER_RUN)/layout) \
-	  SDC_FILE=$(abspath $(BORDER_RUN)/synth/$(TOP).sdc) \
-	  run RUN_SCRIPT=$(abspath flow/border_timing.tcl) RUN_LOG_NAME_STEM=3_place_borders > $(@D)/border_timing.log 2>&1 \
+$(BORDER_BASE_RESULTS)/6_final.odb: $(BORDER_RUN)/source/Makefile
+	$(MAKE) --no-print-directory -C $(BORDER_RUN)/source final BUILD=$(abspath $(BORDER_RUN)/build)
+
+$(BORDER_RUN)/border_timing.csv: $(BORDER_BASE_RESULTS)/6_final.odb flow/border_timing.tcl
+	BORDER_TIMING=$(abspath $@) BORDER_DATABASE=6_final.odb BORDER_SDC=1_synth.sdc \
+	  BORDER_SPEF=$(abspath $(BORDER_BASE_RESULTS))/6_final.spef \
+	  $(LAYOUT_FLOW) WORK_HOME=$(abspath $(BORDER_RUN)/build/layout) CORNERS=slow \
+	  SDC_FILE=$(abspath $(BORDER_RUN)/build/synth/$(TOP).sdc) \
+	  run RUN_SCRIPT=$(abspath flow/border_timing.tcl) RUN_LOG_NAME_STEM=6_final_borders > $(@D)/border_timing.log 2>&1 \
 	  || { tail -20 $(@D)/border_timing.log; exit 1; }
 	tail -1 $(@D)/border_timing.log
 
 borders: border-run tools/border_budgets.py
-	$(PYTHON) tools/border_budgets.py --borders $(BORDER_RUN)/synth/borders.txt --timing $(BORDER_RUN)/layout/border_timing.csv \
-	  --netlist $(BORDER_RUN)/synth/$(TOP).v --run "$$(git rev-parse --short HEAD)" --out tools/borders.txt
+	$(PYTHON) tools/border_budgets.py --borders $(BORDER_RUN)/build/synth/borders.txt --timing $(BORDER_RUN)/border_timing.csv \
+	  --netlist $(BORDER_RUN)/build/synth/$(TOP).v --run "$(BORDER_BASE_COMMIT)" --out tools/borders.txt
 
 # Flat timing of the synthesized netlist: ideal clocks, no wires, no repair.
 .PHONY: synth-timing
