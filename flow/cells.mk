@@ -12,6 +12,7 @@ CELL_TABLE_FOUND = $(foreach entry,$(CELL_TABLE_STAGES),$(if $(wildcard $(LAYOUT
 cell-table:
 	@test -n "$(CELL_TABLE_FOUND)" || { echo "cell table: no layout database in $(LAYOUT_RESULTS)"; exit 1; }
 	for entry in $(CELL_TABLE_FOUND); do stage=$${entry#*:}; \
+	  test $(LAYOUT_RESULTS)/$$stage.def -nt $(LAYOUT_RESULTS)/$$stage.odb || rm -f $(LAYOUT_RESULTS)/$$stage.def; \
 	  $(MAKE) --no-print-directory $(LAYOUT_RESULTS)/$$stage.def -o $(LAYOUT_RESULTS)/$$stage.odb > /dev/null || exit 1; done
 	$(PYTHON) flow/cell_table.py --units $(SYNTH_DIR)/units.txt --lef $(CELL_TABLE_LEFS) \
 	  --title "$(CELL_TABLE_TITLE)" \
