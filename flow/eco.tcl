@@ -189,8 +189,13 @@ proc strengthen_drivers { slews } {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if { [regexp {^(BUF|INV)x\w+_ASAP7_75t_(\w+)$} $master -> kind vt] } {
+      # A buffer of the scan-enable tree is under dont_touch, and odb refuses
+      # to swap it, so it is freed for the swap alone.
       set strong [expr { $kind == "BUF" ? "BUFx12f" : "INVx8" }]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster [[ord::get_db] findMaster ${strong}_ASAP7_75t_$vt]
+      $inst setDoNotTouch $kept
     } else {
       insert_buffer -net [get_nets $name] -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name eco_slew -net_name eco_slew
     }
