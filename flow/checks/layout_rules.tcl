@@ -1,11 +1,24 @@
 source [file join [file dirname [info script]] .. scan_cells.tcl]
 
+# AREA THAT SIZED THE OUTLINE
+# The outline was sized by die.tcl on the synthesized database, before the
+# floorplan's repairs, so that hook runs again here on the synthesized database
+# beside the checked one. Only one database can be open, so it is cleared,
+# with the clock roots that die.tcl cached by net name.
+set stage $::env(CHECK_STAGE)
+if { $stage == "floorplan" } {
+  read_db [file join [file dirname $::env(CHECK_DATABASE)] 1_synth.odb]
+  source [file join [file dirname [info script]] .. die.tcl]
+  set sized_area [expr { $cell_area + $macro_area }]
+  ord::clear
+  unset -nocomplain clock_root_cache
+}
+
 read_db $::env(CHECK_DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set stage $::env(CHECK_STAGE)
 set halo_x [expr { round($::env(MACRO_ROWS_HALO_X) * $dbu) }]
 set halo_y [expr { round($::env(MACRO_ROWS_HALO_Y) * $dbu) }]
 set passed 0
@@ -52,18 +65,22 @@ foreach inst [$block getInsts] {
 set ratio [expr { double([$die dy]) / [$die dx] }]
 check "die height is 1.3 times its width" [expr { abs($ratio - 1.3) < 0.01 }] [format "ratio %.3f" $ratio]
 if { $stage == "floorplan" } {
-  set used 0.0
-  foreach inst [concat $macros $cells] {
-    set used [expr { $used + [area_of [$inst getMaster]] }]
-  }
-  set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
-  set utilization [expr { 100.0 * $used / $core_area }]
-
-  # The outline is release 1.1's, so the utilization that the netlist gives in
-  # it is reported against the plan's 62% rather than held to it.
   set die_size [format "%.3f x %.3f" [expr { double([$die dx]) / $dbu }] [expr { double([$die dy]) / $dbu }]]
   check "outline of release 1.1, 183.546 x 238.680 um" [expr { $die_size == "183.546 x 238.680" }] "$die_size um"
-  puts [format "note: starting utilization %.1f%%, planned 62%%" $utilization]
+
+  set spare_area 0.0
+  foreach inst $cells {
+    if { [string match spare_g* [$inst getName]] } {
+      set spare_area [expr { $spare_area + [area_of [$inst getMaster]] }]
+    }
+  }
+  set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
+  set utilization [format "%.1f" [expr { 100.0 * $sized_area / $core_area }]]
+  set with_spares [format "%.1f" [expr { 100.0 * ($sized_area + $spare_area) / $core_area }]]
+  puts "note: starting utilization $utilization%, $with_spares% with the spare cells"
+
+  # Held at the figure as printed, to one decimal
+  check "starting utilization at most 62.0%" [expr { $utilization <= 62.0 }] "$utilization%"
 }
 
 # MACROS
