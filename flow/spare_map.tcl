@@ -265,4 +265,139 @@ foreach bit [dict keys $all_edges] {
   incr matched [match $bit $all_edges owner seen]
 }
 out [format "%-20s %5d %-24s %14d" "both words" [dict size $all_edges] "" $matched]
+
+# SPARE FLOP NEIGHBOURS
+# A fix that uses a spare flop keeps the spare's clock, and can only take
+# over from a functional flop of that tree within the 15 um reach of the
+# groups. The map fails if a spare flop has none. Lockup latches do not count.
+proc cached_tree { net } {
+  global tree_cache
+  if { $net == "NULL" } {
+    return none
+  }
+  set name [$net getName]
+  if { ![info exists tree_cache($name)] } {
+    set tree_cache($name) [tree_name $net]
+  }
+  return $tree_cache($name)
+}
+
+proc um { distance } {
+  global dbu
+  if { $distance == "Inf" } {
+    return --
+  }
+  format %.2f [expr { $distance / $dbu }]
+}
+
+proc spread { values } {
+  global limit
+  set values [lsort -real $values]
+  set count [llength $values]
+  set middle [expr { $count / 2 }]
+  set median [lindex $values $middle]
+  if { $count % 2 == 0 } {
+    set median [expr { ([lindex $values [expr { $middle - 1 }]] + $median) / 2.0 }]
+  }
+  set within 0
+  foreach value $values {
+    if { $value <= $limit } {
+      incr within
+    }
+  }
+  format "%6d %7d %10s %10s" $count $within [um [lindex $values end]] [um $median]
+}
+
+set functional [dict create]
+foreach inst $placed {
+  if { ![is_register $inst] || [string match {D[HL]Lx*} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [clock_pin $inst]
+  set tree [expr { $pin == "NULL" ? "none" : [cached_tree [$pin getNet]] }]
+  if { $tree != "none" } {
+    dict lappend functional $tree [list $inst {*}[centre $inst]]
+  }
+}
+
+set names {}
+dict for {group members} $groups {
+  foreach inst $members {
+    if { [string match *_sdfh_* [$inst getName]] } {
+      lappend names [$inst getName]
+    }
+  }
+}
+set spare_flops [lmap name [lsort -dictionary $names] { $block findInst $name }]
+
+# Nearest functional flop of the spare's tree, and of any tree for a miss
+set distances [dict create]
+set misses {}
+foreach inst $spare_flops {
+  set tree [cached_tree [[$inst findITerm CLK] getNet]]
+  lassign [centre $inst] x y
+  set own [list Inf ""]
+  if { [$inst isPlaced] && $tree != "none" && [dict exists $functional $tree] } {
+    foreach entry [dict get $functional $tree] {
+      lassign $entry flop fx fy
+      set distance [expr { hypot($fx - $x, $fy - $y) }]
+      if { $distance < [lindex $own 0] } {
+        set own [list $distance $flop]
+      }
+    }
+  }
+  dict lappend distances $tree [lindex $own 0]
+  if { [lindex $own 0] <= $limit } {
+    continue
+  }
+  set any [list Inf --]
+  if { [$inst isPlaced] } {
+    dict for {other entries} $functional {
+      foreach entry $entries {
+        lassign $entry flop fx fy
+        set distance [expr { hypot($fx - $x, $fy - $y) }]
+        if { $distance < [lindex $any 0] } {
+          set any [list $distance $other]
+        }
+      }
+    }
+  }
+  lappend misses [list $inst $tree {*}$own {*}$any]
+}
+
+set limit_um [format %g [expr { $limit / $dbu }]]
+out ""
+out "Spare flops with a functional flop of their own tree within $limit_um um"
+out [format "%-16s %6s %7s %10s %10s" "flop tree" flops within "worst um" "median um"]
+foreach tree [lsort [dict keys $distances]] {
+  out [format "%-16s %s" $tree [spread [dict get $distances $tree]]]
+}
+if { [llength $spare_flops] > 0 } {
+  out [format "%-16s %s" all [spread [concat {*}[dict values $distances]]]]
+}
+
+if { [llength $misses] > 0 } {
+  out ""
+  out [format "%-18s %-16s %11s %11s  %-16s  %s" "spare flop" tree "own tree um" "any tree um" "nearest tree" \
+    "nearest flop of own tree"]
+  foreach miss $misses {
+    lassign $miss inst tree own_distance own_flop any_distance any_tree
+    set own_name [expr { $own_flop == "" ? "--" : [$own_flop getName] }]
+    out [format "%-18s %-16s %11s %11s  %-16s  %s" [$inst getName] $tree [um $own_distance] [um $any_distance] \
+      $any_tree $own_name]
+  }
+}
+
+out ""
+if { [llength $spare_flops] == 0 } {
+  set verdict "FAIL, no spare flops"
+} elseif { [llength $misses] > 0 } {
+  set verdict "FAIL, [llength $misses] of [llength $spare_flops] spare flops have no functional flop of their tree within $limit_um um"
+} else {
+  set verdict "PASS, all [llength $spare_flops] spare flops have a functional flop of their tree within $limit_um um"
+}
+out "spare flop neighbours: $verdict"
 close $report
+if { [string match FAIL* $verdict] } {
+  exit 1
+}
