@@ -266,10 +266,12 @@ foreach bit [dict keys $all_edges] {
 }
 out [format "%-20s %5d %-24s %14d" "both words" [dict size $all_edges] "" $matched]
 
-# SPARE FLOP NEIGHBOURS
-# A fix that uses a spare flop keeps the spare's clock, and can only take
-# over from a functional flop of that tree within the 15 um reach of the
-# groups. The map fails if a spare flop has none. Lockup latches do not count.
+# SPARE FLOP TREES
+# A fix that uses a spare flop keeps the spare's clock, so each spare flop must
+# be on the tree of a functional flop within the 15 um reach of the groups, or,
+# where no functional flop of any tree lies that near, on the tree of the
+# nearest one. The first flop of a status group is on cfg_clk instead. Lockup
+# latches are not functional flops.
 proc cached_tree { net } {
   global tree_cache
   if { $net == "NULL" } {
@@ -290,22 +292,13 @@ proc um { distance } {
   format %.2f [expr { $distance / $dbu }]
 }
 
-proc spread { values } {
-  global limit
+proc median { values } {
   set values [lsort -real $values]
-  set count [llength $values]
-  set middle [expr { $count / 2 }]
-  set median [lindex $values $middle]
-  if { $count % 2 == 0 } {
-    set median [expr { ([lindex $values [expr { $middle - 1 }]] + $median) / 2.0 }]
+  set middle [expr { [llength $values] / 2 }]
+  if { [llength $values] % 2 == 1 } {
+    return [lindex $values $middle]
   }
-  set within 0
-  foreach value $values {
-    if { $value <= $limit } {
-      incr within
-    }
-  }
-  format "%6d %7d %10s %10s" $count $within [um [lindex $values end]] [um $median]
+  expr { ([lindex $values [expr { $middle - 1 }]] + [lindex $values $middle]) / 2.0 }
 }
 
 set functional [dict create]
@@ -320,60 +313,103 @@ foreach inst $placed {
   }
 }
 
-set names {}
+set spare_flops {}
+set status_flops {}
 dict for {group members} $groups {
+  set names {}
+  set status 0
   foreach inst $members {
     if { [string match *_sdfh_* [$inst getName]] } {
       lappend names [$inst getName]
+    } elseif { [string match *_ao22_* [$inst getName]] } {
+      set status 1
     }
   }
+  if { $status && $names != {} } {
+    lappend status_flops [lindex [lsort $names] 0]
+  }
+  lappend spare_flops {*}$names
 }
-set spare_flops [lmap name [lsort -dictionary $names] { $block findInst $name }]
+set spare_flops [lmap name [lsort -dictionary $spare_flops] { $block findInst $name }]
 
-# Nearest functional flop of the spare's tree, and of any tree for a miss
-set distances [dict create]
+proc nearest { x y entries } {
+  set best [list Inf ""]
+  foreach entry $entries {
+    lassign $entry flop fx fy
+    set distance [expr { hypot($fx - $x, $fy - $y) }]
+    if { $distance < [lindex $best 0] } {
+      set best [list $distance $flop]
+    }
+  }
+  return $best
+}
+
+set results [dict create]
+set status_results {}
 set misses {}
 foreach inst $spare_flops {
   set tree [cached_tree [[$inst findITerm CLK] getNet]]
   lassign [centre $inst] x y
   set own [list Inf ""]
-  if { [$inst isPlaced] && $tree != "none" && [dict exists $functional $tree] } {
-    foreach entry [dict get $functional $tree] {
-      lassign $entry flop fx fy
-      set distance [expr { hypot($fx - $x, $fy - $y) }]
-      if { $distance < [lindex $own 0] } {
-        set own [list $distance $flop]
+  set any [list Inf "" none]
+  if { [$inst isPlaced] } {
+    if { [dict exists $functional $tree] } {
+      set own [nearest $x $y [dict get $functional $tree]]
+    }
+    dict for {other entries} $functional {
+      set candidate [nearest $x $y $entries]
+      if { [lindex $candidate 0] < [lindex $any 0] } {
+        set any [list {*}$candidate $other]
       }
     }
   }
-  dict lappend distances $tree [lindex $own 0]
-  if { [lindex $own 0] <= $limit } {
+  set own_distance [lindex $own 0]
+  set any_distance [lindex $any 0]
+
+  if { [lsearch -exact $status_flops [$inst getName]] >= 0 } {
+    lappend status_results [list $inst $tree $own_distance $any_distance [lindex $any 2] \
+      [expr { $tree == "cfg_clk" ? "pass" : "FAIL" }]]
     continue
   }
-  set any [list Inf --]
-  if { [$inst isPlaced] } {
-    dict for {other entries} $functional {
-      foreach entry $entries {
-        lassign $entry flop fx fy
-        set distance [expr { hypot($fx - $x, $fy - $y) }]
-        if { $distance < [lindex $any 0] } {
-          set any [list $distance $other]
-        }
-      }
-    }
+  if { $own_distance <= $limit } {
+    set how within
+  } elseif { $any_distance > $limit && $any_distance != "Inf" && $own_distance <= $any_distance } {
+    set how nearest
+  } else {
+    set how miss
+    lappend misses [list $inst $tree {*}$own {*}$any]
   }
-  lappend misses [list $inst $tree {*}$own {*}$any]
+  dict lappend results $tree [list $how $own_distance]
 }
 
 set limit_um [format %g [expr { $limit / $dbu }]]
 out ""
-out "Spare flops with a functional flop of their own tree within $limit_um um"
-out [format "%-16s %6s %7s %10s %10s" "flop tree" flops within "worst um" "median um"]
-foreach tree [lsort [dict keys $distances]] {
-  out [format "%-16s %s" $tree [spread [dict get $distances $tree]]]
+out "Spare flops on the tree of a functional flop within $limit_um um, or of the nearest one beyond"
+out [format "%-16s %6s %7s %8s %6s %10s %10s" "flop tree" flops within nearest misses "worst um" "median um"]
+set every {}
+set rows {}
+foreach tree [lsort [dict keys $results]] {
+  set entries [dict get $results $tree]
+  lappend every {*}$entries
+  lappend rows [list $tree $entries]
 }
-if { [llength $spare_flops] > 0 } {
-  out [format "%-16s %s" all [spread [concat {*}[dict values $distances]]]]
+lappend rows [list all $every]
+foreach row $rows {
+  lassign $row tree entries
+  set distances [lmap entry $entries { lindex $entry 1 }]
+  set hows [lmap entry $entries { lindex $entry 0 }]
+  out [format "%-16s %6d %7d %8d %6d %10s %10s" $tree [llength $entries] [llength [lsearch -all $hows within]] \
+    [llength [lsearch -all $hows nearest]] [llength [lsearch -all $hows miss]] \
+    [um [lindex [lsort -real $distances] end]] [um [median $distances]]]
+}
+
+out ""
+out "First flops of the status groups, on cfg_clk by the status rule"
+out [format "%-18s %-16s %11s %11s  %-16s  %s" "spare flop" tree "own tree um" "any tree um" "nearest tree" result]
+foreach entry $status_results {
+  lassign $entry inst tree own_distance any_distance any_tree result
+  out [format "%-18s %-16s %11s %11s  %-16s  %s" [$inst getName] $tree [um $own_distance] [um $any_distance] \
+    $any_tree $result]
 }
 
 if { [llength $misses] > 0 } {
@@ -381,20 +417,23 @@ if { [llength $misses] > 0 } {
   out [format "%-18s %-16s %11s %11s  %-16s  %s" "spare flop" tree "own tree um" "any tree um" "nearest tree" \
     "nearest flop of own tree"]
   foreach miss $misses {
-    lassign $miss inst tree own_distance own_flop any_distance any_tree
+    lassign $miss inst tree own_distance own_flop any_distance any_flop any_tree
     set own_name [expr { $own_flop == "" ? "--" : [$own_flop getName] }]
     out [format "%-18s %-16s %11s %11s  %-16s  %s" [$inst getName] $tree [um $own_distance] [um $any_distance] \
       $any_tree $own_name]
   }
 }
 
+set status_misses [llength [lsearch -all -index end $status_results FAIL]]
 out ""
 if { [llength $spare_flops] == 0 } {
   set verdict "FAIL, no spare flops"
-} elseif { [llength $misses] > 0 } {
-  set verdict "FAIL, [llength $misses] of [llength $spare_flops] spare flops have no functional flop of their tree within $limit_um um"
+} elseif { [llength $misses] > 0 || $status_misses > 0 } {
+  set verdict "FAIL, [llength $misses] of [expr { [llength $spare_flops] - [llength $status_flops] }] spare flops\
+    off the tree of their neighbours, $status_misses of [llength $status_flops] status flops off cfg_clk"
 } else {
-  set verdict "PASS, all [llength $spare_flops] spare flops have a functional flop of their tree within $limit_um um"
+  set verdict "PASS, [expr { [llength $spare_flops] - [llength $status_flops] }] spare flops on the tree of their\
+    neighbours, [llength $status_flops] status flops on cfg_clk"
 }
 out "spare flop neighbours: $verdict"
 close $report

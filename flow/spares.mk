@@ -4,7 +4,7 @@
 SPARE_MAP_DATABASE ?= $(lastword $(wildcard $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(LAYOUT_RESULTS)/$(stage).odb)))
 SPARE_MAP ?= $(LAYOUT_DIR)/spare_map.txt
 
-# A spare flop without a neighbour of its tree fails the map, which is then
+# A spare flop off the tree of its neighbours fails the map, which is then
 # printed whole. Any other failure prints the end of the log.
 
 .PHONY: spare-map
