@@ -33,6 +33,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl
 # PLACE
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_trees.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.70
