@@ -57,7 +57,8 @@ $(eval $(call layout_stage,3_1_place_gp_skip_io,$(LAYOUT_RESULTS)/2_floorplan.od
 $(eval $(call layout_stage,3_2_place_iop,$(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb))
 $(eval $(call layout_stage,3_3_place_gp,$(LAYOUT_RESULTS)/3_2_place_iop.odb))
 $(eval $(call layout_stage,3_4_place_resized,$(LAYOUT_RESULTS)/3_3_place_gp.odb))
-$(eval $(call layout_stage,3_5_place_dp,$(LAYOUT_RESULTS)/3_4_place_resized.odb))
+$(eval $(call layout_stage,3_5_place_dp,$(LAYOUT_RESULTS)/3_4_place_resized.odb flow/spare_trees.tcl \
+  flow/scan_cells.tcl))
 
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_4_floorplan_pdn.odb
 	$(LAYOUT_FLOW) do-2_floorplan do-2_floorplan.sdc
