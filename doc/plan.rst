@@ -734,8 +734,19 @@ enable from ``scan_en`` and the output goes to the next chain element. Each
 spare flop is clocked from the trees of the functional flops within 10 um
 after the first placement, so that using it changes no clock net and adds
 no crossing. The first flop of a group takes the tree that most of those
-flops have, the second the next tree if there is one. The first flop of each
-status group takes cfg_clk.
+flops have, the second the next tree if there is one, and a group with no
+functional flop that near takes the tree of the nearest. The first flop of
+each status group takes cfg_clk.
+
+The functional flops move in the main placement, so the rule is applied
+again after the detailed placement. A spare flop then changes only between
+the free and gated branches of core_clk, which share one scan domain, and
+the chains and lockup latches stay as stitched. A flop on tx_clk or cfg_clk
+keeps its tree, and so does a flop that launches a lockup latch, because the
+latch is clocked from that flop's branch. The spare map holds each spare
+flop to the tree of a functional flop within the 15 um reach, or, where no
+functional flop of any tree is that near, to the tree of the nearest one.
+The first flop of a status group is held to cfg_clk instead.
 
 At 40 pool entries this gives 89 groups with 1,263 cells, 174 of them
 flops, which is 1.35% of the 93,215 placed cells of release 2.0, against

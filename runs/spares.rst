@@ -204,6 +204,78 @@ clone count on cfg_clk.
    u_regs cfg_rdata        32 121.0-140.0, 1.0-4.0                 32               19
    both words              64                                      53
 
+Spare flop trees
+----------------
+
+The stitch gives each spare flop its tree from the functional flops around
+it after the first placement, a rough one, and the main placement then moves
+those flops. On the routed database of release 2.0 the earlier form of the
+map's check, which asked for a flop of the own tree within 15 um, found 42
+of 174 spare flops without one. Most of them stand where there is no
+functional flop of any tree within 15 um, and the status flops sit on
+cfg_clk by their own rule. The check now states the rule whole (Spare cells
+in the specification), and the branches of the core_clk spare flops are
+chosen again after the detailed placement.
+
+The hook was not run in the flow. It was applied to a copy of the release
+2.0 placed database (``3_place.odb``, the same file as ``3_5_place_dp.odb``)
+in a session of its own, and the map was run on the copy before and after,
+and on the routed database. The hook printed::
+
+   Spare flop trees: 5 from gated to free, 5 from free to gated, 130 kept on core_clk, 0 kept for a lockup latch, 5 on core_clk with tx_clk or cfg_clk by the rule
+   Spare flop trees: 29 of tx_clk and cfg_clk kept, 9 of them with another tree by the rule; 5 status flops kept on cfg_clk, 5 of them with another tree by their neighbours
+
+It moved spare_g9, g11, g14, g38 and g39 (second flops) from free to gated,
+and the second flops of g13, g15, g24 and g30 and the first of g25 from
+gated to free. The free branch keeps 22 spare flops, so as many are clocked
+at idle as before. The DEF of the copy differs from that of the placed
+database in the members of the two core_clk nets alone. On the copy after
+the hook, ``make layout-check`` passes the 16 rules of the placed stage and
+``make scan-flush`` passes on its netlist (1050 bits on 16 chains). In a
+copy with spare_g34_sdfh_1 put on the gated branch, the hook left it there,
+since it launches scan_lockup_14_2 through a repair buffer.
+
+==============  ==========  =====  ======  =======  ======  ========  =========
+Flop tree       Database    Flops  Within  Nearest  Misses  Worst um  Median um
+==============  ==========  =====  ======  =======  ======  ========  =========
+cfg_clk         placed      1      1       0        0       9.22      9.22
+\               after hook  1      1       0        0       9.22      9.22
+\               routed      1      1       0        0       8.80      8.80
+core_clk free   placed      22     20      0        2       31.48     3.58
+\               after hook  22     22      0        0       12.79     3.88
+\               routed      22     20      0        2       31.48     3.56
+core_clk gated  placed      118    86      28       4       82.09     2.83
+\               after hook  118    86      28       4       82.09     2.84
+\               routed      118    86      28       4       82.09     2.70
+tx_clk          placed      28     22      0        6       25.62     1.90
+\               after hook  28     22      0        6       25.62     1.90
+\               routed      28     22      0        6       25.62     1.90
+all             placed      169    129     28       12      82.09     2.81
+\               after hook  169    131     28       10      82.09     2.87
+\               routed      169    129     28       12      82.09     2.70
+==============  ==========  =====  ======  =======  ======  ========  =========
+
+"Within" counts the spare flops with a functional flop of their tree within
+15 um, "nearest" those with no functional flop of any tree that near whose
+nearest one is of their tree. The distances are to the nearest flop of the
+own tree. The five status flops are on cfg_clk in all three databases, at
+5.16 to 48.47 um from a cfg_clk flop, with gated flops within 2.2 um of the
+first four.
+
+The ten misses after the hook need another scan domain:
+
+- spare_g16, g52 (tx_clk, both flops): gated flops at 11.3 to 13.1 um, the
+  nearest tx_clk flop at 24.4 to 25.6 um.
+- spare_g33 (tx_clk, both): no functional flop within 15 um, the nearest
+  one free at 15.3 and 15.5 um, tx_clk at 17.1 um.
+- spare_g43, g86 (gated, both): no functional flop within 15 um, the
+  nearest on tx_clk at 15.1 to 22.6 um, gated at 18.4 to 28.2 um. The
+  nearest core_clk flop is gated.
+
+The routed database gives the same misses as the placed one. Between the
+two, the distances of the misses changed by 1.2 um at most (spare_g33_sdfh_0
+from 17.16 to 16.01 um).
+
 Checks
 ------
 
@@ -235,9 +307,16 @@ Open and unchecked
 - In the release 2.0 layout the status registers stand 121 to 140 um from
   the west edge. Each word alone gets 32 AND-OR spares of its own within
   20 um, both at once 53 of 64.
-- The neighbour rule for the spare flops reads the first placement, and the
-  functional flops move in the later placement. Whether every spare flop
-  still stands among flops of its tree was not measured.
+- The layout has not been rebuilt with the spare flop hook. The figures
+  after it are from a copy of the release 2.0 placed database, and the clock
+  trees, timing and idle power of the new branches are unchecked. The flow configuration is a prerequisite of the floorplan, so
+  the next build lays the design out anew.
+- Ten spare flops (g16, g33, g43, g52 and g86) stay off the tree of their
+  neighbours, because the hook does not change a flop's scan domain. The
+  map fails on them.
+- The clock tree stage and the route ECO move functional flops after the
+  hook. On release 2.0 that moved no spare flop across the check, but the
+  check is run on the routed database only by hand.
 - The layout check does not test that the spare flops are kept from sizing
   after the tree is built; that was looked at by hand on the clock tree
   database.
