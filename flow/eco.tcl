@@ -174,7 +174,8 @@ proc open_timer_slews { tag } {
 
 # The driver of each listed pin's net is made the strongest buffer or
 # inverter of its threshold voltage, or, where it is no buffer or inverter,
-# gets such a buffer after it.
+# gets such a buffer in front of the net's loads, which also serves a driver
+# under dont_touch such as a spare flop on a scan chain.
 proc strengthen_drivers { slews } {
   set nets [dict create]
   dict for {pin slew} $slews {
@@ -197,7 +198,8 @@ proc strengthen_drivers { slews } {
       $inst swapMaster [[ord::get_db] findMaster ${strong}_ASAP7_75t_$vt]
       $inst setDoNotTouch $kept
     } else {
-      insert_buffer -net [get_nets $name] -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name eco_slew -net_name eco_slew
+      set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+      insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name eco_slew -net_name eco_slew
     }
   }
 }
