@@ -130,7 +130,7 @@ SAME_EDGE = {("core_clk", "core_clk"), ("tx_clk", "tx_clk"), ("tx_clk", "pipe_tx
              ("pclk", "pclk")}
 
 
-def window(row, thin):
+def window(row, thin, keep_slack):
     """Arrival and latest arrival at a net (ns from the launching edge, which
     ideal clocks put at 0), and the share of the slack that the launching
     side takes. A side with no more logic cells than `thin` (a register and a
@@ -141,12 +141,13 @@ def window(row, thin):
     path = required - slack
     if path <= 0:
         sys.exit(f"{row['net']}: path of {path} ps")
-    latest = arrival + slack
+    kept = slack if keep_slack else 0.0
+    latest = arrival + slack - kept
     share = arrival / path
     if int(row["cells_before"]) <= thin:
         arrival, share = float(row["own_before_ps"]), 0.0
     elif int(row["cells_after"]) <= thin:
-        latest, share = required - float(row["own_after_ps"]), 1.0
+        latest, share = required - float(row["own_after_ps"]) - kept, 1.0
     return arrival / 1000.0, latest / 1000.0, share, slack
 
 
@@ -158,6 +159,8 @@ def main():
     parser.add_argument("--run", required=True, help="commit of the border run")
     parser.add_argument("--thin", type=int, default=2,
                         help="logic cells on a side of a border (a mux) that keep only their own delay")
+    parser.add_argument("--keep-slack", action="store_true",
+                        help="leave each path's slack in the base layout to the layout, sharing none of it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -172,7 +175,7 @@ def main():
             if not row["slack_ps"] or not row["arrival_ps"] or float(row["arrival_ps"]) - float(row["launch_ps"]) < 0.5:
                 continue
             if (row["launch_clock"], row["capture_clock"]) in SAME_EDGE:
-                windows[row["net"]] = window(row, args.thin)
+                windows[row["net"]] = window(row, args.thin, args.keep_slack)
     if not windows:
         sys.exit(f"{args.timing}: no timed border net")
 

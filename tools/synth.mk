@@ -29,12 +29,16 @@ synth-pool-%: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl
 	cat $(SYNTH_DIR)/pool_$*/units.txt
 
 # BORDER BUDGETS
-# tools/borders.txt holds the times at the units' borders. They come from the
-# base release's routed and repaired layout, rebuilt from its commit by gatesyn
-# and the layout flow, and timed flat with ideal clocks on its extracted
-# parasitics. The slack of the worst path through each border bit is shared
-# between the units on either side (tools/border_budgets.py), so the budgets
-# along a path add up to the period less setup and uncertainty.
+# tools/borders.txt holds the times at the units' borders that synthesis
+# keeps. The release's file is that of release 2.0, made by the generator of
+# tag v2.0 from a border run placed on the floorplan. make borders writes the
+# candidate of the routed-layout rule beside the border run instead: the base
+# release's routed and repaired layout, rebuilt from its commit and timed flat
+# with ideal clocks on its extracted parasitics, with the slack of the worst
+# path through each border bit shared between the units on either side
+# (tools/border_budgets.py). BORDER_OPTIONS passes --keep-slack, which shares
+# none of the slack. Two layouts of such candidates lost setup, so neither
+# file was committed.
 BORDER_BASE_COMMIT ?= ed5d0ba
 BORDER_RUN := $(BUILD)/border_run
 BORDER_BASE_RESULTS := $(BORDER_RUN)/build/layout/results/asap7/$(TOP)/base
@@ -59,9 +63,11 @@ $(BORDER_RUN)/border_timing.csv: $(BORDER_BASE_RESULTS)/6_final.odb flow/border_
 	  || { tail -20 $(@D)/border_timing.log; exit 1; }
 	tail -1 $(@D)/border_timing.log
 
+BORDER_OPTIONS ?=
 borders: border-run tools/border_budgets.py
 	$(PYTHON) tools/border_budgets.py --borders $(BORDER_RUN)/build/synth/borders.txt --timing $(BORDER_RUN)/border_timing.csv \
-	  --netlist $(BORDER_RUN)/build/synth/$(TOP).v --run "$(BORDER_BASE_COMMIT)" --out tools/borders.txt
+	  --netlist $(BORDER_RUN)/build/synth/$(TOP).v --run "$(BORDER_BASE_COMMIT)" $(BORDER_OPTIONS) \
+	  --out $(BORDER_RUN)/borders.txt
 
 # Flat timing of the synthesized netlist: ideal clocks, no wires, no repair.
 .PHONY: synth-timing

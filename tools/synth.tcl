@@ -55,7 +55,8 @@ set border_options {}
 if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
     set border_options [list -borders $::env(SYNTH_BORDERS)]
 }
-synthesize {*}$border_options
+# Area is recovered on paths with slack at the highest effort.
+synthesize -effort max {*}$border_options
 
 # RESULTS
 write_netlist $out_dir/fpk_top.v
