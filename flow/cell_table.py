@@ -24,7 +24,9 @@ level do not. A cell's unit is the first part of its path, or (top).
 """
 import argparse
 import gzip
+import os
 import re
+import subprocess
 import sys
 
 CLASSES = ["logic", "repair", "hold", "tie", "port", "clock", "scan_en", "lockup", "eco_slew", "spare"]
@@ -105,6 +107,8 @@ def main():
     parser.add_argument("--units", required=True, help="units.txt of the synthesis")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the cells' sizes")
     parser.add_argument("--title", default="", help="run and commit, for the header")
+    parser.add_argument("--limit", action="append", default=[],
+                        help="STAGE=CELLS=KEY: at most so many cells at that stage, or the pending row KEY")
     parser.add_argument("stages", nargs="+", help="NAME=DEF, in the order of the flow; the last is the final one")
     args = parser.parse_args()
 
@@ -172,7 +176,29 @@ def main():
         values = [row[c] for c in shown[:-1]] + [other]
         print(f"{unit:18s}{synth.get(unit, 0):8d}{first.get(unit, 0):12d}{total:12d}{row['area']:10.1f}" +
               "".join(f"{v:8d}" for v in values))
-    return 0
+    # LIMITS
+    # Each limit passes, is open under its pending row, or fails.
+    totals = {name: sum(counts.values()) for name, counts, _ in table}
+    pending = os.path.join(os.path.dirname(os.path.abspath(__file__)), "checks", "pending.tcl")
+    failed = 0
+    if args.limit:
+        print()
+    for limit in args.limit:
+        stage, cells, key = limit.split("=")
+        if stage not in totals:
+            print(f"FAIL at most {int(cells):,} cells at {stage}: no such stage in this layout")
+            failed += 1
+            continue
+        lines = subprocess.run(["tclsh", pending, key, str(int(totals[stage] <= int(cells)))],
+                               capture_output=True, text=True, check=True).stdout.splitlines()
+        verdict = lines[-1].strip()
+        if verdict not in ("PASS", "OPEN", "FAIL"):
+            sys.exit(f"{key}: no verdict from {pending}")
+        print(f"{verdict} at most {int(cells):,} cells at {stage}: {totals[stage]:,}")
+        for line in lines[:-1]:
+            print(f"  {line}")
+        failed += verdict == "FAIL"
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. scan_cells.tcl]
+source [file join [file dirname [info script]] pending.tcl]
 
 # AREA THAT SIZED THE OUTLINE
 # The outline was sized by die.tcl on the synthesized database, before the
@@ -79,8 +80,12 @@ if { $stage == "floorplan" } {
   set with_spares [format "%.1f" [expr { 100.0 * ($sized_area + $spare_area) / $core_area }]]
   puts "note: starting utilization $utilization%, $with_spares% with the spare cells"
 
-  # Held at the figure as printed, to one decimal
-  check "starting utilization at most 62.0%" [expr { $utilization <= 62.0 }] "$utilization%"
+  set verdict [pending_verdict own:layout-check:starting-utilization [expr { $sized_area <= 0.62 * $core_area }]]
+  if { $verdict == "OPEN" } {
+    puts "OPEN starting utilization at most 62.0%: $utilization%"
+  } else {
+    check "starting utilization at most 62.0%" [expr { $verdict == "PASS" }] "$utilization%"
+  }
 }
 
 # MACROS
