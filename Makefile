@@ -60,8 +60,8 @@ signoff: final handoff
 
 # OWN CHECKS
 .PHONY: own-checks
-own-checks: xcheck layout-check spare-map abstract-check slvt-share scan-flush clock-tree gray-spread idle-power \
-  liberty-check equivalence probe-check
+own-checks: xcheck layout-check spare-map cell-table abstract-check slvt-share scan-flush clock-tree gray-spread \
+  idle-power liberty-check equivalence probe-check
 	$(MAKE) probe-equivalence PROBE_REFERENCE=$(LAYOUT_DIR)/final.v
 
 # POOL LAYOUT SEARCH
@@ -83,7 +83,7 @@ pool-layout-search: $(BUILD)/layouts/pool_search
 # slack and equiv checks, and the own checks that take minutes. The whole
 # sign-off, the clock tree, Gray spread and idle power checks run with make
 # signoff.
-ci: lint function xcheck synth final layout-check spare-map early layout-signoff slvt-share scan-flush \
+ci: lint function xcheck synth final layout-check spare-map cell-table early layout-signoff slvt-share scan-flush \
   $(BUILD)/handoff/$(TOP).lef abstract-check equivalence probe-check
 	$(MAKE) probe-equivalence PROBE_REFERENCE=$(BUILD)/layout/final.v
 

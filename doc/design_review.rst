@@ -5,7 +5,8 @@ Each row is a fault found in the specification before design work, with a
 failing case worked through it; cases R12 to R16 came from a second reading
 of the specification against the requirements, R17 and R18 from the
 hand-off views of the first release, R19 to R21 from the WINDOW_ERRORS
-change and R22 to R25 from the plan of release 2.0. The table keeps the result
+change, R22 to R25 from the plan of release 2.0 and R26 to R29 from the
+area recovery of release 2.1. The table keeps the result
 and names the test or run that checks each case. The runs are listed in the
 Verification plan, Runs.
 
@@ -251,3 +252,46 @@ Verification plan, Runs.
        and 4 inverters each.
      - ``make spare-map`` (AND-OR cells within 20 um of each status word's
        registers)
+   * - R26
+     - A starting utilization of at most 62.0% that counts the spares cannot
+       be reached on the fixed outline. A point is 429 um2 of the 42,901 um2
+       core, the spares add 0.4 point, and with every unit at its 1.1 size
+       the figure is still about 62.3%.
+     - serious
+     - Starting utilization is measured as the outline was sized, from the
+       synthesized netlist with scan flops at their twins' area and the
+       macros, and held to at most 62.0%. The figure with the spares is
+       reported beside it.
+     - the layout check on the floorplan database, both figures (Area
+       recovery run record); open at 62.6% in signoff/pending
+   * - R27
+     - A reset register per unit releases the unit one edge late. The ack or
+       nak on the third edge after the release is lost and the first west
+       transfer moves to the fifth edge.
+     - serious
+     - Per-unit reset fan-out may be a buffer tree, never a register stage.
+       No tree was built, because 38 buffers and inverters carry the core
+       reset to its 5,201 loads in 2.0.
+     - the locked bench (window and resets runs) on the RTL and the
+       gate-level netlists, in the whole sign-off run
+   * - R28
+     - Budgets taken with propagated clocks hand out insertion delay and
+       skew: a capture side given its own 40 ps leaves the other unit a
+       border time past the period.
+     - serious
+     - ``make borders`` times the base release's routed layout with ideal
+       clocks, gives a side of at most a register and a mux only its own
+       delay, and shares the rest so that the shares along a crossing path
+       add up to at most the period less setup and uncertainty. Both
+       candidates lost setup in layout, so the release keeps 2.0's budgets.
+     - flat synthesized and placed timing of each candidate against 1.1 and
+       2.0, and their layouts (Area recovery run record)
+   * - R29
+     - Judging the cell count at placement misses the cells that later
+       stages add. 2.0's clock tree, routing and route ECO stages added 8,884
+       cells.
+     - minor
+     - The placement ceiling is 85,000 less 8,884, or 76,116, and the
+       sign-off count decides.
+     - ``make cell-table`` (cells by stage and flow class, both limits);
+       open in signoff/pending
