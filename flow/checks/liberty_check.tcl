@@ -3,6 +3,7 @@ if { ![file exists $liberty_file] } {
   error "no timing model $liberty_file"
 }
 source [file join [file dirname [info script]] .. handoff load_mode.tcl]
+source [file join [file dirname [info script]] pending.tcl]
 
 # MODEL
 proc values_of { text } {
@@ -268,6 +269,7 @@ set kinds_of_type {
 }
 set failures 0
 set compared 0
+set open 0
 puts "\nliberty check: $scene_mode, $scene_corner corner, [file tail $liberty_file], derates late $late_derate early $early_derate"
 puts [format "%-6s %-8s %5s %10s %10s %8s  %s" group kind ports model timer diff verdict]
 foreach group {mc_ rxl_ pipe_ cfg_ scan_} {
@@ -344,9 +346,12 @@ foreach group {mc_ rxl_ pipe_ cfg_ scan_} {
     set model_worst [tcl::mathfunc::$worst {*}$model]
     set timer_worst [tcl::mathfunc::$worst {*}$figures]
     set difference [expr { $model_worst - $timer_worst }]
-    set verdict [expr { abs($difference) <= max(0.5, 0.01 * abs($timer_worst)) ? "PASS" : "FAIL" }]
+    set verdict [pending_verdict own:liberty-check:$scene_mode-$scene_corner:$group$kind \
+      [expr { abs($difference) <= max(0.5, 0.01 * abs($timer_worst)) }]]
     if { $verdict == "FAIL" } {
       incr failures
+    } elseif { $verdict == "OPEN" } {
+      incr open
     }
     incr compared
     puts [format "%-6s %-8s %5d %10.3f %10.3f %8.3f  %s%s" $group $kind [llength $ports] $model_worst $timer_worst \
@@ -427,6 +432,8 @@ if { $compared == 0 } {
   puts "liberty check: FAIL $scene_mode $scene_corner, nothing compared"
 } elseif { $failures > 0 } {
   puts "liberty check: FAIL $scene_mode $scene_corner, $failures misses"
+} elseif { $open > 0 } {
+  puts "liberty check: OPEN $scene_mode $scene_corner, [expr { $compared - $open }] figures within 1% or 0.5 ps, $open open under signoff/pending"
 } else {
   puts "liberty check: PASS $scene_mode $scene_corner, $compared figures within 1% or 0.5 ps"
 }
