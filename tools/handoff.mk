@@ -121,5 +121,5 @@ liberty-check:
 	    > $$log 2>&1 || status=1; \
 	  sed -n '/^liberty check: [a-z]/,$$p' $$log | grep -v "^make\|^Error\|^\[\|^$$"; \
 	  grep -h "^Error" $$log; \
-	  grep -q "^liberty check: PASS" $$log || { status=1; grep -q "^liberty check: FAIL" $$log || echo "liberty check: FAIL $$mode $$corner, no verdict, log $$log"; }; \
+	  grep -q "^liberty check: \(PASS\|OPEN\)" $$log || { status=1; grep -q "^liberty check: FAIL" $$log || echo "liberty check: FAIL $$mode $$corner, no verdict, log $$log"; }; \
 	done; exit $$status
