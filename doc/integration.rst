@@ -121,31 +121,31 @@ and FF the fast one.
 ============  ========  ======  =====  ======  ======  ======  =====  ======
 Clock         Mode      Corner  Root   Min     Max     Mean    Skew   Sinks
 ============  ========  ======  =====  ======  ======  ======  =====  ======
-core_clk      both      SS      --     280.5   311.7   292.3   31.2   6,592
-core_clk      both      FF      --     180.9   210.4   189.4   29.6   6,592
-tx_clk        func_64g  SS      88.1   180.3   197.5   184.4   17.2   1,104
-tx_clk        func_64g  FF      50.3   107.9   121.2   112.4   13.3   1,104
-tx_clk        func_32g  SS      238.0  330.1   347.3   334.2   17.2   1,104
-tx_clk        func_32g  FF      132.2  189.9   203.2   194.3   13.3   1,104
-pclk          both      SS      --     42.5    43.7    43.5    1.2    10
-pclk          both      FF      --     24.5    25.8    25.6    1.3    10
-pclk_div2     both      SS      191.1  194.4   194.4   194.4   0.0    1
-pclk_div2     both      FF      105.3  108.6   108.6   108.6   0.0    1
-cfg_clk       both      SS      --     127.5   132.5   130.3   5.0    55
-cfg_clk       both      FF      --     82.7    85.4    83.6    2.7    55
+core_clk      both      SS      --     281.1   308.7   294.1   27.7   6,599
+core_clk      both      FF      --     181.5   209.0   193.3   27.4   6,599
+tx_clk        func_64g  SS      82.7   196.3   214.6   199.6   18.4   1,098
+tx_clk        func_64g  FF      47.8   120.0   134.5   124.2   14.5   1,098
+tx_clk        func_32g  SS      227.1  340.6   359.0   343.9   18.4   1,098
+tx_clk        func_32g  FF      125.6  197.8   212.3   202.0   14.5   1,098
+pclk          both      SS      --     43.2    44.7    44.4    1.5    10
+pclk          both      FF      --     24.8    26.5    26.1    1.6    10
+pclk_div2     both      SS      187.4  190.3   190.3   190.3   0.0    1
+pclk_div2     both      FF      102.5  105.5   105.5   105.5   0.0    1
+cfg_clk       both      SS      --     159.2   169.0   160.5   9.8    54
+cfg_clk       both      FF      --     103.8   111.3   105.0   7.5    54
 ============  ========  ======  =====  ======  ======  ======  =====  ======
 
-Sinks count register clock pins and macro clock pins (core_clk 6,556 flops
-and 36 macro pins, tx_clk 1,088 flops and 16 macro pins), the spare flops
+Sinks count register clock pins and macro clock pins (core_clk 6,563 flops
+and 36 macro pins, tx_clk 1,082 flops and 16 macro pins), the spare flops
 of each tree among them. core_clk, pclk and cfg_clk read the same in both
-functional modes. The figures are those of the release 2.0 layout (build of
-dc69161, which the clean checkout of 71699cd rebuilds byte for byte).
+functional modes. The figures are those of the release 2.1 layout (build of
+f5db88f).
 
 Against the specification's budgets at the slow corner, core_clk reaches its
-last sink at 311.7 ps (limit 380 ps) and tx_clk at 347.3 ps at 32 GT/s and
-197.5 ps at 64 GT/s (limit 450 ps). The 32 GT/s figure includes the divider's
+last sink at 308.7 ps (limit 380 ps) and tx_clk at 359.0 ps at 32 GT/s and
+214.6 ps at 64 GT/s (limit 450 ps). The 32 GT/s figure includes the divider's
 clock-to-output and the slow gate ahead of the tx_clk tree, which is why it
-is the larger. Skew is at most 31.2 ps in any domain (limit 60 ps).
+is the larger. Skew is at most 27.7 ps in any domain (limit 60 ps).
 ``make clock-tree`` times func_64g and func_32g only. The scan_clk arrivals
 in scan_shift are not reported by it.
 
@@ -420,7 +420,7 @@ Chain  Flops   Lockup latches  Clock trees crossed, in shift order
 =====  ======  ==============  ===============================================
 
 Chains hold 481 or 482 flops, as ``flow/checks/scan_lengths.py`` reads them
-against the routed netlist of the release layout, which has the same nine
+against the routed netlist of the release 2.1 layout, which has the same nine
 lockup latches on the same chains as release 1.1. The order of the trees
 crossed was read for release 1.1 and not again. A lockup latch
 (``scan_lockup_C_N``) stands wherever a chain passes from one clock tree to

@@ -624,7 +624,12 @@ Floorplan
 The core is sized so that the synthesized cells, every flop counted at its
 scan twin's area, and the 28 macros fill 62% of it, with a height of 1.3
 times the width. At 40 pool entries that is (9,415 + 17,164) um2 / 0.62 =
-42,900 um2, a core of 181.4 x 236.5 um and a die of 183.5 x 238.7 um.
+42,900 um2, a core of 181.4 x 236.5 um and a die of 183.5 x 238.7 um. The
+outline is fixed since release 1.1, and the starting utilization is measured
+the same way against it and held to at most 62.0%: the layout check reports
+it from the floorplan database, with the spares beside it. Release 2.1's
+netlist fills (9,711.5 + 17,164.4) um2, 62.6%, and 63.0% with the spares, so
+the target stands open (release 2.0: 63.5% and 63.9%).
 
 .. list-table::
    :header-rows: 1
@@ -773,9 +778,14 @@ ECO stage's slew repair, has 83,270. That of release 2.0 has 93,215, of
 which 1,263 are spares. Its synthesis builds every unit alone to border
 budgets and gives 68,566 cells against 62,960, most of the difference in
 ``u_crc`` (16,011 against 11,822), whose budget leaves it 457 ps between its
-borders, and placement and the route ECO stage add the rest, mostly buffers
-on the nets that enter a unit and fan out in it, which synthesis leaves to
-layout (Synthesis run record, Release 2.0). As in sign-off, every standard cell is counted except
+borders, and placement and the route ECO stage add the rest (Synthesis run
+record, Release 2.0). Release 2.1 keeps those budgets, synthesizes at the
+highest effort (67,408 cells and 28 macros, 9,711.5 um2 of cells with scan flops) and gives each
+macro one tie cell, so it places 81,814 cells and signs off with 90,717,
+1,263 of them spares. The targets are at most 76,116 at placement (85,000
+less the 8,884 cells that 2.0's clock tree, routing and route ECO stages
+added) and 85,000 at sign-off, and both stand open (Area recovery run
+record). As in sign-off, every standard cell is counted except
 taps, end caps, fill and decap, and the macros are left out. The pool, the
 slot choice and part of the crossbar follow ``POOL_ENTRIES``. The CRC, the FEC,
 the replay unit and the PIPE side do not.
@@ -946,6 +956,22 @@ row from the final database, with the stage at its 20 ps hold margin. At 40
 entries that row is the placed cell count of the whole sign-off run of the
 layout of 05b6f3a. The runs are recorded in First full synthesis
 (Cells by pool size).
+
+Changes since release 2.0
+-------------------------
+
+Release 2.1 has the function, outline, pins and pin order, power grid, clock
+plan, constraints, spare rule and border budgets of release 2.0. Against it:
+
+- Synthesis builds every unit at its highest effort, which recovers area on
+  paths with slack.
+- Each macro's tied pins share one tie cell, which stands in front of the
+  pin face, where the layout gave every pin one of its own.
+- A spare flop on core_clk takes its branch, free or gated, again from the
+  flops around it after the main placement (Spare cells).
+- The starting utilization, the cells at placement and at sign-off, and the
+  spare flops' neighbours are checked, and the targets that are not met stand
+  open with their figures.
 
 Changes since release 1.1
 -------------------------

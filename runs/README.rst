@@ -188,6 +188,46 @@ decided something has a short record beside this file.
      - 0
      - 12,256
      - Synthesis (Release 2.0), Spare cells
+   * - 2.1, routed budgets, highest effort
+     - de6dcc7 with that netlist
+     - route ECO, stopped
+     - --
+     - --
+     - --
+     - 10,435 tracks
+     - 22,918
+     - --
+     - Area recovery
+   * - 2.1, routed budgets keeping the slack
+     - b103b09 with that netlist
+     - GDS
+     - -88.6
+     - -5.11
+     - -8.6
+     - 7,218 tracks
+     - 0
+     - 11,817
+     - Area recovery
+   * - 2.1, 2.0 budgets, highest effort
+     - de6dcc7 with that netlist
+     - GDS
+     - +18.8
+     - 0
+     - +16.1
+     - 8,669 tracks
+     - 0
+     - 11,781
+     - Area recovery
+   * - 2.1, release layout
+     - f5db88f
+     - GDS
+     - +15.4
+     - 0
+     - +4.0
+     - 7,895 tracks
+     - 0
+     - 11,615
+     - Area recovery
 
 Whole sign-off runs
 -------------------

@@ -276,6 +276,21 @@ The routed database gives the same misses as the placed one. Between the
 two, the distances of the misses changed by 1.2 um at most (spare_g33_sdfh_0
 from 17.16 to 16.01 um).
 
+On the release 2.1 layout (commit f5db88f) the hook ran in the flow and
+printed::
+
+   Spare flop trees: 4 from gated to free, 2 from free to gated, 141 kept on core_clk, 0 kept for a lockup latch, 2 on core_clk with tx_clk or cfg_clk by the rule
+   Spare flop trees: 22 of tx_clk and cfg_clk kept, 4 of them with another tree by the rule; 5 status flops kept on cfg_clk, 5 of them with another tree by their neighbours
+
+The map on its routed database gives 14 free, 133 gated and 22 tx_clk
+spare flops and the 5 status flops on cfg_clk. 137 have a functional flop of
+their tree within 15 um and 30 stand nearest to one of their tree beyond
+it. The two flops of spare_g34 (tx_clk) miss: gated flops stand at 12.0 and
+12.2 um, the nearest tx_clk flop at 26.0 um. They stand open in
+``signoff/pending``. 41 spare flops run at idle (2.0: 56). The greatest
+distance from a placed cell to a group is 14.12 um, and the AND-OR spares
+within 20 um of the status words are 32 for each word and 37 of 64 for both.
+
 Checks
 ------
 

@@ -1,0 +1,212 @@
+Area recovery
+=============
+
+Release 2.0 placed 93,215 cells on release 1.1's outline against 1.1's
+83,270, and its netlist started placement at 63.5% utilization against the
+62.0% that sized the outline. Release 2.1 recovers area on the 2.0 base. The
+cell tables below are ``make cell-table`` on two builds: release 1.1 rebuilt
+from its tag (commit 8ceec00, whose layout matches the record cell for cell,
+83,270 placed), and the release 2.0 working build (commit dc69161's layout,
+byte for byte the signed-off one). Counts are placed standard cells without
+fill, tap and end cells, as sign-off counts them.
+
+Where the area went
+-------------------
+
+By stage and flow class. The flow names each cell that it adds after the
+step that made it (``rebuffer``, ``hold``, ``input`` and so on), so
+``flow/cell_table.py`` sorts them by name.
+
+===================  ==========  ==========  ==========  ==========
+Class                1.1 placed  1.1 final   2.0 placed  2.0 final
+===================  ==========  ==========  ==========  ==========
+Synthesized logic    62,369      61,963      67,502      67,151
+Repair buffers       8,986       9,147       11,785      11,535
+Hold buffers         0           8,058       0           9,107
+Tie cells            1,545       1,545       1,690       1,690
+Port buffers         1,748       1,743       1,747       1,745
+Clock tree           0           478         0           380
+Scan enable tree     327         327         335         335
+Lockup latches       9           9           9           9
+Spares               0           0           1,263       1,263
+Total                74,984      83,270      84,331      93,215
+Cell area (um2)      10,260.0    11,121.4    11,105.9    12,054.2
+===================  ==========  ==========  ==========  ==========
+
+After placement, 2.0's clock tree stage added 4,241 cells (3,786 of them
+hold buffers), global routing 1,342 (2,038 hold buffers, 511 repair
+buffers fewer) and the route ECO stage 3,301 (3,283 hold buffers), 8,884 in
+all. Release 1.1's stages added 8,286. The placement ceiling of release 2.1
+is therefore 85,000 less 8,884, or 76,116 cells.
+
+By unit, synthesized and final:
+
+=================  =========  =========  =========  =========  ==============================
+Unit               1.1 synth  1.1 final  2.0 synth  2.0 final  Of 2.0's growth
+=================  =========  =========  =========  =========  ==============================
+``u_crc``          11,822     12,771     16,011     18,500     +4,189 synthesized, +1,845 repair
+``u_build``        12,211     12,324     13,019     13,335     +808 synthesized
+``u_fec``          12,329     13,235     12,417     13,167     --
+``u_pool``         12,034     12,354     11,804     11,922     --
+``u_select``       6,994      7,033      7,377      7,522      +383 synthesized
+``u_replay``       1,411      2,074      1,849      3,016      +438 synthesized, +442 hold
+``u_ingress``      2,396      4,817      2,371      5,075      +230 hold
+top level          137        12,768     41         14,816     +1,263 spares, +513 repair
+=================  =========  =========  =========  =========  ==============================
+
+Starting utilization, as the outline was sized (the synthesized netlist,
+scan flops at their scan twins' area, and the macros over the 42,901 um2
+core): 1.1 62.0% (9,415.5 um2 of cells), 2.0 63.5% (10,075.4 um2), and 2.0
+with its spares 63.9%. The flow's tie cells are added at placement, so they
+are not in this figure.
+
+Causes
+------
+
+- ``u_crc`` is built alone to its border budget, which left it 457 ps
+  between its input ``half`` and its output ``crc``. Built again with only
+  that window changed, at the default effort, it came out at 2,215 um2
+  (457 ps), 2,143 um2 (600 ps), 2,018 um2 (800 ps) and 1,793 um2 (3 ns).
+  Built with the whole design and its borders open, as in 1.1, it is
+  1,727 um2 (11,914 cells). The alone build also mixes the half's
+  alignment mux into the parity trees: 4,724 AND-OR cells against 1,882 in
+  context.
+- ``u_replay`` grew by 942 placed cells. WINDOW_ERRORS adds about 21 um2
+  (164 cells, the in-context build of the 2.0 RTL against 1.1's), the alone
+  build 274 more cells, and hold buffers in front of the four replay macros
+  442.
+- ``u_build`` (+808 synthesized) and ``u_select`` (+383) come from their
+  border budgets. Both come back to or below 1.1 at the highest synthesis
+  effort.
+- The top level's growth is the spares (1,263), repair on the border nets
+  (+513) and hold buffers (+400).
+- The synchronous resets are not a cause: 38 buffers and inverters carry
+  the core reset to its 5,201 loads in 2.0 (``u_core_reset_sync`` traced
+  through every buffer and inverter of the final netlist), so a designed
+  tree per unit would save nothing and none was built.
+- Tie cells: the layout's repair gave each of the 1,536 ``wmask`` pins of the
+  24 TX FIFO and staging macros a tie cell of its own (1,512 cells, 66 um2).
+
+Attempts
+--------
+
+Each attempt was synthesized and placed on the release outline, and judged
+at placement against the ceiling of 76,116 cells, the starting utilization
+of 62.0% and 2.0's placed timing (``make place-timing``: loop +100.3 ps,
+stage C -160.5 ps). Experiment layouts ran on four threads, the release's on
+eight; a layout changes a little with the thread count.
+
+- **Routed-layout budgets.** ``make border-run`` rebuilt commit ed5d0ba; its
+  final DEF and netlist equal the release 2.0 build byte for byte.
+  ``flow/border_timing.tcl`` times that layout with ideal clocks on its
+  extracted parasitics (79,365 unit nets timed), and
+  ``tools/border_budgets.py`` gives a side of at most a register and a mux
+  only its own delay (its start register and logic cells, without the
+  layout's buffers and wires) and shares the rest of each path. 48 of the
+  51 groups of joined ports have such a side. ``u_crc`` then gets 600 ps
+  between its borders against 457 ps. A first version that also left the
+  driving cell's delay to the far side gave it 658 ps.
+- **Synthesis area recovery.** ``synthesize -effort max`` in place of the
+  default. Three tries of it (``-tries 3``) gained 5 um2 more and were not
+  kept.
+- **Keep the slack.** The same rule with ``--keep-slack``: the base layout's
+  slack on each path stays with the layout and no unit gets a wider window
+  than it had.
+- **Group.** ``u_build``, ``u_crc`` and ``u_fec`` built as one, the only
+  way that synthesis offers without a new level of RTL hierarchy: left
+  unkept, they are built with the top, and the other units keep their
+  borders.
+- **Fewer repair buffers in global placement.** The placer's two repair
+  passes (overflow 0.3 and 0.18) add 11,460 buffers. Keeping only the
+  second or neither was tried on the netlist of the release.
+
+=========================  ========  =========  ==============  ============================  ===========
+Attempt                    Util.     Placed     Placed loop,    Routed (route ECO stage)      Verdict
+                                     cells      stage C (ps)
+=========================  ========  =========  ==============  ============================  ===========
+Release 2.0                63.5%     84,331     +100.3, -160.5  +10.3, sign-off +27.6         base
+Routed budgets             63.0%     --         --              --                            synthesis only
+Routed budgets, max        62.3%     81,927     +21.7, -248.4   did not converge              rejected
+Same, driver delay across  62.1%     81,426     +89.6, -272.8   --                            rejected
+Keep the slack, max        62.5%     81,677     +97.0, -255.5   -88.6, 94,695 cells           rejected
+Group                      60.9%     --         --              --                            rejected
+2.0 budgets, max           62.6%     83,326     +99.8, -185.3   +18.8, 92,237 cells           kept
+No placer repair           62.6%     75,938     -200.1, -587.2  --                            rejected
+Second placer repair only  62.6%     79,467     -287.6, -698.7  --                            rejected
+Release 2.1                62.6%     81,814     +100.7, -187.3  +15.4, 90,717 cells           release
+=========================  ========  =========  ==============  ============================  ===========
+
+- With the routed budgets the loop lost 80 ps at placement, and the route
+  ECO stage of two such layouts did not converge: its repairs inserted 408
+  slew buffers and the router restarted from 22,918 markers, with global
+  routing short of tracks near (152.8, 103.7) um. Both runs were stopped.
+- With the slack kept, the replay buffer's enable (``u_replay`` into the
+  SRAM wrapper's ``enable``) came out 88.6 ps short after routing, and
+  scan-shift hold 8.6 ps short.
+- The group brings ``u_crc`` back to 1,727 um2 and the netlist to 25,297.6
+  um2, but three of the five probes (``replay_ack_ignored``, ``replay_count``
+  and ``select_in_flight``) redraw it, 44,532 to 46,902 instances of the
+  top. A top that is built with the whole design follows its neighbours'
+  netlists, and ``-like`` did not hold it.
+- The release keeps release 2.0's budgets, builds at the highest effort, and
+  adds one tie cell per macro face and the spare flops' core branch chosen
+  again after placement.
+
+Release 2.1
+-----------
+
+The release layout is that of commit f5db88f: release 2.0's budgets at the
+highest synthesis effort, one tie cell per macro face and the spare flops'
+core branch chosen again after placement, on eight threads. Its cell table:
+
+===================  ==========  ==========  ==========  ==========
+Class                2.0 placed  2.0 final   2.1 placed  2.1 final
+===================  ==========  ==========  ==========  ==========
+Synthesized logic    67,502      67,151      66,357      66,100
+Repair buffers       11,785      11,535      11,908      13,384
+Hold buffers         0           9,107       0           7,341
+Tie cells            1,690       1,690       193         193
+Port buffers         1,747       1,745       1,749       1,745
+Clock tree           0           380         0           347
+Scan enable tree     335         335         335         335
+Lockup latches       9           9           9           9
+Spares               1,263       1,263       1,263       1,263
+Total                84,331      93,215      81,814      90,717
+Cell area (um2)      11,105.9    12,054.2    10,676.8    11,614.7
+===================  ==========  ==========  ==========  ==========
+
+The clock tree stage added 5,178 cells (3,646 hold and 1,469 repair
+buffers), global routing 445 and the route ECO stage 3,280. The hold
+buffers fell in ``u_replay`` (89 against 1,101) and ``u_ingress`` (1,278
+against 2,276), and the repair buffers rose in ``u_crc`` (3,303) and
+``u_fec`` (2,176). Starting utilization is 62.6% (9,711.5 um2 of cells with
+scan flops), 63.0% with the spares.
+
+The route ECO stage ended at +15.4 ps setup and +15.7 ps hold in the flow's
+own session. Sign-off's slack check on the same layout read +18.6 ps setup
+(SS, ``mc_drs_valid`` into ``u_ingress/drs_data_q[432]``) and +14.5 ps hold.
+That path carries four hold buffers in front of the register, which hold
+repair put there for the fast corner; the port's budget counts from a
+register on the gated branch of the core tree, 41 ps later than the
+ingress's free branch. A second run of the stage with a setup margin of
+25 ps ended at +13.7 ps, so the margin stays at the floor.
+
+Workload power (``make idle-power``) is 274.48 mW against 2.0's 271.85 mW,
+with the macros at 213.93 mW and the standard cells at 60.55 mW against
+57.87. The netlist of the highest effort takes more repair buffers in layout
+and has 17.3% SLVT cells against 13.3%. A power recovery by threshold swaps
+on the routed database (``repair_timing -recover_power`` restricted to
+threshold changes) changed no cell that stayed, and leakage is 4.7 mW of the
+total at the slow corner, so a swap could not close the gap. The cause of
+the switching power was not traced further. Idle power is 7.8% of the
+workload's.
+
+The Liberty check found the fast scan_shift model's earliest ``cfg_``
+output at 305.1 ps against the block's 310.6 ps. The model's early arc of
+``cfg_ack``, which ``cfg_rst_n`` also reaches through a gate, lies about 9 ps
+before the block's own 313.9 ps from ``u_regs/ack_q``. Every other group of
+every mode and corner agrees within 1% or 0.5 ps.
+
+What stays open, each in ``signoff/pending`` with its figure: the starting
+utilization, both cell limits, the setup target, the workload power, the
+``cfg_`` model figure and the two spare flops of group g34.
