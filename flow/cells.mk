@@ -23,3 +23,34 @@ cell-table:
 	  --title "$(CELL_TABLE_TITLE)" $(foreach limit,$(CELL_LIMITS),--limit $(limit)) \
 	  $(foreach entry,$(CELL_TABLE_FOUND),$(firstword $(subst :, ,$(entry)))=$(LAYOUT_RESULTS)/$(lastword $(subst :, ,$(entry))).def) \
 	  > $(CELL_TABLE); status=$$?; cat $(CELL_TABLE); exit $$status
+
+# HOLD TABLE
+# Hold buffers of the final layout by the end that each chain serves, with
+# the clock arrival of every macro against the registers that launch into it.
+# Each mode and corner is timed in a session of its own on the final SPEF, and
+# the stage that added each buffer is read from the stage DEFs.
+HOLD_TABLE_DIR ?= $(LAYOUT_DIR)/hold_table
+HOLD_TABLE_DATABASE ?= $(LAYOUT_RESULTS)/6_final.odb
+HOLD_TABLE_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
+HOLD_TABLE_STAGES ?= cts:4_cts grt:5_1_grt eco:5_4_eco
+HOLD_TABLE_MARGIN := $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/config.mk)
+
+.PHONY: hold-table
+hold-table:
+	@test -f $(HOLD_TABLE_DATABASE) -a -f $(HOLD_TABLE_SPEF) \
+	  || { echo "hold table: no $(HOLD_TABLE_DATABASE) or $(HOLD_TABLE_SPEF)"; exit 1; }
+	mkdir -p $(HOLD_TABLE_DIR)
+	for mode in func_64g func_32g scan_shift; do for corner in slow fast; do \
+	  CHECK_DATABASE=$(abspath $(HOLD_TABLE_DATABASE)) CHECK_SDC=$(abspath constraints/$$mode.sdc) \
+	    CHECK_SPEF=$(abspath $(HOLD_TABLE_SPEF)) HOLD_TABLE_OUT=$(abspath $(HOLD_TABLE_DIR))/$${mode}_$$corner.tsv \
+	    $(LAYOUT_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/hold_table.tcl) \
+	    RUN_LOG_NAME_STEM=hold_table_$${mode}_$$corner > $(HOLD_TABLE_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(HOLD_TABLE_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	for entry in $(HOLD_TABLE_STAGES); do stage=$${entry#*:}; \
+	  if [ $(LAYOUT_RESULTS)/$$stage.odb -nt $(LAYOUT_RESULTS)/$$stage.def ]; then rm -f $(LAYOUT_RESULTS)/$$stage.def; fi; \
+	  $(MAKE) --no-print-directory $(LAYOUT_RESULTS)/$$stage.def -o $(LAYOUT_RESULTS)/$$stage.odb > /dev/null || exit 1; done
+	$(PYTHON) flow/hold_table.py --title "$(CELL_TABLE_TITLE)" --margin $(HOLD_TABLE_MARGIN) \
+	  --stages $(foreach entry,$(HOLD_TABLE_STAGES),$(firstword $(subst :, ,$(entry)))=$(LAYOUT_RESULTS)/$(lastword $(subst :, ,$(entry))).def) \
+	  -- $(HOLD_TABLE_DIR)/*.tsv > $(HOLD_TABLE_DIR)/hold_table.txt
+	cat $(HOLD_TABLE_DIR)/hold_table.txt
