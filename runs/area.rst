@@ -152,6 +152,47 @@ Release 2.1                62.6%     81,814     +100.7, -187.3  +15.4, 90,717 ce
   adds one tie cell per macro face and the spare flops' core branch chosen
   again after placement.
 
+Hold buffers and the macro clocks
+---------------------------------
+
+``make hold-table`` traces each chain of hold buffers of a final layout to
+the end that it serves, the mode and corner that bind it and the stage that
+added it. On release 2.0 (func_64g delays, buffer cells only):
+
+=========================  ======  =======  ================================  =====
+End served                 Chains  Buffers  Clock tree, global route, ECO     1.1
+=========================  ======  =======  ================================  =====
+Scan inputs                2,430   2,531    89, 155, 2,287                    2,152
+Staging data               511     2,204    1,223, 947, 34                    2,054
+Flop D pins                621     1,482    1,193, 134, 155                   1,446
+Replay data                520     1,081    423, 595, 63                      640
+``pipe_tx_data`` outputs   645     645      2, 0, 643                         787
+FIFO data                  284     457      231, 155, 71                      427
+Logic inputs               123     324      303, 8, 13                        207
+``cfg_`` outputs           26      275      275, 0, 0                         282
+Macro address and enable   60      95       35, 44, 16                        53
+Resets and clock gate      3       13       12, 0, 1                          10
+Total                      5,223   9,107    3,786, 2,038, 3,283               8,058
+=========================  ======  =======  ================================  =====
+
+3,837 buffers stand at macro pins (staging 2,241, replay 1,098, FIFO 498),
+all but 68 of them set by the fast corner. The macro clocks arrive after
+their launching flops: replay 0 and 1 by 2.8 ps (SS), replay 2 and 3 by
+18.2 ps, the staging write clock by 15.9 ps and the FIFO write clock by
+2.0 ps. The replay macros cannot take their clock earlier, because their
+enable and address pins are already the slowest setup paths into a macro.
+
+One attempt moved the leaf buffer of each staging and FIFO write clock one
+level up the tree, onto its parent's input net. On the release 2.0 netlist
+it took the hold buffers from 9,107 to 8,125 (staging and FIFO pins 2,739 to
+1,498) and the cells from 93,215 to 92,888, with more repair buffers
+(12,166). Sign-off read +26.8 ps setup and +16.1 ps hold, and core_clk skew
+rose from 31.2 to 53.9 ps at the slow corner, 6 ps under the 60 ps limit.
+Builder options (``-useful_skew``, ``-may_skew``, ``-latency_as_skew``) and
+hanging the macro pins straight on the parent nets were worse. The change was
+not taken into the release: it saves about a thousand cells, far from the
+gap to 85,000, and spends most of the skew budget.
+
 Release 2.1
 -----------
 

@@ -572,12 +572,175 @@ and ``--seed 3`` 28 of 30 and 19 of 20, on a working build. The record run
 of 71699cd, whose bench lacks those layouts, caught 29 of 30 and 17 of 20 at
 the default draw.
 
-Figures of releases 1.1 and 1.2
--------------------------------
+Figures of earlier releases
+---------------------------
 
 These are the results that the README gave for each release when it was
 current, kept here unchanged but for the markup. Each names its runs and
 commits.
+
+Release 2.0
+~~~~~~~~~~~
+
+Results of release 2.0 as its README gave them. "Whole run" is ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 71699cd with an empty
+build folder and HOME (3,024 s), and "own" the project's checks that it runs
+after sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Status
+     - Source
+   * - Read throughput at 64 GT/s
+     - at least 1.0 line per half
+     - 1.000
+     - met
+     - whole run, ``test=workload``
+   * - Header to first PIPE bit
+     - at most 13.62 ns
+     - 11.603 ns (DRS), 10.696 ns (NDR)
+     - met
+     - whole run, ``test=latency``
+   * - Bench runs
+     - all pass
+     - 12 runs, 18 of 18 items; gate-level 24 of 24
+     - met
+     - whole run
+   * - Coverage
+     - 90% lines and branches
+     - 529 of 529 lines, 201 of 201 branches
+     - met
+     - whole run
+   * - Mutants
+     - 26 of 30, 14 of 20 control
+     - 29 of 30, 17 of 20; ``--seed 2`` 26 and 17, ``--seed 3`` 28 and 19
+     - met
+     - whole run; seeds on a working build of 24cb710
+   * - Planted faults
+     - every fault caught
+     - 18 of 18; 20 of 20 at the release bars
+     - met
+     - whole run and release run (``runs/release.rst``, Release 2.0)
+   * - Sign-off, three modes
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 passed, ``signoff/pending`` empty
+     - met
+     - whole run
+   * - Setup, every mode and corner
+     - not negative
+     - +27.6 ps (SS, ``mc_drs_valid`` into ``u_ingress/drs_data_q[54]``); 1.1: +38.9 ps
+     - met
+     - whole run
+   * - Hold, every mode and corner
+     - not negative
+     - +15.5 ps (FF); 1.1: +15.3 ps
+     - met
+     - whole run
+   * - Equivalence, synthesized and routed netlist
+     - proved
+     - 6 of 6 items, every register
+     - met
+     - whole run, equiv
+   * - Equivalence, RTL and synthesized netlist
+     - proved
+     - EQUIVALENT, scan_en and scan_mode at 0
+     - met
+     - own, ``make equivalence``
+   * - Late-change probes (five)
+     - other units byte for byte, every register decided
+     - 5 of 5 each, 0 undecided against the routed netlist
+     - met
+     - own, ``make probe-check``, ``make probe-equivalence``
+   * - Router markers, DRC, LVS
+     - none
+     - 0, pass, pass
+     - met
+     - whole run
+   * - Outline
+     - at most 43,810 um2
+     - 43,809 um2 (183.546 x 238.680 um), as 1.1
+     - met
+     - whole run; own ``make layout-check``
+   * - Starting utilization
+     - planned 62%
+     - 63.9% (reported)
+     - --
+     - own, ``make layout-check``
+   * - Placed cells
+     - about 85,000 (1.1: 83,270)
+     - 93,215, 1,263 of them spares; 68,538 synthesized
+     - above by 12%, see the specification, Sizes
+     - whole run
+   * - Spare cells
+     - about 1%, every cell within about 15 um, 32 AND-OR cells by each status word
+     - 1,263 in 89 groups (1.35%), at most 14.09 um, 32 and 32 (53 of 64 for both words)
+     - met but the share
+     - own, ``make spare-map``
+   * - Spare flops by tree
+     - each on its neighbours' tree
+     - cfg_clk 6, core_clk free 22, gated 118, tx_clk 28
+     - met
+     - own, ``make spare-map``
+   * - Static IR drop
+     - at most 3%
+     - 2.00% (14.0 mV) (estimate)
+     - met
+     - whole run
+   * - Power, workload
+     - for the record
+     - 271.85 mW, macros about 214 mW (estimate)
+     - --
+     - whole run
+   * - Idle power
+     - at most 15% of full load
+     - 8.3% (4.80 of 57.87 mW), 56 spare flops clocked at idle
+     - met
+     - own, ``make idle-power``
+   * - SLVT share
+     - at most 25%
+     - 13.3%
+     - met
+     - own, ``make slvt-share``
+   * - Clock skew per domain
+     - 60 ps
+     - core 31.2, tx 17.2, cfg 5.0 ps (SS)
+     - met
+     - own, ``make clock-tree``
+   * - Insertion delay, slow corner
+     - 380 ps core, 450 ps tx
+     - core 311.7 ps, tx 347.3 ps (32 GT/s), 197.5 ps (64 GT/s)
+     - met
+     - own, ``make clock-tree``
+   * - Gray pointer spread
+     - under 400 ps
+     - 74.4 ps write, 33.0 ps read (SS)
+     - met
+     - own, ``make gray-spread``
+   * - Scan flush, 16 chains
+     - every bit back
+     - 1,050 bits, chains of 481 or 482 flops
+     - met
+     - own, ``make scan-flush``
+   * - Four-state reset check
+     - no control output unknown
+     - pass (680 core cycles)
+     - met
+     - own, ``make xcheck``
+   * - Liberty models against the block
+     - within 1% or 0.5 ps
+     - every mode and corner
+     - met
+     - own, ``make liberty-check``
+   * - LEF against release 1.1
+     - pins and footprint equal
+     - equal byte for byte
+     - met
+     - ``make views``, whole run (rebuilt)
+
 
 Release 1.2
 ~~~~~~~~~~~
