@@ -10,6 +10,7 @@ PROBE_SETTINGS ?= release_2.0
 PROBE_REFERENCE ?= $(SYNTH_DIR)/$(TOP).v
 PROBE_THREADS ?= 4
 PROBE_WALL_S ?= 1800
+PROBE_JOBS ?= 3
 
 PROBE_WORK := $(PROBE_DIR)/$(PROBE_SETTINGS)
 ifeq ($(PROBE_SETTINGS),release_1.1)
@@ -23,7 +24,7 @@ PROBE_BASELINE := $(SYNTH_DIR)/$(TOP).v
 endif
 PROBE_NETLISTS := $(foreach probe,$(PROBES),$(PROBE_WORK)/$(probe)/$(TOP).v)
 
-.PHONY: probe-check probe-equivalence
+.PHONY: probe-check probe-equivalence probe-netlists
 
 # RELEASE 1.1 SETTINGS
 # Release 1.1 kept every module with set_keep_hierarchy -all, without -ports,
@@ -48,8 +49,13 @@ $(PROBE_WORK)/%/$(TOP).v: $(PROBE_SOURCE)/%.patch $(RTL_FILES) $(CONSTRAINT_FILE
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-113" $(@D)/synth.log || true
 
+# The probes are synthesized side by side, PROBE_JOBS at a time, since each
+# takes about a minute and a half at the highest effort.
+probe-netlists:
+	$(MAKE) --no-print-directory -j $(PROBE_JOBS) $(PROBE_NETLISTS)
+
 # MODULE COMPARISON
-probe-check: $(PROBE_BASELINE) $(PROBE_NETLISTS) tools/probe_compare.py
+probe-check: probe-netlists $(PROBE_BASELINE) $(PROBE_NETLISTS) tools/probe_compare.py
 	$(PYTHON) tools/probe_compare.py --title "$(PROBE_SETTINGS), reference $(PROBE_BASELINE)" --reference $(PROBE_BASELINE) \
 	  $(foreach probe,$(PROBES),--probe $(probe):$(PROBE_SOURCE)/$(probe).patch:$(PROBE_WORK)/$(probe)/src:$(PROBE_WORK)/$(probe)/$(TOP).v) \
 	  > $(PROBE_WORK)/compare.txt; status=$$?; cat $(PROBE_WORK)/compare.txt; exit $$status
@@ -60,7 +66,7 @@ probe-check: $(PROBE_BASELINE) $(PROBE_NETLISTS) tools/probe_compare.py
 # registers load their own outputs on both sides, and every other register,
 # output and macro pin must be proved equal (exit 0). PROBE_REFERENCE takes a
 # layout netlist, whose scan lockup latches are read as buffers.
-probe-equivalence: $(PROBE_REFERENCE) $(PROBE_NETLISTS) tools/probe_equivalence.py tools/probe_eqcheck.yaml \
+probe-equivalence: probe-netlists $(PROBE_REFERENCE) $(PROBE_NETLISTS) tools/probe_equivalence.py tools/probe_eqcheck.yaml \
   tools/eqcheck_netlist.py
 	mkdir -p $(PROBE_WORK)/equivalence
 	sha256sum $$(realpath $(PROBE_REFERENCE)) > $(PROBE_WORK)/equivalence/reference.sha256
