@@ -160,35 +160,40 @@ name = "outline_grown"
 build = "make database-edit EDIT_SCRIPT=tests/cases/die_grown.tcl"
 command = "make layout-check"
 says = "FAIL outline of release 1.1, 183.546 x 238.680 um: 183.546 x 238.950 um"
-needs = ["build/layout/results/asap7/fpk_top/base/2_floorplan.odb", "build/layout/results/asap7/fpk_top/base/3_place.odb"]
+needs = ["build/layout/results/asap7/fpk_top/base/1_synth.odb", "build/layout/results/asap7/fpk_top/base/2_floorplan.odb",
+  "build/layout/results/asap7/fpk_top/base/3_place.odb"]
 
 [[fault]]
 name = "macro_turned"
 build = "make database-edit EDIT_SCRIPT=tests/cases/turn_macro.tcl"
 command = "make layout-check"
 says = "turned R90"
-needs = ["build/layout/results/asap7/fpk_top/base/2_floorplan.odb", "build/layout/results/asap7/fpk_top/base/3_place.odb"]
+needs = ["build/layout/results/asap7/fpk_top/base/1_synth.odb", "build/layout/results/asap7/fpk_top/base/2_floorplan.odb",
+  "build/layout/results/asap7/fpk_top/base/3_place.odb"]
 
 [[fault]]
 name = "scan_flop_unchained"
 build = "make database-edit EDIT_SCRIPT=tests/cases/place_scan_skip.tcl"
 command = "make layout-check"
 says = "every scan flop on a chain: 1 of"
-needs = ["build/layout/results/asap7/fpk_top/base/2_floorplan.odb", "build/layout/results/asap7/fpk_top/base/3_place.odb"]
+needs = ["build/layout/results/asap7/fpk_top/base/1_synth.odb", "build/layout/results/asap7/fpk_top/base/2_floorplan.odb",
+  "build/layout/results/asap7/fpk_top/base/3_place.odb"]
 
 [[fault]]
 name = "spare_cell_moved"
 build = "make database-edit EDIT_SCRIPT=tests/cases/spare_damage.tcl"
 command = "make layout-check"
 says = "spare_g4_nand2_0 moved to"
-needs = ["build/layout/results/asap7/fpk_top/base/2_floorplan.odb", "build/layout/results/asap7/fpk_top/base/3_place.odb"]
+needs = ["build/layout/results/asap7/fpk_top/base/1_synth.odb", "build/layout/results/asap7/fpk_top/base/2_floorplan.odb",
+  "build/layout/results/asap7/fpk_top/base/3_place.odb"]
 
 [[fault]]
 name = "spare_output_used"
 build = "SPARE_DAMAGE=used make database-edit EDIT_SCRIPT=tests/cases/spare_damage.tcl"
 command = "make layout-check"
 says = "spare_g4_nand2_0/Y connected"
-needs = ["build/layout/results/asap7/fpk_top/base/2_floorplan.odb", "build/layout/results/asap7/fpk_top/base/3_place.odb"]
+needs = ["build/layout/results/asap7/fpk_top/base/1_synth.odb", "build/layout/results/asap7/fpk_top/base/2_floorplan.odb",
+  "build/layout/results/asap7/fpk_top/base/3_place.odb"]
 
 [[fault]]
 name = "phase_register_without_reset"
