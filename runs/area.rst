@@ -234,8 +234,9 @@ ingress's free branch. A second run of the stage with a setup margin of
 
 Workload power (``make idle-power``) is 274.48 mW against 2.0's 271.85 mW,
 with the macros at 213.93 mW and the standard cells at 60.55 mW against
-57.87. The netlist of the highest effort takes more repair buffers in layout
-and has 17.3% SLVT cells against 13.3%. A power recovery by threshold swaps
+57.87. The layout has 8.7% more routed wire (1,321,150 um against
+1,215,230, sign-off's record), 1,849 more repair buffers and 17.3% SLVT
+cells against 13.3%. A power recovery by threshold swaps
 on the routed database (``repair_timing -recover_power`` restricted to
 threshold changes) changed no cell that stayed, and leakage is 4.7 mW of the
 total at the slow corner, so a swap could not close the gap. The cause of
