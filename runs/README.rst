@@ -336,3 +336,20 @@ placement check.
      - 2.00%
      - 93,215
      - Clean rebuild and release
+   * - release 2.1, make signoff with record, first run
+     - cf4f5b5 (clean checkout)
+     - FAIL (faults: five layout check faults could not run in sign-off's copy)
+     - +18.6
+     - +14.5
+     - 2.00%
+     - 90,717
+     - Clean rebuild and release
+   * - release 2.1, make signoff with record
+     - 72f410b (clean checkout)
+     - PASS
+     - +18.6
+     - +14.5
+     - 2.00%
+     - 90,717
+     - Clean rebuild and release
+
