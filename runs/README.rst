@@ -352,4 +352,11 @@ placement check.
      - 2.00%
      - 90,717
      - Clean rebuild and release
-
+   * - release 2.1, release bars
+     - 6d2d3ec (clean checkout, layout of 72f410b)
+     - PASS (release)
+     - +18.6
+     - +14.5
+     - 2.00%
+     - 90,717
+     - Clean rebuild and release

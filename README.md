@@ -38,7 +38,7 @@ fake SRAM macros' typical timing and Liberty power. "Open" targets stand in
 | Bench runs | all pass | 12 runs, 18 of 18 items; gate-level 24 of 24 | met | whole run |
 | Coverage | 90% lines and branches | 529 of 529 lines, 201 of 201 branches | met | whole run |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | met | whole run |
-| Planted faults | every fault caught | 18 of 18 in the whole run; the release run's 20 are recorded in the release record | met | whole run and release run (`runs/release.rst`, Release 2.1) |
+| Planted faults | every fault caught | 18 of 18; 20 of 20 at the release bars | met | whole run and release run (`runs/release.rst`, Release 2.1) |
 | Sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed | met | whole run |
 | Starting utilization | at most 62.0% (netlist and macros, 1.1 core) | 62.6%, 63.0% with the spares (2.0: 63.5%, 63.9%) | open | own, `make layout-check` |
 | Placed cells at placement | at most 76,116 | 81,814 (2.0: 84,331) | open | own, `make cell-table` |
@@ -142,7 +142,7 @@ synthesized netlist with the RTL and both probe checks. From a clean clone of co
 out the whole sign-off, the hand-off models, and the clock tree, Gray
 spread, idle power and Liberty checks: `make signoff` runs them
 (78 minutes from a clean checkout of 72f410b, beside other runs), and `signoff run
---release` about an hour more.
+--release` 59 minutes more.
 
 | Target | Result |
 |---|---|
