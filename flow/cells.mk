@@ -13,12 +13,15 @@ CELL_LIMITS ?= place=76116=own:cell-table:placement-ceiling final=85000=own:cell
 CELL_TABLE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_TABLE_FOUND = $(foreach entry,$(CELL_TABLE_STAGES),$(if $(wildcard $(LAYOUT_RESULTS)/$(lastword $(subst :, ,$(entry))).odb),$(entry)))
 
+# The DEF of each NAME:STAGE entry, written again where its database is newer.
+stage_defs = for entry in $(1); do stage=$${entry\#*:}; \
+  test $(LAYOUT_RESULTS)/$$stage.def -nt $(LAYOUT_RESULTS)/$$stage.odb || rm -f $(LAYOUT_RESULTS)/$$stage.def; \
+  $(MAKE) --no-print-directory $(LAYOUT_RESULTS)/$$stage.def -o $(LAYOUT_RESULTS)/$$stage.odb > /dev/null || exit 1; done
+
 .PHONY: cell-table
 cell-table:
 	@test -n "$(CELL_TABLE_FOUND)" || { echo "cell table: no layout database in $(LAYOUT_RESULTS)"; exit 1; }
-	for entry in $(CELL_TABLE_FOUND); do stage=$${entry#*:}; \
-	  test $(LAYOUT_RESULTS)/$$stage.def -nt $(LAYOUT_RESULTS)/$$stage.odb || rm -f $(LAYOUT_RESULTS)/$$stage.def; \
-	  $(MAKE) --no-print-directory $(LAYOUT_RESULTS)/$$stage.def -o $(LAYOUT_RESULTS)/$$stage.odb > /dev/null || exit 1; done
+	$(call stage_defs,$(CELL_TABLE_FOUND))
 	$(PYTHON) flow/cell_table.py --units $(SYNTH_DIR)/units.txt --lef $(CELL_TABLE_LEFS) \
 	  --title "$(CELL_TABLE_TITLE)" $(foreach limit,$(CELL_LIMITS),--limit $(limit)) \
 	  $(foreach entry,$(CELL_TABLE_FOUND),$(firstword $(subst :, ,$(entry)))=$(LAYOUT_RESULTS)/$(lastword $(subst :, ,$(entry))).def) \
@@ -47,9 +50,7 @@ hold-table:
 	    RUN_LOG_NAME_STEM=hold_table_$${mode}_$$corner > $(HOLD_TABLE_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(HOLD_TABLE_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	for entry in $(HOLD_TABLE_STAGES); do stage=$${entry#*:}; \
-	  if [ $(LAYOUT_RESULTS)/$$stage.odb -nt $(LAYOUT_RESULTS)/$$stage.def ]; then rm -f $(LAYOUT_RESULTS)/$$stage.def; fi; \
-	  $(MAKE) --no-print-directory $(LAYOUT_RESULTS)/$$stage.def -o $(LAYOUT_RESULTS)/$$stage.odb > /dev/null || exit 1; done
+	$(call stage_defs,$(HOLD_TABLE_STAGES))
 	$(PYTHON) flow/hold_table.py --title "$(CELL_TABLE_TITLE)" --margin $(HOLD_TABLE_MARGIN) \
 	  --stages $(foreach entry,$(HOLD_TABLE_STAGES),$(firstword $(subst :, ,$(entry)))=$(LAYOUT_RESULTS)/$(lastword $(subst :, ,$(entry))).def) \
 	  -- $(HOLD_TABLE_DIR)/*.tsv > $(HOLD_TABLE_DIR)/hold_table.txt
