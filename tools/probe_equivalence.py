@@ -378,8 +378,11 @@ def main():
             print(f"{result['probe']}: in one netlist alone, and nothing compared rests on them: {summary(result['one_side'])}")
         for problem in result["problems"]:
             print(f"{result['probe']}: {problem}")
-    failed = any(result["verdict"] != "PASS" for result in results)
-    print(f"probe-equivalence: {'FAIL' if failed else 'PASS'}")
+    failed = [result for result in results if result["verdict"] != "PASS"]
+    # The last line names each failing probe's first problem, so that a log's
+    # tail alone shows the cause.
+    causes = "; ".join(f"{result['probe']}: {(result['problems'] or ['no problem recorded'])[0]}" for result in failed)
+    print(f"probe-equivalence: FAIL ({causes})" if failed else "probe-equivalence: PASS")
     return 1 if failed else 0
 
 
