@@ -83,9 +83,27 @@ pool-layout-search: $(BUILD)/layouts/pool_search
 # slack and equiv checks, and the own checks that take minutes. The whole
 # sign-off, the clock tree, Gray spread and idle power checks run with make
 # signoff.
-ci: lint function xcheck synth final layout-check spare-map cell-table early layout-signoff slvt-share scan-flush \
-  $(BUILD)/handoff/$(TOP).lef abstract-check equivalence probe-check
+# Two lanes run side by side, each one target after another: the function
+# checks and the probes' synthesis (one probe at a time, beside the layout's
+# eight threads) in one, synthesis, layout and the layout checks in the
+# other. The probe checks follow once both have ended. Every step has pinned
+# threads, so its results do not depend on what runs beside it.
+CI_FUNCTION_LANE := lint function xcheck
+CI_LAYOUT_LANE := synth final layout-check spare-map cell-table early layout-signoff slvt-share scan-flush \
+  $(BUILD)/handoff/$(TOP).lef abstract-check equivalence
+
+.PHONY: ci-function-lane ci-layout-lane
+ci:
+	$(MAKE) -j 2 ci-function-lane ci-layout-lane
+	$(MAKE) probe-check
 	$(MAKE) probe-equivalence PROBE_REFERENCE=$(BUILD)/layout/final.v
+
+ci-function-lane:
+	$(MAKE) -j 1 $(CI_FUNCTION_LANE)
+	$(MAKE) -j 1 probe-netlists PROBE_JOBS=1
+
+ci-layout-lane:
+	$(MAKE) -j 1 $(CI_LAYOUT_LANE)
 
 clean:
 	rm -rf $(BUILD)/*
