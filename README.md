@@ -63,7 +63,7 @@ fake SRAM macros' typical timing and Liberty power. "Open" targets stand in
 | Scan flush, 16 chains | every bit back | 1,050 bits | met | own, `make scan-flush` |
 | Four-state reset check | no control output unknown | pass (680 core cycles) | met | own, `make xcheck` |
 | Liberty models against the block | within 1% or 0.5 ps | every mode and corner, but the fast scan_shift model's earliest `cfg_` output is 5.5 ps early (open) | open | own, `make liberty-check` |
-| CI | within 30 minutes | 2,148 s (35.8 minutes) beside the release run, from a clean clone of 6d2d3ec | open, not shown on a quiet machine | `.ci/run` |
+| CI | within 30 minutes | 1,521 s (25.4 minutes) on a quiet machine, from a clean clone of 84364cb with an empty HOME, `CI=true` and no standard input | met | `.ci/run` |
 
 ## Releases
 
@@ -118,9 +118,16 @@ Release 1.2 builds from its tag, whose README describes it. Main builds 2.1.
   only at 32 GT/s; the entry-22 age-tree layout rests on the ack-to-launch
   latency, which the bench cannot see; the `scan_clk` comparison covers one
   scenario. Mutant survivors are listed in the verification plan.
-- CI took 36 minutes beside the release run, against the 30-minute target;
-  synthesis at the highest effort and its five probes cost about five
-  minutes more than in 2.0. It was not timed on a quiet machine.
+- A CI run of a23fd95 failed in its last step, the probe equivalence,
+  after 1,884 s. Only the last lines of its log are known, and they name no
+  cause. The same commit passed from a clean clone on this machine
+  (1,873 s), and the probe equivalence passed seven more times on that
+  build, once with CI's environment (`CI=true`, no standard input) and six
+  times three runs at a time. The cause was not found. The machine's disk, which
+  other work shares, stood at 88% when this was looked into; whether space
+  ran out during that run is not known. The probe equivalence's last line
+  now names each failing probe's first problem, and `.ci/run` prints the
+  free space first.
 - Estimates and limits kept from release 1.1: macro timing, power and drop
   rest on the fake macros' typical views and Liberty power; the drop holds
   the M7 pins at the ideal voltage; only scan shift is constrained and no
@@ -138,7 +145,12 @@ through the route ECO stage and GDS with the floorplan and spare rules, the
 spare map and the cell table, the early sign-off on the placed design, the
 sign-off command's routing, slack and equiv checks on the routed design, the
 SLVT share, the scan flush, the abstract check, the equivalence of the
-synthesized netlist with the RTL and both probe checks. From a clean clone of commit 6d2d3ec, with an empty HOME, `.ci/run` passed in 36 minutes (2,148 s) on this machine, beside the release run and the own checks of the clean rebuild. CI leaves
+synthesized netlist with the RTL and both probe checks. The function checks
+and the probes' synthesis run in one lane beside synthesis, layout and the
+layout checks in another; every step has pinned threads, so the results are
+those of a serial run (the same DEF and netlist as the release build). From a
+clean clone of commit 84364cb, with an empty HOME, `CI=true` and no standard
+input, `.ci/run` passed in 25 minutes (1,521 s) on a quiet machine. CI leaves
 out the whole sign-off, the hand-off models, and the clock tree, Gray
 spread, idle power and Liberty checks: `make signoff` runs them
 (78 minutes from a clean checkout of 72f410b, beside other runs), and `signoff run
