@@ -55,3 +55,17 @@ hold-table:
 	  --stages $(foreach entry,$(HOLD_TABLE_STAGES),$(firstword $(subst :, ,$(entry)))=$(LAYOUT_RESULTS)/$(lastword $(subst :, ,$(entry))).def) \
 	  -- $(HOLD_TABLE_DIR)/*.tsv > $(HOLD_TABLE_DIR)/hold_table.txt
 	cat $(HOLD_TABLE_DIR)/hold_table.txt
+
+# POWER TABLE
+# Workload power of the standard cells by flow class, threshold voltage and
+# unit, against an earlier layout's. Both tables are those that sign-off's
+# power check writes; POWER_TABLE_BASE names the earlier one, such as that of
+# a run of 'signoff run --only power' on a release's build.
+POWER_TABLE_BASE ?=
+POWER_TABLE_CURRENT ?= $(BUILD)/signoff/full/power/instances.tsv
+
+.PHONY: power-table
+power-table:
+	@test -f "$(POWER_TABLE_BASE)" -a -f "$(POWER_TABLE_CURRENT)" \
+	  || { echo "power table: POWER_TABLE_BASE and $(POWER_TABLE_CURRENT) must both be power/instances.tsv files"; exit 1; }
+	$(PYTHON) flow/power_table.py $(POWER_TABLE_BASE) $(POWER_TABLE_CURRENT) --base-name base --current-name this

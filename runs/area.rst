@@ -239,9 +239,40 @@ with the macros at 213.93 mW and the standard cells at 60.55 mW against
 cells against 13.3%. A power recovery by threshold swaps
 on the routed database (``repair_timing -recover_power`` restricted to
 threshold changes) changed no cell that stayed, and leakage is 4.7 mW of the
-total at the slow corner, so a swap could not close the gap. The cause of
-the switching power was not traced further. Idle power is 7.8% of the
-workload's.
+total at the slow corner, so a swap could not close the gap. Idle power is
+7.8% of the workload's.
+
+``make power-table`` sets the standard cells' workload power of two layouts
+side by side, from the per-instance table of sign-off's power check. The
+base is ``signoff run --only power`` on release 2.0's build (the DEF of
+``v2.0``, sha256 ``8f5779b4``; it read 271.85 mW as recorded), the other the
+release run of 2.1 (excerpt, mW)::
+
+    view   key              base cells  base mW  this cells  this mW  change  internal  switching  leakage
+    cells  standard cells       93,215   57.872      90,717   60.550  +2.678    -0.103     +2.758   +0.022
+    class  logic                67,151   35.691      66,100   38.572  +2.881    -0.045     +2.913   +0.014
+    class  repair               11,535   11.403      13,384   11.759  +0.356    +0.206     +0.141   +0.009
+    class  hold                  9,107    2.967       7,341    2.353  -0.615    -0.308     -0.306   -0.000
+    vt     RVT                  60,248   26.619      55,618   25.637  -0.982    -0.709     -0.273   -0.000
+    vt     SLVT                 12,418   19.628      15,690   22.757  +3.128    +0.639     +2.465   +0.024
+    unit   u_build              13,335    6.224      11,943    7.320  +1.096    +0.016     +1.074   +0.006
+    unit   u_crc                18,500   12.684      19,068   13.474  +0.790    -0.088     +0.870   +0.008
+    unit   u_fec                13,167   10.587      14,787   12.062  +1.475    +0.113     +1.361   +0.001
+
+The 2.7 mW are switching power in the logic of ``u_build``, ``u_crc`` and
+``u_fec``, on SLVT cells: the final layout's SLVT logic cells in those units
+rose from 342 to 815, 4,034 to 5,360 and 2,973 to 3,270, and their
+switching power from 0.11 to 0.84, 3.09 to 4.15 and 2.45 to 3.06 mW. The
+synthesized netlists do not carry that rise (SLVT cells 36 and 51, 5,380
+and 5,385, 8,383 and 7,162 in 2.0 and 2.1), so the layout's timing repair
+left the added SLVT cells, on the netlists that the highest synthesis
+effort rebuilt and in a layout that closes with less setup slack. The
+stage DEFs of the two working builds show where: the cells of the three
+units on SLVT number 35 and 42 after the floorplan (2.0, 2.1), 1,064 and
+2,899 after placement, 5,723 and 8,976 after the clock tree stage's repair
+and 9,567 and 12,395 after global routing, unchanged to the final layout.
+The repair buffers add 0.36 mW; the hold buffers save 0.62 mW. Which paths
+drew the SLVT cells was not traced.
 
 The Liberty check found the fast scan_shift model's earliest ``cfg_``
 output at 305.1 ps against the block's 310.6 ps. The model's early arc of

@@ -92,8 +92,12 @@ Release 1.2 builds from its tag, whose README describes it. Main builds 2.1.
   take the slow corner's margin. Placed, stage C reads -187.3 ps against
   2.0's -160.5 ps.
 - Workload power is 274.48 mW against 271.85 mW: the standard cells draw
-  2.7 mW more, with 8.7% more routed wire, more repair buffers and more SLVT
-  cells. Which of them sets the difference was not traced.
+  2.7 mW more. `make power-table`, against sign-off's power run on 2.0's
+  layout, puts 2.9 mW more switching power in the logic of `u_build`,
+  `u_crc` and `u_fec`, on SLVT cells that the layout's timing repair left
+  (the synthesized netlists carry no such rise); the hold buffers save
+  0.6 mW. Which paths drew those cells was not traced (Area recovery run
+  record).
 - The fast scan_shift model's earliest `cfg_` output lies 5.5 ps before the
   block's own timing (`cfg_ack`, behind a gate that `cfg_rst_n` also
   reaches). The model errs early, so a parent's hold check is pessimistic.
@@ -168,6 +172,7 @@ spread, idle power and Liberty checks: `make signoff` runs them
 | `make probe-check`, `make probe-equivalence` | the late-change probes of `tests/probes/` |
 | `make spare-map` | the spare groups and spare flop trees of the last layout database |
 | `make cell-table` | cells by unit, flow class and stage, against the cell limits |
+| `make power-table` | workload power of the standard cells by class, threshold voltage and unit, against an earlier layout's (`POWER_TABLE_BASE`) |
 | `make eco-netlist-patch`, `make eco-def-changes` | the tools of a later metal-only change |
 | `make floorplan-picture`, `make layout-picture` | `doc/floorplan.png`, `doc/layout.png` |
 
