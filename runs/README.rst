@@ -228,6 +228,16 @@ decided something has a short record beside this file.
      - 0
      - 11,615
      - Area recovery
+   * - 2.1, power recovery after the tree's repair
+     - 82d191f with the lines of the record, from the clock tree stage
+     - GDS
+     - +1.9
+     - 0
+     - +10.0
+     - 7,895 tracks
+     - 0
+     - 11,723
+     - Area recovery
 
 Whole sign-off runs
 -------------------

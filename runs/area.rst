@@ -274,6 +274,26 @@ and 9,567 and 12,395 after global routing, unchanged to the final layout.
 The repair buffers add 0.36 mW; the hold buffers save 0.62 mW. Which paths
 drew the SLVT cells was not traced.
 
+Since the clock tree stage's repair adds most of them, a second attempt
+gave power back right after that repair. In a copy of the release's
+working build, with these lines added to ``flow/clock_repair.tcl`` after
+``repair_timing_helper`` and the layout run again from the clock tree stage
+(``make final`` with ``CTS_RECOVER_POWER=100`` on make's command line and
+the stages up to placement held with ``-o``)::
+
+    if { [info exists ::env(CTS_RECOVER_POWER)] && $::env(CTS_RECOVER_POWER) > 0 } {
+      repair_timing -recover_power $::env(CTS_RECOVER_POWER) -verbose
+    }
+
+the recovery changed no cell that its table counts, yet the stage's
+database differed, and the layout came out worse: the route ECO stage ended
+at +1.9 ps setup in the flow's session, ``signoff run --only power,slack``
+read 275.07 mW and +4.2 ps setup (``mc_drs_valid`` into
+``u_ingress/drs_data_q[346]``) and +15.3 ps hold, and ``make power-table``
+against the release put 1,349 more hold buffers (+0.57 mW) in it, with the
+SLVT cells of the three units at 12,530 against 12,395. The attempt was
+rejected; the lines are not in the flow.
+
 The Liberty check found the fast scan_shift model's earliest ``cfg_``
 output at 305.1 ps against the block's 310.6 ps. The model's early arc of
 ``cfg_ack``, which ``cfg_rst_n`` also reaches through a gate, lies about 9 ps
