@@ -96,8 +96,10 @@ Release 1.2 builds from its tag, whose README describes it. Main builds 2.1.
   layout, puts 2.9 mW more switching power in the logic of `u_build`,
   `u_crc` and `u_fec`, on SLVT cells that the layout's timing repair left
   (the synthesized netlists carry no such rise); the hold buffers save
-  0.6 mW. Which paths drew those cells was not traced (Area recovery run
-  record).
+  0.6 mW. Which paths drew those cells was not traced. Power recovery by
+  threshold swaps in the route ECO stage changed nothing that stayed, and
+  right after the clock tree stage's repair it gave 275.07 mW and +4.2 ps
+  setup (Area recovery run record).
 - The fast scan_shift model's earliest `cfg_` output lies 5.5 ps before the
   block's own timing (`cfg_ack`, behind a gate that `cfg_rst_n` also
   reaches). The model errs early, so a parent's hold check is pessimistic.
