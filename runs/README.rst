@@ -238,6 +238,16 @@ decided something has a short record beside this file.
      - 0
      - 11,723
      - Area recovery
+   * - 2.1, SLVT barred from the tree stage's repair
+     - d24fa9d with the lines of the record, from the clock tree stage
+     - GDS
+     - +23.8
+     - 0
+     - +2.9
+     - 7,895 tracks
+     - 0
+     - 11,757
+     - Area recovery
 
 Whole sign-off runs
 -------------------

@@ -294,6 +294,37 @@ against the release put 1,349 more hold buffers (+0.57 mW) in it, with the
 SLVT cells of the three units at 12,530 against 12,395. The attempt was
 rejected; the lines are not in the flow.
 
+A third attempt barred SLVT cells from the clock tree stage's repair, in
+the same way from the release's placement, with these lines ahead of
+``repair_timing_helper`` and ``CTS_REPAIR_NO_SLVT=1``::
+
+    if { [info exists ::env(CTS_REPAIR_NO_SLVT)] && $::env(CTS_REPAIR_NO_SLVT) } {
+      set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    }
+
+The stage's repair then resized 49,029 cells (23,916 to another threshold),
+and the later stages, free to use SLVT again, left 27,067 SLVT cells in the
+final layout against 33,245 (9,380 against 12,395 in the three units). The
+route ECO stage ended at +23.8 ps setup in the flow's session, and ``signoff
+run --only power,slack`` read +25.7 ps setup (``mc_drs_valid`` into
+``u_ingress/drs_data_q[272]``), +15.7 ps hold and 274.87 mW. ``make
+power-table`` against the release::
+
+    view   key              2.1 cells  2.1 mW  x2 cells  x2 mW  change  internal  switching  leakage
+    cells  standard cells      90,717  60.550    92,310  60.955  +0.405    +0.384     +0.040   -0.019
+    class  logic               66,100  38.572    65,836  38.225  -0.347    -0.083     -0.251   -0.013
+    class  repair              13,384  11.759    14,337  12.105  +0.346    +0.303     +0.048   -0.006
+    class  hold                 7,341   2.353     8,246   2.871  +0.519    +0.156     +0.362   +0.000
+    vt     LVT                 19,409  12.156    24,289  14.824  +2.667    +0.756     +1.908   +0.003
+    vt     SLVT                15,690  22.757    12,776  20.383  -2.374    -0.558     -1.794   -0.022
+
+The switching power moved from SLVT to LVT cells with the cells that the
+repair chose, so the threshold is not what draws it: it follows the cells
+that repair sizes on those units' paths. The layout had 1,593 more cells
+(953 repair and 905 hold buffers) and more power, so it was rejected too,
+although its setup slack came within 1.9 ps of release 2.0's. Neither
+set of lines is in the flow.
+
 The Liberty check found the fast scan_shift model's earliest ``cfg_``
 output at 305.1 ps against the block's 310.6 ps. The model's early arc of
 ``cfg_ack``, which ``cfg_rst_n`` also reaches through a gate, lies about 9 ps

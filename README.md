@@ -94,12 +94,13 @@ Release 1.2 builds from its tag, whose README describes it. Main builds 2.1.
 - Workload power is 274.48 mW against 271.85 mW: the standard cells draw
   2.7 mW more. `make power-table`, against sign-off's power run on 2.0's
   layout, puts 2.9 mW more switching power in the logic of `u_build`,
-  `u_crc` and `u_fec`, on SLVT cells that the layout's timing repair left
-  (the synthesized netlists carry no such rise); the hold buffers save
-  0.6 mW. Which paths drew those cells was not traced. Power recovery by
-  threshold swaps in the route ECO stage changed nothing that stayed, and
-  right after the clock tree stage's repair it gave 275.07 mW and +4.2 ps
-  setup (Area recovery run record).
+  `u_crc` and `u_fec`, on cells that the layout's repair sized there (SLVT
+  in 2.1; the synthesized netlists carry no such rise); the hold buffers
+  save 0.6 mW. Three attempts missed: threshold swaps in the route ECO
+  stage changed nothing that stayed; power recovery right after the clock
+  tree stage's repair gave 275.07 mW and +4.2 ps setup; SLVT barred from
+  that repair moved the power to LVT cells and gave 274.87 mW, +25.7 ps
+  setup and 1,593 more cells (Area recovery run record).
 - The fast scan_shift model's earliest `cfg_` output lies 5.5 ps before the
   block's own timing (`cfg_ack`, behind a gate that `cfg_rst_n` also
   reaches). The model errs early, so a parent's hold check is pessimistic.
