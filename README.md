@@ -90,7 +90,9 @@ Release 1.2 builds from its tag, whose README describes it. Main builds 2.1.
 - Setup closes at +18.6 ps against 2.0's +27.6 ps, on the input
   `mc_drs_valid` into `u_ingress`, whose hold buffers at the fast corner
   take the slow corner's margin. Placed, stage C reads -187.3 ps against
-  2.0's -160.5 ps.
+  2.0's -160.5 ps. A layout with SLVT cells barred from the clock tree
+  stage's repair reached +25.7 ps, with 1,593 more cells and more power,
+  and was not taken (Area recovery run record).
 - Workload power is 274.48 mW against 271.85 mW: the standard cells draw
   2.7 mW more. `make power-table`, against sign-off's power run on 2.0's
   layout, puts 2.9 mW more switching power in the logic of `u_build`,
