@@ -12,17 +12,11 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from cell_table import CLASSES, cell_class, unit_of  # noqa: E402
+from checks.slvt_share import flavor  # noqa: E402
 
 MACRO_PREFIXES = ("fakeram", "fakeregfile")
 SKIPPED_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
 FIELDS = ("internal_w", "switching_w", "leakage_w", "total_w")
-
-
-def threshold(master):
-    for suffix, name in (("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT")):
-        if master.endswith(suffix):
-            return name
-    return "other"
 
 
 def read(path):
@@ -43,7 +37,7 @@ def read(path):
                 sys.exit(f"{path}: line {rows + 1} has a figure that is not a number")
             if master.startswith(MACRO_PREFIXES + SKIPPED_PREFIXES):
                 continue
-            keys = [("class", cell_class(name, master)), ("unit", unit_of(name)), ("vt", threshold(master)),
+            keys = [("class", cell_class(name, master)), ("unit", unit_of(name)), ("vt", flavor(master) or "other"),
                     ("cells", "standard cells")]
             for key in keys:
                 old = sums.get(key, [0.0] * len(FIELDS))
