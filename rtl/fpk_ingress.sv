@@ -16,6 +16,9 @@ module fpk_ingress #(
 
   // POOL WRITE
   input  logic [POOL_ENTRIES-1:0] pool_valid,
+  input  logic [POOL_ENTRIES-1:0] pool_ndr,         // the NDR entries among them
+  input  logic                    half_chosen,      // a half is chosen this cycle
+  input  logic                    line_chosen,      // and it takes the DRS at the read pointer
   output logic [POOL_ENTRIES-1:0] ndr_write,
   output logic [47:0]             ndr_write_header,
   output logic [POOL_ENTRIES-1:0] drs_write,
@@ -41,9 +44,14 @@ module fpk_ingress #(
   logic                    ndr_accept;
   logic                    drs_accept;
   logic [COUNT_BITS-1:0]   node [2*LEAVES-1];
+  logic [2:0]              ndr_node [2*LEAVES-1];
+  logic [2:0]              leaving;
+  logic [COUNT_BITS-1:0]   kept;
   logic [1:0]              waiting;
   logic                    room_two;
   logic                    room_four;
+  logic                    kept_two;
+  logic                    kept_four;
   logic                    ready_next;
   logic [POOL_ENTRIES-1:0] ndr_target_q;
   logic [POOL_ENTRIES-1:0] drs_target_q;
@@ -69,12 +77,33 @@ module fpk_ingress #(
     end
   end
 
+  // NDR ENTRIES, COUNTED UP TO FOUR
+  always_comb begin
+    for (int n = 0; n < 2 * LEAVES - 1; n++) begin
+      ndr_node[n] = '0;
+    end
+    for (int n = 0; n < POOL_ENTRIES; n++) begin
+      ndr_node[LEAVES-1+n] = {2'b00, pool_ndr[n]};
+    end
+    for (int n = LEAVES - 2; n >= 0; n--) begin
+      ndr_node[n] = ({1'b0, ndr_node[2*n+1]} + {1'b0, ndr_node[2*n+2]} > 4'd4) ? 3'd4 : ndr_node[2*n+1] + ndr_node[2*n+2];
+    end
+  end
+
+  // ENTRIES LEFT AFTER THIS CYCLE'S RELEASES
+  // A half chosen this cycle frees the oldest four ready NDR entries at
+  // most, and the DRS entry at the read pointer if it takes the line, at the
+  // edge that ends the cycle.
+  assign leaving = ndr_node[0] + {2'b00, line_chosen};
+  assign kept = node[0] - COUNT_BITS'(leaving);
+
   // READY
-  // Entries are counted before this cycle's releases, and the responses in I0
-  // are added, so an accepted response always finds a free entry in the cycle
-  // after it enters I0, and the I0 register never stalls. While ready is high
-  // both ports are taken to transfer, which keeps the valid inputs off this
-  // path.
+  // Entries are counted after this cycle's releases, and the responses in
+  // I0 are added, so an accepted response always finds a free entry in the
+  // cycle after it enters I0, and the I0 register never stalls. While ready
+  // is high both ports are taken to transfer, which keeps the valid inputs
+  // off this path. The counts with and without a chosen half are compared
+  // first, so the choice only selects between them.
   assign waiting = {1'b0, ndr_valid_q} + {1'b0, drs_valid_q};
 
   always_comb begin
@@ -82,19 +111,25 @@ module fpk_ingress #(
       2'd0: begin
         room_two = node[0] <= COUNT_BITS'(POOL_ENTRIES - 2);
         room_four = node[0] <= COUNT_BITS'(POOL_ENTRIES - 4);
+        kept_two = kept <= COUNT_BITS'(POOL_ENTRIES - 2);
+        kept_four = kept <= COUNT_BITS'(POOL_ENTRIES - 4);
       end
       2'd1: begin
         room_two = node[0] <= COUNT_BITS'(POOL_ENTRIES - 3);
         room_four = node[0] <= COUNT_BITS'(POOL_ENTRIES - 5);
+        kept_two = kept <= COUNT_BITS'(POOL_ENTRIES - 3);
+        kept_four = kept <= COUNT_BITS'(POOL_ENTRIES - 5);
       end
       default: begin
         room_two = node[0] <= COUNT_BITS'(POOL_ENTRIES - 4);
         room_four = node[0] <= COUNT_BITS'(POOL_ENTRIES - 6);
+        kept_two = kept <= COUNT_BITS'(POOL_ENTRIES - 4);
+        kept_four = kept <= COUNT_BITS'(POOL_ENTRIES - 6);
       end
     endcase
   end
 
-  assign ready_next = ready_q ? room_four : room_two;
+  assign ready_next = half_chosen ? (ready_q ? kept_four : kept_two) : (ready_q ? room_four : room_two);
 
   // I0 REGISTERS
   always_ff @(posedge clk_free) begin

@@ -97,7 +97,6 @@ module fpk_regs (
       rate_request   <= 1'b0;
       rate_value     <= 1'b0;
       status_request <= 1'b0;
-      address_q      <= 3'd0;
     end else begin
       ack_q <= 1'b0;
       case (state_q)
@@ -129,7 +128,6 @@ module fpk_regs (
         CORE_READ: begin
           if (!status_request && !status_acknowledge_sync) begin
             status_request <= 1'b1;
-            address_q      <= word[2:0];
           end else if (status_request && status_acknowledge_sync) begin
             status_request <= 1'b0;
             state_q        <= DONE;
@@ -144,6 +142,15 @@ module fpk_regs (
           end
         end
       endcase
+    end
+  end
+
+  // The status address has no reset: it is loaded with the request and
+  // stays still until the next request, also across cfg_rst_n, while the
+  // core may still be sampling it.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst_n && (state_q == CORE_READ) && !status_request && !status_acknowledge_sync) begin
+      address_q <= word[2:0];
     end
   end
 

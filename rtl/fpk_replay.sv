@@ -372,7 +372,6 @@ module fpk_replay (
       ack_ignored_q        <= '0;
       nak_ignored_q        <= '0;
       status_acknowledge_q <= 1'b0;
-      status_data_q        <= '0;
     end else begin
       if (write_valid && write_second && !write_replayed) begin
         flit_count_q <= flit_count_q + 32'd1;
@@ -388,10 +387,18 @@ module fpk_replay (
       end
       if (status_request_sync && !status_acknowledge_q) begin
         status_acknowledge_q <= 1'b1;
-        status_data_q        <= status_value;
       end else if (!status_request_sync && status_acknowledge_q) begin
         status_acknowledge_q <= 1'b0;
       end
+    end
+  end
+
+  // The status word has no reset: it is loaded with the acknowledge and
+  // stays still until the next request is taken, also across core_rst_n,
+  // while the register port may still be loading it.
+  always_ff @(posedge clk) begin
+    if (rst_n && status_request_sync && !status_acknowledge_q) begin
+      status_data_q <= status_value;
     end
   end
 

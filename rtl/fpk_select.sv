@@ -34,6 +34,8 @@ module fpk_select #(
   output logic [3:0][POOL_ENTRIES-1:0]               pick_ndr,
   output logic [POOL_ENTRIES-1:0]                    pick_drs,
 
+  output logic                                       half_chosen,   // a half is chosen this cycle
+  output logic                                       line_chosen,   // and takes the DRS at the read pointer
   output logic                                       half_pending,  // a half in S or in the pick register
   output logic                                       busy
 );
@@ -214,6 +216,8 @@ module fpk_select #(
     end
   end
 
+  assign half_chosen = choose;
+  assign line_chosen = take;
   assign pick_valid = pick_valid_q;
   assign pick_second = pick_second_q;
   assign pick_line = pick_line_q;

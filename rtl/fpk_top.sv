@@ -138,6 +138,8 @@ module fpk_top #(
   logic [POOL_ENTRIES-1:0][47:0]              pool_header;
   logic [POOL_ENTRIES-1:0][6:0]               pool_line;
   logic [POOL_ENTRIES-1:0]                    release_entries;
+  logic                                       half_chosen;
+  logic                                       line_chosen;
   logic                                       launch_allow;
   logic                                       flit_needed;
   logic                                       launch;
@@ -205,6 +207,9 @@ module fpk_top #(
     .drs_data         (mc_drs_data),
     .ready            (ingress_ready),
     .pool_valid       (pool_valid),
+    .pool_ndr         (ndr_ready),
+    .half_chosen      (half_chosen),
+    .line_chosen      (line_chosen),
     .ndr_write        (ndr_write),
     .ndr_write_header (ndr_write_header),
     .drs_write        (drs_write),
@@ -274,6 +279,8 @@ module fpk_top #(
     .pick_line       (pick_line),
     .pick_ndr        (pick_ndr),
     .pick_drs        (pick_drs),
+    .half_chosen     (half_chosen),
+    .line_chosen     (line_chosen),
     .half_pending    (half_pending),
     .busy            (select_busy)
   );

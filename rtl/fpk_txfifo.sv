@@ -52,6 +52,7 @@ module fpk_txfifo (
   logic [5:0]  read_gray_sync;
   logic        tx_rst_sync_n;
   logic        drain_done_sync;
+  logic        core_rst_sync_n;               // tx side's view of core_rst_n
 
   fpk_sync #(.WIDTH(6)) u_read_pointer_sync (
     .clk      (core_clk_free),
@@ -64,6 +65,27 @@ module fpk_txfifo (
     .async_in (tx_rst_n),
     .sync_out (tx_rst_sync_n)
   );
+
+  // The tx side's view of core_rst_n, synchronized back. The core side uses
+  // the read pointer and drain_done only once the tx side has seen the core
+  // leave reset, because until then the tx side may still reset the read
+  // pointer.
+  logic core_release_echo;
+  logic core_run_q;
+
+  fpk_sync u_core_release_echo_sync (
+    .clk      (core_clk_free),
+    .async_in (core_rst_sync_n),
+    .sync_out (core_release_echo)
+  );
+
+  always_ff @(posedge core_clk_free) begin
+    if (!core_rst_n) begin
+      core_run_q <= 1'b0;
+    end else begin
+      core_run_q <= core_release_echo;
+    end
+  end
 
   // WRITE POINTER
   assign write_pointer = {write_gray_q[5], write_low_q};
@@ -82,18 +104,19 @@ module fpk_txfifo (
 
   // FREE SPACE
   // A one-sided reset can leave the pointers more than 32 flits apart
-  // until the drain has caught up, so the space saturates at zero.
+  // until the drain has caught up, so the space saturates at zero. It reads
+  // zero until the tx side has seen the core leave reset.
   logic [5:0] occupancy;
 
   assign occupancy  = write_pointer - from_gray(read_gray_sync);
-  assign free_flits = (occupancy > 6'd32) ? 6'd0 : 6'd32 - occupancy;
+  assign free_flits = (!core_run_q || (occupancy > 6'd32)) ? 6'd0 : 6'd32 - occupancy;
 
   // STATE TO THE GATED LOGIC
   logic tx_reset_seen_q;
   logic drain_done_seen_q;
 
   assign tx_in_reset = !tx_rst_sync_n;
-  assign drain_done  = drain_done_sync;
+  assign drain_done  = drain_done_sync && core_run_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -101,11 +124,11 @@ module fpk_txfifo (
       drain_done_seen_q <= 1'b0;
     end else begin
       tx_reset_seen_q   <= tx_in_reset;
-      drain_done_seen_q <= drain_done_sync;
+      drain_done_seen_q <= drain_done;
     end
   end
 
-  assign wake = tx_in_reset || (tx_reset_seen_q != tx_in_reset) || (drain_done_seen_q != drain_done_sync);
+  assign wake = tx_in_reset || (tx_reset_seen_q != tx_in_reset) || (drain_done_seen_q != drain_done);
 
   // LANE ORDER
   // Half byte j belongs to lane j mod 16, so each macro holds one lane and
@@ -303,7 +326,6 @@ module fpk_txfifo (
 
   // TX SIDE SYNCHRONIZERS
   logic [5:0] write_gray_sync;
-  logic       core_rst_sync_n;
   logic       drain_request_sync;
 
   fpk_sync #(.WIDTH(6)) u_write_pointer_sync (
@@ -324,20 +346,38 @@ module fpk_txfifo (
     .sync_out (drain_request_sync)
   );
 
+  // The core side's view of tx_rst_n, synchronized back. The tx side uses
+  // the write pointer only once the core side has seen it leave reset,
+  // because until then the core side may still reset the write pointer.
+  logic tx_release_echo;
+
+  fpk_sync u_tx_release_echo_sync (
+    .clk      (tx_clk),
+    .async_in (tx_rst_sync_n),
+    .sync_out (tx_release_echo)
+  );
+
   // DRAIN
-  // After its own reset the tx side drains by itself before it reads, so
-  // reset overlaps that cleared only one pointer never send stale flits.
+  // After its own reset, and from the time it sees the core in reset, the
+  // tx side drains by itself before it reads, so flits written before
+  // either reset are never sent and reset overlaps that cleared only one
+  // pointer never send stale flits. A core-reset drain ends only once the
+  // core is seen out of reset, however long the FIFO takes to step through.
   // A flit whose half A has been read still holds the pointers apart, and
   // its half B read advances the pointer in place of a drain step. Steps
   // wait for run_q, so the pointer holds in reset without taking tx_rst_n
-  // into its enable, whose assertion is asynchronous.
+  // into its enable, whose assertion is asynchronous. run_q also waits until
+  // the core side has seen the tx side leave reset, so the write pointer
+  // has settled before the tx side compares it.
   logic pointers_equal;
   logic drain_step;
   logic run_q;
   logic self_drain_q;
   logic drain_done_q;
+  logic caught_up;
 
   assign pointers_equal = (read_gray_q == write_gray_sync);
+  assign caught_up      = run_q && core_rst_sync_n && pointers_equal;
   assign drain_step     = run_q && (self_drain_q || (drain_request_sync && !drain_done_q)) && !pointers_equal;
 
   always_ff @(posedge tx_clk) begin
@@ -346,13 +386,15 @@ module fpk_txfifo (
       self_drain_q <= 1'b1;
       drain_done_q <= 1'b0;
     end else begin
-      run_q <= 1'b1;
-      if (pointers_equal) begin
+      run_q <= tx_release_echo;
+      if (!core_rst_sync_n) begin
+        self_drain_q <= 1'b1;
+      end else if (caught_up) begin
         self_drain_q <= 1'b0;
       end
       if (!drain_request_sync) begin
         drain_done_q <= 1'b0;
-      end else if (pointers_equal) begin
+      end else if (caught_up) begin
         drain_done_q <= 1'b1;
       end
     end
@@ -364,7 +406,7 @@ module fpk_txfifo (
     .sync_out (drain_done_sync)
   );
 
-  assign flit_available = !pointers_equal && !self_drain_q && !drain_request_sync;
+  assign flit_available = run_q && !pointers_equal && !self_drain_q && !drain_request_sync;
 
   // READ POINTER
   assign read_pointer = {read_gray_q[5], read_low_q};
