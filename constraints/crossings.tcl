@@ -24,17 +24,19 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to $rate_ta
 set_false_path -hold -from [get_clocks cfg_clk] -to $rate_target
 
 # STATUS READ
-# The core holds the status word still from its acknowledge until the register port
-# drops the request, and the register port loads it only after the acknowledge is
-# synchronized, so it is bounded like the synchronizers and not timed against cfg_clk.
+# The core holds the status word still from its acknowledge until the next request,
+# also across core_rst_n, since the word has no reset, and the register port loads it
+# only after the acknowledge is synchronized, so it is bounded like the synchronizers
+# and not timed against cfg_clk.
 set status_target [get_pins u_regs/cfg_rdata*/D]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $status_target
 set_false_path -hold -from [get_clocks core_clk] -to $status_target
 
 # STATUS ADDRESS
-# The register port holds the status address from its request until the
-# acknowledge returns, and the core samples the addressed word only after the
-# request is synchronized, so the address is bounded like the synchronizers.
+# The register port holds the status address from its request until the next one,
+# also across cfg_rst_n, since the address has no reset, and the core samples the
+# addressed word only after the request is synchronized, so the address is bounded
+# like the synchronizers.
 set status_sample [get_pins u_replay/status_data_q*/D]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to $status_sample
 set_false_path -hold -from [get_clocks cfg_clk] -to $status_sample

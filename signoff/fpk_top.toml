@@ -86,12 +86,17 @@ scheme = "synchroniser"
 from = ["u_replay.status_acknowledge_q"]
 to = ["u_regs.u_status_acknowledge_sync.stage1_q"]
 gated_by = ["u_core_reset_sync.stage2_q"]
-reason = "status-read acknowledge, a level of a four-phase handshake; it is forced low by the core's synchronized reset, which changes only with the core clock, so that a read cut by core reset completes after it (test=regs, test=resets)"
+reason = "status-read acknowledge, a level of a four-phase handshake; it is forced low at once when the core's reset is asserted and otherwise changes only at core clock edges, and the status word it qualifies has no reset, so a read cut by core reset takes the held word or completes after the release (test=regs, test=resets)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.stage2_q", "u_tx_reset_sync.stage2_q"]
 reason = "the reset state of one domain, already synchronized there, passed to the other as a level for the drain handshake (test=resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_txfifo.u_tx_reset_sync.stage2_q", "u_txfifo.u_core_reset_sync.stage2_q"]
+reason = "each TX FIFO side's view of the other side's reset, passed back as a level, so that each side leaves reset only after the other side has seen it leave and a pointer is never reset while the other side uses it (test=resets)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -108,13 +113,13 @@ reason = "CTRL.RATE is held by the register block while its request is high, and
 scheme = "qualified"
 from = ["u_regs.address_q"]
 to = ["u_replay.status_data_q"]
-reason = "the read address is held by the register block while its status request is high, and is sampled in the core domain only on the synchronized request (test=regs)"
+reason = "the read address has no reset and is loaded with the status request, so it is still while the request is high, also across cfg_rst_n, and is sampled in the core domain only on the synchronized request (test=regs)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_replay.status_data_q"]
 to = ["u_regs.cfg_rdata"]
-reason = "the status word is held in the core domain while the acknowledge is high, and is taken into cfg_rdata only on the synchronized acknowledge (test=regs)"
+reason = "the status word has no reset and is loaded with the acknowledge, so it is still from the acknowledge until the next request is taken, also across core_rst_n, and is taken into cfg_rdata only on the synchronized acknowledge (test=regs)"
 
 # FAULTS
 # The own checks, each on a damaged copy of the built file it reads. The timing
