@@ -157,10 +157,11 @@ buffer ``u_txclk/u_forward_buffer`` to its pin. It has the polarity of tx_clk
 and runs at 1.0 GHz at 64 GT/s and 500 MHz at 32 GT/s. ``pipe_tx_data``,
 ``pipe_tx_start`` and ``pipe_tx_rate`` are tx_clk registers, timed against
 ``pipe_tx_clk`` at its pin with a maximum output delay of half a tx_clk
-period and a minimum of 0. The data at the pins therefore settle by the
-falling edge of ``pipe_tx_clk`` and hold to the next rising edge, less the
-sign-off slack. The PHY samples them on the falling edge, as the testbench
-does (Verification plan, Readings of the specification). ``make clock-tree``
+period and a minimum of 0. This models a PHY that samples them on the
+rising edge of ``pipe_tx_clk`` after the one that launches them, with half a
+period of setup and no hold time. At the falling edge between the two the
+data are settled with only the sign-off slack to spare, so that edge is not
+a sampling point. ``make clock-tree``
 does not report the arrival of ``pipe_tx_clk`` at its pin. The Liberty
 check (``make liberty-check``) times it from the ``pclk`` pin, with the
 derates, at 206.9 to 244.0 ps at SS and 127.8 to 148.8 ps at FF in func_64g,

@@ -505,7 +505,9 @@ Where the specification leaves a choice, the bench takes the reading below.
 - Half-flit byte j is on ``pipe_tx_data[64*(j%16) + 8*(j/16) +: 8]`` for
   every flit, idle or not, as the interface specification gives it.
 - ``pipe_tx_clk`` has the polarity of tx_clk. The bench samples the outputs
-  on its falling edge, and latency ends at the rising edge before.
+  on its falling edge, which in a simulation without delays gives the values
+  that the PHY takes at the next rising edge (integration notes, Forwarded
+  clock). Latency ends at the rising edge that launches the half.
 - NDR positions are filled from the first in age order, with no hole.
 - ``pipe_tx_rate`` carries the new value in the first cycle whose high pulse
   comes from the new clock.
