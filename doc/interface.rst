@@ -201,9 +201,11 @@ and all four may arrive in the same cycle.
   every ack and every nak but one of number 0 is ignored. A nak of number 0
   names next.
 - ``rxl_txack_seq`` is carried, as command ACK, by the next new flit. A later
-  request before that flit replaces the number.
+  request before that flit replaces the number. An acknowledgement carried
+  by a flit that a drain discards is not sent again.
 - ``rxl_crd_count`` adds to the credits waiting, which saturate at 65,535.
   Each new flit carries all credits waiting at its launch in bytes 242-243.
+  A credit event of count 0 changes nothing.
 - A waiting acknowledgement or credit causes a new flit to be sent even
   with no header to carry.
 
@@ -230,8 +232,9 @@ Flits carrying the same sequence number can appear more than once, only
 after a nak or a tx-side reset, and then always as command SEQ with their
 own number.
 
-While ``tx_rst_n`` is asserted, ``pipe_tx_data`` and ``pipe_tx_start`` are
-0 and ``pipe_tx_rate`` is 0. The first flit after release is an idle flit.
+From the first tx_clk edge after ``tx_rst_n`` falls until its release,
+``pipe_tx_data``, ``pipe_tx_start`` and ``pipe_tx_rate`` are 0. The first
+flit after release is an idle flit.
 
 At a rate change, tx_clk switches between pclk and pclk/2 without a pulse
 shorter than 500 ps, and ``pipe_tx_rate`` changes in the first tx_clk cycle
@@ -246,8 +249,14 @@ cfg_clk cycle, and ``cfg_rdata`` is valid in that cycle of a read. The
 requester lowers ``cfg_req`` in the next cycle and keeps it low for at least
 one cycle before the next request. Addresses are byte addresses of 32-bit
 registers, and bits 1:0 are ignored. Unmapped addresses, 0x040 and above
-included, read as 0 and ignore writes. A write to a read-only or unmapped
-address is acknowledged at once.
+included, read as 0 and ignore writes.
+
+``cfg_ack`` rises at the cfg_clk edge that first samples ``cfg_req`` for a
+read of ID, CTRL, STATUS or an unmapped address and for a write to a
+read-only or unmapped address. For a read of a core-domain register and for
+a CTRL write it rises at most 5 cfg_clk cycles after that edge, with or
+without a rate switch in progress, because the request crosses to core_clk or
+pclk and its acknowledge comes back, each through a two-stage synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +285,8 @@ address is acknowledged at once.
      - FLIT_COUNT
      - RO
      - 0
-     - new payload flits written to the TX FIFO (a flit later discarded by a
-       drain included), wrapping, core domain
+     - new payload flits, each counted once, a flit whose FIFO write a drain
+       discards included, wrapping, core domain
    * - 0x014
      - NAK_COUNT
      - RO
@@ -303,9 +312,13 @@ Access rules
 ~~~~~~~~~~~~
 
 - A CTRL write loads RATE into the pclk domain through a handshake, and
-  ``cfg_ack`` for the write is returned only when the load has been taken,
-  so a write that arrives during a rate switch waits for it. Writing the
-  value already in effect changes nothing on tx_clk.
+  ``cfg_ack`` for the write is returned only after the load has been taken.
+  Writing the value already in effect changes nothing on tx_clk.
+- A CTRL write that changes the rate has the new rate in effect before its
+  ``cfg_ack``, so the next write never finds a switch in progress. The first
+  tx_clk cycle at the new rate starts at most 5 pclk cycles after the pclk
+  edge that takes the load, and ``cfg_ack`` rises at least 10 pclk cycles
+  after that edge.
 - FLIT_COUNT, NAK_COUNT, SEQ_STATE and WINDOW_ERRORS are read through a
   handshake with the core, which wakes the core clock. The value is sampled
   on one core_clk edge and held, so a counter read while it increments
@@ -318,12 +331,20 @@ Access rules
   counted. A nak of next is never counted, with an empty window too.
 - WINDOW_ERRORS is cleared by ``core_rst_n`` only. ``tx_rst_n`` and
   ``cfg_rst_n`` leave it unchanged.
-- RATE_ACTIVE can lag CTRL.RATE by the handshake and the synchronizer.
+- RATE_ACTIVE follows the rate in effect through a two-stage synchronizer
+  on cfg_clk, up to three cfg_clk edges behind it.
+- A CTRL write made while the tx side is in reset is acknowledged after the
+  tx side leaves it and then takes effect. A load taken before ``tx_rst_n``
+  is undone by it: the rate returns to 64 GT/s, CTRL keeps the written value
+  and RATE_ACTIVE reads 0.
 - ``cfg_ack`` is low while ``cfg_rst_n`` is asserted. A request cut by
-  ``cfg_rst_n`` is not acknowledged and must be repeated. A CTRL write cut by
-  ``cfg_rst_n`` may or may not take effect, and RATE_ACTIVE shows which.
-- After ``cfg_rst_n`` alone, CTRL reads 0 while the rate in effect is
-  unchanged, as RATE_ACTIVE shows.
+  ``cfg_rst_n`` is not acknowledged and must be repeated. A request still
+  held high when ``cfg_rst_n`` is released is taken as a new request. A CTRL
+  write cut by ``cfg_rst_n`` may or may not take effect, and RATE_ACTIVE
+  shows which.
+- ``cfg_rst_n`` returns CTRL to 0 and leaves FLIT_COUNT, NAK_COUNT,
+  SEQ_STATE and WINDOW_ERRORS, which ``core_rst_n`` clears. The rate in
+  effect is unchanged, as RATE_ACTIVE shows.
 - A core-domain read while ``core_rst_n`` is asserted completes after the
   core leaves reset, with the reset values.
 
