@@ -152,8 +152,10 @@ The header is a 16-bit value H with H[7:0] in byte 0 and H[15:8] in byte 1.
      - 10 bits
 
 A new payload flit carries ACK when an acknowledgement is waiting to be sent,
-and SEQ otherwise. A flit that carries ACK has an implicit sequence number,
-one more than the flit before it, which the receiver counts. A replayed flit
+and SEQ otherwise. A flit that carries ACK has the implicit number of the
+next new flit, one more than the newest new flit sent before it (0 for the
+first after ``core_rst_n``). Replayed flits do not advance it, and the
+receiver counts it. A replayed flit
 always carries SEQ with its own number, so the receiver can drop duplicates,
 and an acknowledgement is never carried by a replayed flit.
 
@@ -198,8 +200,10 @@ fills its G-slot, so the receiver finds data by position alone:
   no other data stands between them.
 - NDR headers take fixed positions, in age order: in half A, slot 0
   position 1, slot 5 positions 0 and 1, slot 6 position 0; in half B, slot 13
-  positions 0 and 1, slot 14 positions 0 and 1. At most four NDR headers are
-  chosen for each half. This number is the lever on the slot-choice loop.
+  positions 0 and 1, slot 14 positions 0 and 1. They are filled from the
+  first position, with no empty position before a used one. A half takes
+  every NDR in the pool at its choice, the oldest four if more wait. The
+  limit of four is the lever on the slot-choice loop.
 - Slot 7, slot 6 position 1, slot 8 position 1 and the data slots of a half
   that carries no line are empty. Slot 0 position 0 and slot 8 position 0 are
   empty in a half without a line.
@@ -399,6 +403,17 @@ fill, the halves in stages B to W and the new half fit in the FIFO. Stage C
 computes new CRCs and check bytes. Replayed flits keep their slots and credit
 field. New flits wait until the last replayed half has been written.
 
+From the core_clk edge that samples an accepted nak, the first half of the
+first replayed flit reaches ``pipe_tx_data`` within 15 core_clk plus 42
+tx_clk cycles, and no half of a flit sent before the nak reaches it later
+than 6 core_clk plus 9 tx_clk cycles after that edge. From the release of
+``tx_rst_n`` the first replayed half follows within 12 core_clk plus 46
+tx_clk cycles, and no flit queued at the tx reset leaves after the first
+tx_clk edge that follows the fall of ``tx_rst_n``. These bounds are made of
+the flit in progress, the synchronizer round trips of the drain handshake or
+of the reset, a drain of 32 flits at one flit per tx_clk cycle and the path of
+a new flit from stage B to the output register.
+
 After ``core_rst_n`` the window is empty, and no new flit is launched until
 the first drain has completed. Until then every ack is outside the window
 and ignored, and so is every nak but one of number 0. That nak names next,
@@ -582,7 +597,9 @@ while the logic behind it is in reset.
      - Minimum length
    * - ``core_rst_n``
      - Link-layer reset: pool, staging, pipeline, sequence numbers, window
-       and replay state are lost, and the next new flit is number 0. The FIFO
+       and replay state are lost, waiting credits and a waiting
+       acknowledgement request are dropped, and the next new flit is number
+       0. The FIFO
        pointers keep their values. After release the core drains the FIFO
        before it writes. The far end's receiver must be reset with it.
      - 40 ns
@@ -593,8 +610,9 @@ while the logic behind it is in reset.
        replays every unacknowledged flit by itself.
      - 40 ns
    * - ``cfg_rst_n``
-     - Registers return to their reset values. The rate in effect does not
-       change.
+     - ``cfg_rst_n`` returns CTRL to 0 and leaves FLIT_COUNT, NAK_COUNT,
+       SEQ_STATE and WINDOW_ERRORS, which ``core_rst_n`` clears. The rate in
+       effect does not change.
      - 100 ns
 
 The FIFO pointers reset only while both ``core_rst_n`` and ``tx_rst_n`` are
