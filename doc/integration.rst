@@ -211,7 +211,7 @@ listed.
        ``*stage1_q*/D``
      - into the first stage of every synchronizer: TX FIFO Gray pointers,
        drain request and done, rate and status handshakes, the other side's
-       reset
+       reset and that side's view of it sent back
      - the first stage takes a level from an unrelated clock. The bound keeps
        the bits of a Gray pointer within one bound of each other, and hold is
        dropped because the clocks have no fixed phase
@@ -291,9 +291,10 @@ the synchronizer's output.
    * - ``core_rst_n``
      - Link-layer reset. Pool, staging, pipeline, sequence numbers, window
        and replay state are lost, and the next new flit is number 0. The FIFO
-       pointers keep their values, and after release the core drains the FIFO
-       before it writes. West ready outputs fall at once and ``rxl_`` events
-       are ignored.
+       pointers keep their values. The flits written before the reset never
+       leave, idle flits are sent until new flit 0, and after release the
+       core drains the FIFO before it writes. West ready outputs fall at once
+       and ``rxl_`` events are ignored.
      - 40 ns
    * - ``tx_rst_n``
      - The tx side stops, its outputs read 0 and the rate returns to 64 GT/s.
@@ -302,8 +303,8 @@ the synchronizer's output.
        unacknowledged flit by itself.
      - 40 ns
    * - ``cfg_rst_n``
-     - Registers return to their reset values and ``cfg_ack`` stays low. The
-       rate in effect does not change.
+     - CTRL returns to 0 and ``cfg_ack`` stays low. The core-domain
+       registers and the rate in effect do not change.
      - 100 ns
 
 The parent must keep these rules:
@@ -315,13 +316,14 @@ The parent must keep these rules:
   with ``core_rst_n``, so that no ack or nak sent before the reset reaches the
   block after its first drain.
 - After a ``tx_rst_n`` at 32 GT/s the link runs at 64 GT/s while CTRL still
-  reads 1 (Verification plan, Readings of the specification), so software
+  reads 1 (interface specification, Access rules), so software
   must write CTRL again to return to 32 GT/s.
 - A register request cut by ``cfg_rst_n`` is not acknowledged and must be
   repeated.
 
 The minimum lengths cover the synchronizers, the cross-domain reset
-synchronizers, two gated edges and, at 32 GT/s, the slower tx_clk.
+synchronizers and their way back, two gated edges and, at 32 GT/s, the
+slower tx_clk (specification, Resets).
 
 The register map is in the interface specification (fpk_top interface,
 Register port).

@@ -549,11 +549,13 @@ Crossings
      - Scheme
    * - core_clk
      - tx_clk
-     - FIFO write pointer (Gray, flit units), drain request, core reset state
+     - FIFO write pointer (Gray, flit units), drain request, core reset
+       state, the core side's view of the tx reset
      - two-stage synchronizer; pointer bits within 400 ps of each other
    * - tx_clk
      - core_clk
-     - FIFO read pointer (Gray), drain done, tx reset state
+     - FIFO read pointer (Gray), drain done, tx reset state, the tx side's
+       view of the core reset
      - two-stage synchronizer on the free core clock
    * - tx_clk
      - core_clk
@@ -599,9 +601,11 @@ while the logic behind it is in reset.
      - Link-layer reset: pool, staging, pipeline, sequence numbers, window
        and replay state are lost, waiting credits and a waiting
        acknowledgement request are dropped, and the next new flit is number
-       0. The FIFO
-       pointers keep their values. After release the core drains the FIFO
-       before it writes. The far end's receiver must be reset with it.
+       0. The FIFO pointers keep their values. The tx side discards the
+       flits written before the reset and sends idle flits until new flit
+       0, and the core drains the FIFO after release before it writes. The
+       far end's receiver must leave reset with the core, and no payload
+       flit of the old link follows the release.
      - 40 ns
    * - ``tx_rst_n``
      - The tx side stops and its output registers clear. The rate returns
@@ -615,16 +619,44 @@ while the logic behind it is in reset.
        effect does not change.
      - 100 ns
 
-The FIFO pointers reset only while both ``core_rst_n`` and ``tx_rst_n`` are
-asserted, each side seeing the other's reset through a synchronizer, so a
-reset of one side never moves a Gray pointer by several bits. The minimum
-lengths cover both synchronizers, the cross-domain reset synchronizers, the
-two gated edges and, at 32 GT/s, the slower tx_clk, which runs from pclk
-while tx_rst_n is asserted.
+Each side sees the other's reset through a synchronizer. The write pointer
+resets while the core is in reset and the core's view of ``tx_rst_n`` shows
+the tx side in reset, and the read pointer while the tx side is in reset and
+its view of ``core_rst_n`` shows the core in reset. Each side also holds its
+FIFO logic until the other side has seen it leave reset, which it learns
+through a second synchronizer on that view:
 
-After its own reset the tx side drains the FIFO by itself before it reads,
-so the flits queued at a tx-side reset are discarded and sent again by the
-core's replay. The first flit after a tx-side reset is an idle flit.
+- the tx side neither compares the pointers nor reads until the core side's
+  view of the tx reset, synchronized back, shows the release;
+- the core side reads its free count as zero and holds ``drain_done`` low
+  until the tx side's view of the core reset, synchronized back, shows the
+  release.
+
+A pointer is therefore reset only while both sides are in reset, each
+side's reset counted until the other side has seen it end, and it never
+moves by several bits while the other side uses it. The round trip adds two
+to three core_clk edges, two to three tx_clk edges and a register to the
+time from the ``tx_rst_n`` release to the tx side's first read, and the same
+from the ``core_rst_n`` release to the first ``drain_done``.
+
+The minimum lengths must cover the reset synchronizer of the domain, the
+two gated edges and the round trip of the assertion: the other side must
+see the reset, and its view must come back, before the side leaves reset.
+The round trip takes at most three core_clk and three tx_clk cycles, about
+9 ns with the 2 ns tx_clk of 32 GT/s (tx_clk returns to pclk a few pclk
+cycles into a tx reset). A power-up reset of both sides needs three edges of
+the other clock and one of its own before each pointer is reset, at most
+about 8 ns. The 40 ns of ``core_rst_n`` and ``tx_rst_n`` therefore still
+hold with a wide margin. ``cfg_rst_n`` needs one cfg_clk edge behind its
+synchronizer and no round trip, since each handshake waits for the
+acknowledge of the last one to fall, so its 100 ns still hold as well.
+
+The tx side drains the FIFO by itself and reads no flit after its own reset,
+and from the time it sees the core in reset until it has caught up with the
+write pointer after seeing the core leave reset. The flits queued at a
+tx-side reset are thus discarded and sent again by the core's replay, and
+no flit written before a core reset leaves after its release. The first
+flit after a tx-side reset is an idle flit.
 
 Drain
 ~~~~~
