@@ -168,12 +168,12 @@ asserted, from the moment it falls, and until the core has left reset.
 Ready follows the pool rule of the specification (Lifeline-FPK transmit
 flit packer, Core pipeline). A pool entry is freed at the core_clk edge that
 ends the cycle in which the half carrying its header is chosen, and the rule
-counts it as free from that edge on. Behind a full window (128 flits
+counts it as free already in that cycle. Behind a full window (128 flits
 unacknowledged), with no replay pending and the TX FIFO empty, an ack
 sampled at core_clk edge a that frees k flits lets them launch back to back.
-Their halves then free their entries at edges a+2 to a+2k+1, one half at
-each edge, so ready can be high from edge a+3 and the first west transfer
-can take place at edge a+4.
+Their halves are chosen in the cycles that end at edges a+2 to a+2k+1 and
+free their entries at those edges, one half at each edge, so ready can be
+high from edge a+2 and the first west transfer can take place at edge a+3.
 
 North port
 ----------

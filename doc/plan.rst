@@ -304,9 +304,14 @@ flits are queued in the FIFO. A flit is launched when an NDR is ready, the
 read pointer P is valid, or an acknowledgement or credits wait.
 
 The two west ready outputs share one register. It is high in the next cycle
-when the pool entries in use, plus the responses in I0, plus two if ready is
-high now, are at most ``POOL_ENTRIES`` - 2. It never looks at the valid
-inputs, so near a full pool ready alternates. The I0 registers are written
+when the pool entries in use after this cycle's releases, plus the responses
+in I0, plus two if ready is high now, are at most ``POOL_ENTRIES`` - 2. The
+releases are the entries that the half chosen in this cycle frees, the DRS
+entry of its line and its NDR entries (the oldest four ready at most), so
+they count as free already in the cycle of the choice. With this, every half
+carries one line at 8 entries too while reads are queued, whatever the share
+of NDRs. The rule never looks at the valid inputs, so near a full pool ready
+alternates. The I0 registers are written
 into the pool and the staging RAM at the next gated edge, so I1 is the pool
 and staging write itself. An NDR takes the lowest free pool entry and a DRS
 the highest, both chosen a cycle ahead. Staging lines are allocated by a
