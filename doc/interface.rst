@@ -346,7 +346,9 @@ Access rules
   SEQ_STATE and WINDOW_ERRORS, which ``core_rst_n`` clears. The rate in
   effect is unchanged, as RATE_ACTIVE shows.
 - A core-domain read while ``core_rst_n`` is asserted completes after the
-  core leaves reset, with the reset values.
+  core leaves reset, with the reset values. A read cut by ``core_rst_n``
+  returns exactly the value sampled before the reset, or the reset value
+  sampled after the release.
 
 Resets
 ------

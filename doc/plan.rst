@@ -573,11 +573,12 @@ Crossings
    * - cfg_clk
      - core_clk
      - status request and address
-     - level request and acknowledge, address held
+     - level request and acknowledge, address held until the next request,
+       also across ``cfg_rst_n``
    * - core_clk
      - cfg_clk
      - status data
-     - held by the core until the request falls
+     - held by the core until the request falls, also across ``core_rst_n``
    * - tx_clk
      - cfg_clk
      - rate in effect
