@@ -508,37 +508,21 @@ Where the specification leaves a choice, the bench takes the reading below.
   on its falling edge, which in a simulation without delays gives the values
   that the PHY takes at the next rising edge (integration notes, Forwarded
   clock). Latency ends at the rising edge that launches the half.
-- NDR positions are filled from the first in age order, with no hole.
 - ``pipe_tx_rate`` carries the new value in the first cycle whose high pulse
   comes from the new clock.
-- The outputs clear at the first tx_clk edge after tx_rst_n falls (the reset
-  is synchronous behind its synchronizer).
-- After tx_rst_n at 32 GT/s, tx_clk stays at 64 GT/s until CTRL is written.
-  CTRL keeps reading 1 and RATE_ACTIVE reads 0.
-- A CTRL write during a rate switch is acknowledged only after the switch
-  in progress has produced a 32 GT/s cycle.
-- After core_rst_n, payload flits are dropped by the far end until the first
-  idle flit after release, which shows the drain. Credits and
-  acknowledgement requests waiting at a core reset may be lost, so the bench
-  sends none near a core reset, apart from the ones that ``+test=window``
-  sends inside it to show that none is captured.
 - North events are sent in the first cycle in which a west ready is high
   again after core_rst_n, except in the reset cases of ``+test=window``.
-- The acknowledgement carried by a flit that a drain or a discard lost is not
-  sent again, so the end-of-run check on requests is skipped after a nak or
-  tx_rst_n.
 - The receiver naks only numbers it has received, or its next expected
   number where the FIFO is known to hold launched flits. It stops
   acknowledging while it is behind a replay.
-- FLIT_COUNT counts a flit once even if it is drained and replayed.
 - An acknowledgement carried by a flit answers the oldest request with that
   number, since carried numbers follow the requests in order.
 - The NDR that a half can take is any NDR accepted two or more cycles
   before its choice at S, and a half that carries a DRS accepted at edge e
   was chosen at edge e+3 or later (Latency).
 - A flit launched behind a full window takes one DRS in each half while
-  the pointer finds DRS entries, and four NDRs while four or more are
-  ready, so the release cases fill the pool with one kind only.
+  the pointer finds DRS entries, so the release cases fill the pool with one
+  kind only.
 - Outputs equal "at the same time" to the picosecond, from 20 ns into the
   resets that start a scan clock pass, and ``cfg_rdata`` only in the cycles
   of ``cfg_ack``, where the interface defines it.
