@@ -1013,6 +1013,29 @@ entries that row is the placed cell count of the whole sign-off run of the
 layout of 05b6f3a. The runs are recorded in First full synthesis
 (Cells by pool size).
 
+Changes since release 2.1
+-------------------------
+
+Release 2.2 keeps the ports, registers and constraints of release 2.1 and
+changes the RTL in four places:
+
+- The tx side drains the TX FIFO by itself from the time it sees the core in
+  reset until it has caught up with the write pointer after seeing the core
+  leave reset, so no flit written before ``core_rst_n`` leaves after its
+  release (Resets).
+- Each side of the TX FIFO holds its FIFO logic until the other side has
+  seen it leave reset, which adds a synchronizer round trip to the time from
+  a reset release to the tx side's first read or the core's first
+  ``drain_done`` (Resets).
+- West ready counts the entries that the half chosen in a cycle frees as
+  free in that cycle, so behind a full window the first west transfer after
+  an ack sampled at edge a can take place at edge a+3, where it was a+4, and
+  every half carries a line at 8 entries too while reads are queued (Core
+  pipeline).
+- The status word and the status address have no reset, so a status read
+  cut by ``core_rst_n`` returns either exactly the value sampled before the
+  reset or the reset value (Crossings).
+
 Changes since release 2.0
 -------------------------
 
