@@ -384,8 +384,10 @@ output has the same value at the same time as with ``scan_clk`` held low.
 Changes since release 1.1
 -------------------------
 
-This document describes release 2.0. Its ports and timing are those of
-release 1.1. Against release 1.1 it:
+This document describes release 2.2, whose changes at the ports are listed
+in the specification (Lifeline-FPK transmit flit packer, Changes since
+release 2.1). Release 2.0 kept the ports and timing of release 1.1. Against
+release 1.1 the document of release 2.0:
 
 - adds the WINDOW_ERRORS register at 0x01C and its counting rules (Register
   port, North port), which read as 0 in release 1.1;
