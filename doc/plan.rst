@@ -620,9 +620,9 @@ while the logic behind it is in reset.
        replays every unacknowledged flit by itself.
      - 40 ns
    * - ``cfg_rst_n``
-     - ``cfg_rst_n`` returns CTRL to 0 and leaves FLIT_COUNT, NAK_COUNT,
-       SEQ_STATE and WINDOW_ERRORS, which ``core_rst_n`` clears. The rate in
-       effect does not change.
+     - Returns CTRL to 0 and leaves FLIT_COUNT, NAK_COUNT, SEQ_STATE and
+       WINDOW_ERRORS, which ``core_rst_n`` clears. The rate in effect does
+       not change.
      - 100 ns
 
 Each side sees the other's reset through a synchronizer. The write pointer
@@ -640,10 +640,10 @@ through a second synchronizer on that view:
 
 A pointer is therefore reset only while both sides are in reset, each
 side's reset counted until the other side has seen it end, and it never
-moves by several bits while the other side uses it. The round trip adds two
-to three core_clk edges, two to three tx_clk edges and a register to the
+moves by several bits while the other side uses it. The round trip puts two
+to three core_clk edges, two to three tx_clk edges and a register into the
 time from the ``tx_rst_n`` release to the tx side's first read, and the same
-from the ``core_rst_n`` release to the first ``drain_done``.
+into the time from the ``core_rst_n`` release to the first ``drain_done``.
 
 The minimum lengths must cover the reset synchronizer of the domain, the
 two gated edges and the round trip of the assertion: the other side must
@@ -652,10 +652,10 @@ The round trip takes at most three core_clk and three tx_clk cycles, about
 9 ns with the 2 ns tx_clk of 32 GT/s (tx_clk returns to pclk a few pclk
 cycles into a tx reset). A power-up reset of both sides needs three edges of
 the other clock and one of its own before each pointer is reset, at most
-about 8 ns. The 40 ns of ``core_rst_n`` and ``tx_rst_n`` therefore still
-hold with a wide margin. ``cfg_rst_n`` needs one cfg_clk edge behind its
-synchronizer and no round trip, since each handshake waits for the
-acknowledge of the last one to fall, so its 100 ns still hold as well.
+about 8 ns. The 40 ns of ``core_rst_n`` and ``tx_rst_n`` cover both with a
+wide margin. ``cfg_rst_n`` needs one cfg_clk edge behind its synchronizer
+and no round trip, because each handshake waits for the acknowledge of the
+last one to fall, and its 100 ns cover that too.
 
 The tx side drains the FIFO by itself and reads no flit after its own reset,
 and from the time it sees the core in reset until it has caught up with the
