@@ -257,6 +257,8 @@ read-only or unmapped address. For a read of a core-domain register and for
 a CTRL write it rises at most 5 cfg_clk cycles after that edge, with or
 without a rate switch in progress, because the request crosses to core_clk or
 pclk and its acknowledge comes back, each through a two-stage synchronizer.
+This holds while the core, or for a CTRL write the tx side, is out of reset
+(Access rules).
 
 .. list-table::
    :header-rows: 1
