@@ -155,9 +155,9 @@ A new payload flit carries ACK when an acknowledgement is waiting to be sent,
 and SEQ otherwise. A flit that carries ACK has the implicit number of the
 next new flit, one more than the newest new flit sent before it (0 for the
 first after ``core_rst_n``). Replayed flits do not advance it, and the
-receiver counts it. A replayed flit
-always carries SEQ with its own number, so the receiver can drop duplicates,
-and an acknowledgement is never carried by a replayed flit.
+receiver counts it. A replayed flit always carries SEQ with its own number,
+so the receiver can drop duplicates, and an acknowledgement is never carried
+by a replayed flit.
 
 Header slots
 ~~~~~~~~~~~~
@@ -311,12 +311,11 @@ entry of its line and its NDR entries (the oldest four ready at most), so
 they count as free already in the cycle of the choice. With this, every half
 carries one line at 8 entries too while reads are queued, whatever the share
 of NDRs. The rule never looks at the valid inputs, so near a full pool ready
-alternates. The I0 registers are written
-into the pool and the staging RAM at the next gated edge, so I1 is the pool
-and staging write itself. An NDR takes the lowest free pool entry and a DRS
-the highest, both chosen a cycle ahead. Staging lines are allocated by a
-7-bit counter, because DRS entries leave in arrival order and never number
-more than the pool.
+alternates. The I0 registers are written into the pool and the staging RAM
+at the next gated edge, so I1 is the pool and staging write itself. An NDR
+takes the lowest free pool entry and a DRS the highest, both chosen a cycle
+ahead. Staging lines are allocated by a 7-bit counter, because DRS entries
+leave in arrival order and never number more than the pool.
 
 The slot-choice loop runs from the pool's ready vector through the picks back
 to the pool's ready bits in one cycle. The rank of each ready NDR entry is a
