@@ -211,7 +211,7 @@ listed.
        ``*stage1_q*/D``
      - into the first stage of every synchronizer: TX FIFO Gray pointers,
        drain request and done, rate and status handshakes, the other side's
-       reset and that side's view of it sent back
+       reset, and the other side's view of this side's reset
      - the first stage takes a level from an unrelated clock. The bound keeps
        the bits of a Gray pointer within one bound of each other, and hold is
        dropped because the clocks have no fixed phase
