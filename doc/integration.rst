@@ -157,10 +157,11 @@ buffer ``u_txclk/u_forward_buffer`` to its pin. It has the polarity of tx_clk
 and runs at 1.0 GHz at 64 GT/s and 500 MHz at 32 GT/s. ``pipe_tx_data``,
 ``pipe_tx_start`` and ``pipe_tx_rate`` are tx_clk registers, timed against
 ``pipe_tx_clk`` at its pin with a maximum output delay of half a tx_clk
-period and a minimum of 0. The data at the pins therefore settle by the
-falling edge of ``pipe_tx_clk`` and hold to the next rising edge, less the
-sign-off slack. The PHY samples them on the falling edge, as the testbench
-does (Verification plan, Readings of the specification). ``make clock-tree``
+period and a minimum of 0. This models a PHY that samples them on the
+rising edge of ``pipe_tx_clk`` after the one that launches them, with half a
+period of setup and no hold time. At the falling edge between the two the
+data are settled with only the sign-off slack to spare, so that edge is not
+a sampling point. ``make clock-tree``
 does not report the arrival of ``pipe_tx_clk`` at its pin. The Liberty
 check (``make liberty-check``) times it from the ``pclk`` pin, with the
 derates, at 206.9 to 244.0 ps at SS and 127.8 to 148.8 ps at FF in func_64g,
@@ -210,7 +211,7 @@ listed.
        ``*stage1_q*/D``
      - into the first stage of every synchronizer: TX FIFO Gray pointers,
        drain request and done, rate and status handshakes, the other side's
-       reset
+       reset, and the other side's view of this side's reset
      - the first stage takes a level from an unrelated clock. The bound keeps
        the bits of a Gray pointer within one bound of each other, and hold is
        dropped because the clocks have no fixed phase
@@ -290,9 +291,10 @@ the synchronizer's output.
    * - ``core_rst_n``
      - Link-layer reset. Pool, staging, pipeline, sequence numbers, window
        and replay state are lost, and the next new flit is number 0. The FIFO
-       pointers keep their values, and after release the core drains the FIFO
-       before it writes. West ready outputs fall at once and ``rxl_`` events
-       are ignored.
+       pointers keep their values. The flits written before the reset never
+       leave, idle flits are sent until new flit 0, and after release the
+       core drains the FIFO before it writes. West ready outputs fall at once
+       and ``rxl_`` events are ignored.
      - 40 ns
    * - ``tx_rst_n``
      - The tx side stops, its outputs read 0 and the rate returns to 64 GT/s.
@@ -301,8 +303,8 @@ the synchronizer's output.
        unacknowledged flit by itself.
      - 40 ns
    * - ``cfg_rst_n``
-     - Registers return to their reset values and ``cfg_ack`` stays low. The
-       rate in effect does not change.
+     - CTRL returns to 0 and ``cfg_ack`` stays low. The core-domain
+       registers and the rate in effect do not change.
      - 100 ns
 
 The parent must keep these rules:
@@ -314,13 +316,14 @@ The parent must keep these rules:
   with ``core_rst_n``, so that no ack or nak sent before the reset reaches the
   block after its first drain.
 - After a ``tx_rst_n`` at 32 GT/s the link runs at 64 GT/s while CTRL still
-  reads 1 (Verification plan, Readings of the specification), so software
+  reads 1 (interface specification, Access rules), so software
   must write CTRL again to return to 32 GT/s.
 - A register request cut by ``cfg_rst_n`` is not acknowledged and must be
   repeated.
 
 The minimum lengths cover the synchronizers, the cross-domain reset
-synchronizers, two gated edges and, at 32 GT/s, the slower tx_clk.
+synchronizers and their way back, two gated edges and, at 32 GT/s, the
+slower tx_clk (specification, Resets).
 
 The register map is in the interface specification (fpk_top interface,
 Register port).

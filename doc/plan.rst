@@ -152,10 +152,12 @@ The header is a 16-bit value H with H[7:0] in byte 0 and H[15:8] in byte 1.
      - 10 bits
 
 A new payload flit carries ACK when an acknowledgement is waiting to be sent,
-and SEQ otherwise. A flit that carries ACK has an implicit sequence number,
-one more than the flit before it, which the receiver counts. A replayed flit
-always carries SEQ with its own number, so the receiver can drop duplicates,
-and an acknowledgement is never carried by a replayed flit.
+and SEQ otherwise. A flit that carries ACK has the implicit number of the
+next new flit, one more than the newest new flit sent before it (0 for the
+first after ``core_rst_n``). Replayed flits do not advance it, and the
+receiver counts it. A replayed flit always carries SEQ with its own number,
+so the receiver can drop duplicates, and an acknowledgement is never carried
+by a replayed flit.
 
 Header slots
 ~~~~~~~~~~~~
@@ -198,8 +200,10 @@ fills its G-slot, so the receiver finds data by position alone:
   no other data stands between them.
 - NDR headers take fixed positions, in age order: in half A, slot 0
   position 1, slot 5 positions 0 and 1, slot 6 position 0; in half B, slot 13
-  positions 0 and 1, slot 14 positions 0 and 1. At most four NDR headers are
-  chosen for each half. This number is the lever on the slot-choice loop.
+  positions 0 and 1, slot 14 positions 0 and 1. They are filled from the
+  first position, with no empty position before a used one. A half takes
+  every NDR in the pool at its choice, the oldest four if more wait. The
+  limit of four is the lever on the slot-choice loop.
 - Slot 7, slot 6 position 1, slot 8 position 1 and the data slots of a half
   that carries no line are empty. Slot 0 position 0 and slot 8 position 0 are
   empty in a half without a line.
@@ -300,14 +304,18 @@ flits are queued in the FIFO. A flit is launched when an NDR is ready, the
 read pointer P is valid, or an acknowledgement or credits wait.
 
 The two west ready outputs share one register. It is high in the next cycle
-when the pool entries in use, plus the responses in I0, plus two if ready is
-high now, are at most ``POOL_ENTRIES`` - 2. It never looks at the valid
-inputs, so near a full pool ready alternates. The I0 registers are written
-into the pool and the staging RAM at the next gated edge, so I1 is the pool
-and staging write itself. An NDR takes the lowest free pool entry and a DRS
-the highest, both chosen a cycle ahead. Staging lines are allocated by a
-7-bit counter, because DRS entries leave in arrival order and never number
-more than the pool.
+when the pool entries in use after this cycle's releases, plus the responses
+in I0, plus two if ready is high now, are at most ``POOL_ENTRIES`` - 2. The
+releases are the entries that the half chosen in this cycle frees, the DRS
+entry of its line and its NDR entries (the oldest four ready at most), so
+they count as free already in the cycle of the choice. With this, every half
+carries one line at 8 entries too while reads are queued, whatever the share
+of NDRs. The rule never looks at the valid inputs, so near a full pool ready
+alternates. The I0 registers are written into the pool and the staging RAM
+at the next gated edge, so I1 is the pool and staging write itself. An NDR
+takes the lowest free pool entry and a DRS the highest, both chosen a cycle
+ahead. Staging lines are allocated by a 7-bit counter, because DRS entries
+leave in arrival order and never number more than the pool.
 
 The slot-choice loop runs from the pool's ready vector through the picks back
 to the pool's ready bits in one cycle. The rank of each ready NDR entry is a
@@ -398,6 +406,17 @@ flit as SEQ with its own number. A replay read is issued only while the FIFO
 fill, the halves in stages B to W and the new half fit in the FIFO. Stage C
 computes new CRCs and check bytes. Replayed flits keep their slots and credit
 field. New flits wait until the last replayed half has been written.
+
+From the core_clk edge that samples an accepted nak, the first half of the
+first replayed flit reaches ``pipe_tx_data`` within 15 core_clk plus 42
+tx_clk cycles, and no half of a flit sent before the nak reaches it later
+than 6 core_clk plus 9 tx_clk cycles after that edge. From the release of
+``tx_rst_n`` the first replayed half follows within 12 core_clk plus 46
+tx_clk cycles, and no flit queued at the tx reset leaves after the first
+tx_clk edge that follows the fall of ``tx_rst_n``. These bounds are made of
+the flit in progress, the synchronizer round trips of the drain handshake or
+of the reset, a drain of 32 flits at one flit per tx_clk cycle and the path of
+a new flit from stage B to the output register.
 
 After ``core_rst_n`` the window is empty, and no new flit is launched until
 the first drain has completed. Until then every ack is outside the window
@@ -534,11 +553,13 @@ Crossings
      - Scheme
    * - core_clk
      - tx_clk
-     - FIFO write pointer (Gray, flit units), drain request, core reset state
+     - FIFO write pointer (Gray, flit units), drain request, core reset
+       state, the core side's view of the tx reset
      - two-stage synchronizer; pointer bits within 400 ps of each other
    * - tx_clk
      - core_clk
-     - FIFO read pointer (Gray), drain done, tx reset state
+     - FIFO read pointer (Gray), drain done, tx reset state, the tx side's
+       view of the core reset
      - two-stage synchronizer on the free core clock
    * - tx_clk
      - core_clk
@@ -551,11 +572,12 @@ Crossings
    * - cfg_clk
      - core_clk
      - status request and address
-     - level request and acknowledge, address held
+     - level request and acknowledge, address held until the next request,
+       also across ``cfg_rst_n``
    * - core_clk
      - cfg_clk
      - status data
-     - held by the core until the request falls
+     - held by the core until the request falls, also across ``core_rst_n``
    * - tx_clk
      - cfg_clk
      - rate in effect
@@ -582,9 +604,13 @@ while the logic behind it is in reset.
      - Minimum length
    * - ``core_rst_n``
      - Link-layer reset: pool, staging, pipeline, sequence numbers, window
-       and replay state are lost, and the next new flit is number 0. The FIFO
-       pointers keep their values. After release the core drains the FIFO
-       before it writes. The far end's receiver must be reset with it.
+       and replay state are lost, waiting credits and a waiting
+       acknowledgement request are dropped, and the next new flit is number
+       0. The FIFO pointers keep their values. The tx side discards the
+       flits written before the reset and sends idle flits until new flit
+       0, and the core drains the FIFO after release before it writes. The
+       far end's receiver must leave reset with the core, and no payload
+       flit of the old link follows the release.
      - 40 ns
    * - ``tx_rst_n``
      - The tx side stops and its output registers clear. The rate returns
@@ -593,20 +619,49 @@ while the logic behind it is in reset.
        replays every unacknowledged flit by itself.
      - 40 ns
    * - ``cfg_rst_n``
-     - Registers return to their reset values. The rate in effect does not
-       change.
+     - Returns CTRL to 0 and leaves FLIT_COUNT, NAK_COUNT, SEQ_STATE and
+       WINDOW_ERRORS, which ``core_rst_n`` clears. The rate in effect does
+       not change.
      - 100 ns
 
-The FIFO pointers reset only while both ``core_rst_n`` and ``tx_rst_n`` are
-asserted, each side seeing the other's reset through a synchronizer, so a
-reset of one side never moves a Gray pointer by several bits. The minimum
-lengths cover both synchronizers, the cross-domain reset synchronizers, the
-two gated edges and, at 32 GT/s, the slower tx_clk, which runs from pclk
-while tx_rst_n is asserted.
+Each side sees the other's reset through a synchronizer. The write pointer
+resets while the core is in reset and the core's view of ``tx_rst_n`` shows
+the tx side in reset, and the read pointer while the tx side is in reset and
+its view of ``core_rst_n`` shows the core in reset. Each side also holds its
+FIFO logic until the other side has seen it leave reset, which it learns
+through a second synchronizer on that view:
 
-After its own reset the tx side drains the FIFO by itself before it reads,
-so the flits queued at a tx-side reset are discarded and sent again by the
-core's replay. The first flit after a tx-side reset is an idle flit.
+- the tx side neither compares the pointers nor reads until the core side's
+  view of the tx reset, synchronized back, shows the release;
+- the core side reads its free count as zero and holds ``drain_done`` low
+  until the tx side's view of the core reset, synchronized back, shows the
+  release.
+
+A pointer is therefore reset only while both sides are in reset, each
+side's reset counted until the other side has seen it end, and it never
+moves by several bits while the other side uses it. The round trip puts two
+to three core_clk edges, two to three tx_clk edges and a register into the
+time from the ``tx_rst_n`` release to the tx side's first read, and the same
+into the time from the ``core_rst_n`` release to the first ``drain_done``.
+
+The minimum lengths must cover the reset synchronizer of the domain, the
+two gated edges and the round trip of the assertion: the other side must
+see the reset, and its view must come back, before the side leaves reset.
+The round trip takes at most three core_clk and three tx_clk cycles, about
+9 ns with the 2 ns tx_clk of 32 GT/s (tx_clk returns to pclk a few pclk
+cycles into a tx reset). A power-up reset of both sides needs three edges of
+the other clock and one of its own before each pointer is reset, at most
+about 8 ns. The 40 ns of ``core_rst_n`` and ``tx_rst_n`` cover both with a
+wide margin. ``cfg_rst_n`` needs one cfg_clk edge behind its synchronizer
+and no round trip, because each handshake waits for the acknowledge of the
+last one to fall, and its 100 ns cover that too.
+
+The tx side drains the FIFO by itself and reads no flit after its own reset,
+and from the time it sees the core in reset until it has caught up with the
+write pointer after seeing the core leave reset. The flits queued at a
+tx-side reset are thus discarded and sent again by the core's replay, and
+no flit written before a core reset leaves after its release. The first
+flit after a tx-side reset is an idle flit.
 
 Drain
 ~~~~~
@@ -956,6 +1011,29 @@ row from the final database, with the stage at its 20 ps hold margin. At 40
 entries that row is the placed cell count of the whole sign-off run of the
 layout of 05b6f3a. The runs are recorded in First full synthesis
 (Cells by pool size).
+
+Changes since release 2.1
+-------------------------
+
+Release 2.2 keeps the ports, registers and constraints of release 2.1 and
+changes the RTL in four places:
+
+- The tx side drains the TX FIFO by itself from the time it sees the core in
+  reset until it has caught up with the write pointer after seeing the core
+  leave reset, so no flit written before ``core_rst_n`` leaves after its
+  release (Resets).
+- Each side of the TX FIFO holds its FIFO logic until the other side has
+  seen it leave reset, which adds a synchronizer round trip to the time from
+  a reset release to the tx side's first read or the core's first
+  ``drain_done`` (Resets).
+- West ready counts the entries that the half chosen in a cycle frees as
+  free in that cycle, so behind a full window the first west transfer after
+  an ack sampled at edge a can take place at edge a+3, where it was a+4, and
+  every half carries a line at 8 entries too while reads are queued (Core
+  pipeline).
+- The status word and the status address have no reset, so a status read
+  cut by ``core_rst_n`` returns either exactly the value sampled before the
+  reset or the reset value (Crossings).
 
 Changes since release 2.0
 -------------------------
