@@ -161,9 +161,10 @@ module fpk_ingress #(
   // FREE ENTRY CHOICE
   // The entries for the next writes are chosen a cycle ahead from the entries
   // that are neither valid nor written now. Releases of this cycle are left
-  // out, and the ready rule counts entries the same way, so the set always
-  // holds an entry for each response in I0. NDRs take the lowest free entry
-  // and DRSs the highest.
+  // out. The ready rule that let the responses in counted the releases of
+  // the cycle before, which are free now, so the set always holds an entry
+  // for each response in I0. NDRs take the lowest free entry and DRSs the
+  // highest.
   assign free = ~(pool_valid | ndr_write | drs_write);
 
   always_comb begin
