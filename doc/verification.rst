@@ -77,10 +77,11 @@ Checks in every run
        before a release of the full window
      - specification, Core pipeline, Latency
    * - ``mc_ndr_ready`` equals ``mc_drs_ready``, and behind a full window,
-       where no pool entry is released or the entries of the first flits
-       after an ack are freed at the edges that the interface gives, ready
-       follows the rule of the core pipeline cycle by cycle with
-       ``POOL_ENTRIES`` at 40
+       where no pool entry is released or the first flits after an ack
+       free their entries, ready follows the rule of the core pipeline
+       cycle by cycle, with the entries of a half counted as free in the
+       cycle of its choice and ``POOL_ENTRIES`` as the bench's parameter
+       gives it
      - specification, Core pipeline; interface, West port
    * - After a nak of a flit already received, the replayed flit is
        preceded by at least two idle flits, because after the drain it
@@ -111,10 +112,18 @@ Runs
 ----
 
 Sign-off runs the ten entries below and the two of the next section in
-Verilator. Together the twelve simulate about 162 us and take 4.7 s after
+Verilator. Together the twelve simulate about 222 us and take 9.6 s after
 the build (the bench check of 2.0 took 44 s with the build), well inside the
 40 s that sign-off allows for the runs, so the gate-level repeats stay
-affordable. ``+test=window`` alone takes 75 us and 2.1 s of it.
+affordable. ``+test=window`` alone takes 75 us and 2.9 s of it. Sign-off
+allows no more than twelve runs, so the checks added since release 2.1 went
+into existing runs.
+
+The bench has a parameter ``POOL_ENTRIES`` (40), which each run prints on
+its first line. Sign-off keeps the bench from overriding the design's
+parameters, so ``make bench-pool-8`` sets the design's through a second top
+and runs all twelve in the four-state simulator with 8 entries. It fails if
+a run does not pass at that size.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +138,10 @@ affordable. ``+test=window`` alone takes 75 us and 2.1 s of it.
        a few acknowledgement requests and credits. After 800 ns the window
        opens on a flit start and runs 2.4 us over whole flits. Fails if a
        half in the window carries no line, or if the west port never
-       pushed back. This run gives the activity for power.
+       pushed back. This run gives the activity for power. After that
+       window, NDRs are offered in 30% and then 100% of cycles beside the
+       DRSs, with an ack every 2 to 10 core cycles, and each mix is measured
+       over 1.2 us: every half must still carry a line.
      - throughput; R6
      - ``lines_per_half``, ``workload_start_ns``, ``workload_end_ns``
    * - ``+test=latency``
@@ -160,14 +172,21 @@ affordable. ``+test=window`` alone takes 75 us and 2.1 s of it.
        releases that rotate the NDRs below them, and an NDR in entry 22
        whose only older ready NDRs are in entries 28 and 29, reached with
        fourteen DRSs in entries 26 to 39 and ten releases, with the NDR
-       for entry 22 taken between the two halves of a release. Last, three
-       release cases: the pool is filled behind a full window with DRSs
-       alone (then an ack frees two flits) or NDRs alone (one flit, then
-       two), both ports offer through the release, and the ready model
-       takes each half's entries off at the edge that the interface gives
-       (edges 2 to 2k+1 after the ack, one DRS or four NDRs a half). Fails
-       if the ready threshold was never met with exactly one response in
-       I0, or never with ready low and a pair in I0.
+       for entry 22 taken between the two halves of a release. The four
+       directed layouts need 40 entries and are left out at other sizes.
+       Last, three release cases: the pool is filled behind a full window
+       with DRSs alone (then an ack frees two flits) or NDRs alone (one
+       flit, then two), and both ports offer through the release. The
+       first flit is launched at edge 2 after the ack, and each later one
+       as soon as an NDR or a DRS is ready for it (back to back at 40
+       entries, so halves at edges 2 to 2k+1). Each half frees one DRS and
+       the oldest four ready NDRs, the responses taken since the ack
+       included (an NDR from two edges after its transfer, a DRS from
+       three), and the ready model counts them as free in the cycle of
+       the half's choice. Ready can then be high from edge 2 and the first
+       transfer can take place at edge 3. Fails if the ready threshold was
+       never met with exactly one response in I0, or never with ready low
+       and a pair in I0.
      - packing rules under mixed load, pool full, ready rule, NDR rank,
        pool release edge; R6, R13
      -
@@ -204,7 +223,11 @@ affordable. ``+test=window`` alone takes 75 us and 2.1 s of it.
        with a request raised during it; all three together at their minimum
        lengths; core_rst_n at eight phases of a core cycle with both west
        transfers pending; cfg_rst_n in each of eight cycles of a register
-       access; tx_rst_n at four phases of a flit; tx_rst_n at 32 GT/s.
+       access; tx_rst_n at four phases of a flit; tx_rst_n at 32 GT/s. Last,
+       core_rst_n under full load with acknowledgement requests in about one
+       cycle of four, 8 times at 64 GT/s about 1 us apart, so that the FIFO
+       has filled, and 12 times at 32 GT/s, each at one of eight phases of
+       a flit. No flit of the old link may follow the release.
      - Resets; R3, R4, R7
      -
    * - ``+test=wake``
@@ -228,7 +251,12 @@ affordable. ``+test=window`` alone takes 75 us and 2.1 s of it.
        cycles there carry the stale events at next, and the run fails with
        fewer than 50 acks of next or 50 naks past next in free cycles
        (printed as ``COUNT cdc_acks_of_next`` and ``COUNT
-       cdc_naks_past_next``).
+       cdc_naks_past_next``). Between the two parts, core_rst_n is asserted
+       0 to 6 ns after a tx_rst_n release, in 25 steps of 0.25 ns, while the
+       core may still see the tx side in reset: once with a nak 6 to 20 ns
+       before the tx reset, so that a replay is pending, and once after
+       about ten flits written, sent and acknowledged. Every flit must be
+       well formed, and no acknowledged flit may be sent again.
      - Crossings, Resets; R3
      -
    * - ``+test=regs``
@@ -246,7 +274,13 @@ affordable. ``+test=window`` alone takes 75 us and 2.1 s of it.
        pass runs scan_clk at 10 ns with ``scan_mode`` at 0, and from 20 ns
        into the resets every ``pipe_tx`` half (value and time),
        west ready at each core_clk edge and ``cfg_ack``, with
-       ``cfg_rdata`` in its cycles, must equal the first pass.
+       ``cfg_rdata`` in its cycles, must equal the first pass. Last, a
+       FLIT_COUNT read races core_rst_n, which starts in every core_clk
+       cycle from the rise of ``cfg_req`` to two cycles after ``cfg_ack``,
+       at four phases of each (128 reads). Each must complete with the
+       count before the reset or with 0. The simulation has no delays, so
+       it never shows a word mixed from the two, and release 2.1 passes
+       this part too.
      - Register port, Access rules, Scan; R8
      -
    * - ``+test=idle``
@@ -284,7 +318,10 @@ twelve took 5 to 8 s after the build (5.1 s in the recorded run of e24d303,
        that edge alone: an event on the two edges that the reset
        synchronizer takes leaves no trace, and from the third edge on it
        counts as the reset-interval rules say. West ready must stay low
-       through the third edge.
+       through the third edge. These cases and the reset-interval case run
+       at 32 GT/s, where the first drain cannot complete within two
+       core_clk and two tx_clk periods (5.9 ns) of the release, and each
+       case checks that its last event was sampled before that time.
        Then acknowledgement requests (number 77) and credits (200) on every
        edge from the fall of core_rst_n to the second edge after its
        release: no flit may follow them, FLIT_COUNT, SEQ_STATE and
