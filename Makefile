@@ -60,7 +60,7 @@ signoff: final handoff
 
 # OWN CHECKS
 .PHONY: own-checks
-own-checks: xcheck layout-check spare-map cell-table abstract-check slvt-share scan-flush clock-tree gray-spread \
+own-checks: xcheck bench-pool-8 layout-check spare-map cell-table abstract-check slvt-share scan-flush clock-tree gray-spread \
   idle-power liberty-check equivalence probe-check
 	$(MAKE) probe-equivalence PROBE_REFERENCE=$(LAYOUT_DIR)/final.v
 
@@ -79,8 +79,9 @@ pool-layout-search: $(BUILD)/layouts/pool_search
 	$< 22 22 2 28 14 0 $(POOL_SEARCH_RELEASES) 60000000
 
 # CONTINUOUS INTEGRATION
-# The function checks, synthesis, the layout with its floorplan, routing,
-# slack and equiv checks, and the own checks that take minutes. The whole
+# The function checks (with the bench at eight pool entries), synthesis, the
+# layout with its floorplan, routing, slack and equiv checks, and the own
+# checks that take minutes. The whole
 # sign-off, the clock tree, Gray spread and idle power checks run with make
 # signoff.
 # Two lanes run side by side, each one target after another: the function
@@ -88,7 +89,7 @@ pool-layout-search: $(BUILD)/layouts/pool_search
 # eight threads) in one, synthesis, layout and the layout checks in the
 # other. The probe checks follow once both have ended. Every step has pinned
 # threads, so its results do not depend on what runs beside it.
-CI_FUNCTION_LANE := lint function xcheck
+CI_FUNCTION_LANE := lint function xcheck bench-pool-8
 CI_LAYOUT_LANE := synth final layout-check spare-map cell-table early layout-signoff slvt-share scan-flush \
   $(BUILD)/handoff/$(TOP).lef abstract-check equivalence
 
