@@ -192,8 +192,22 @@ module fpk_replay (
   logic [9:0] pointer_distance;
 
   assign restart = nak_accept || tx_in_reset;
+  // The pointer is compared with each case of the new oldest number in
+  // parallel with the accept logic, which then only selects a result, so
+  // the read decision does not wait for oldest_next and freed.
   assign pointer_distance = replay_next_q - oldest_q;
-  assign pointer_freed = pointer_distance < freed;
+
+  always_comb begin
+    if (nak_accept) begin
+      pointer_freed = pointer_distance < nak_distance;
+    end else if (nak_names_next) begin
+      pointer_freed = pointer_distance < (next_seq_q - oldest_q);
+    end else if (ack_accept) begin
+      pointer_freed = pointer_distance <= ack_distance;
+    end else begin
+      pointer_freed = 1'b0;
+    end
+  end
   assign half_b_due = replay_valid_q && !replay_second_q;
 
   // A read waits one cycle when this cycle's ack frees its flit, so the
