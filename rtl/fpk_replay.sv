@@ -301,17 +301,13 @@ module fpk_replay (
   logic [7:0]   buffer_address;
   logic [255:0] read_slice [4];
 
-  // The RAM reads whenever a half is due, ahead of the window and restart
-  // terms of read_a and read_b, which keeps the acknowledgement arithmetic
-  // off its enable. A read that they then refuse is not used.
   assign buffer_write = write_valid && !write_replayed;
-  assign buffer_enable = buffer_write || half_b_due
-                      || (sending_q && (replay_next_q != next_seq_q) && (fifo_free_flits > in_flight_q));
+  assign buffer_enable = buffer_write || read_a || read_b;
 
   always_comb begin
     if (buffer_write) begin
       buffer_address = {write_seq[6:0], write_second};
-    end else if (half_b_due) begin
+    end else if (read_b) begin
       buffer_address = {replay_seq_q[6:0], 1'b1};
     end else begin
       buffer_address = {replay_next_q[6:0], 1'b0};
