@@ -112,10 +112,10 @@ Runs
 ----
 
 Sign-off runs the ten entries below and the two of the next section in
-Verilator. Together the twelve simulate about 222 us and take 9.6 s after
+Verilator. Together the twelve simulate about 225 us and take 9.3 s after
 the build (the bench check of 2.0 took 44 s with the build), well inside the
 40 s that sign-off allows for the runs, so the gate-level repeats stay
-affordable. ``+test=window`` alone takes 75 us and 2.9 s of it. Sign-off
+affordable. ``+test=window`` alone takes 75 us and 3.4 s of it. Sign-off
 allows no more than twelve runs, so the checks added since release 2.1 went
 into existing runs.
 
@@ -223,11 +223,24 @@ a run does not pass at that size.
        with a request raised during it; all three together at their minimum
        lengths; core_rst_n at eight phases of a core cycle with both west
        transfers pending; cfg_rst_n in each of eight cycles of a register
-       access; tx_rst_n at four phases of a flit; tx_rst_n at 32 GT/s. Last,
+       access; tx_rst_n at four phases of a flit; tx_rst_n at 32 GT/s. Then
        core_rst_n under full load with acknowledgement requests in about one
        cycle of four, 8 times at 64 GT/s about 1 us apart, so that the FIFO
        has filled, and 12 times at 32 GT/s, each at one of eight phases of
-       a flit. No flit of the old link may follow the release.
+       a flit. No flit of the old link may follow the release. Last, with
+       traffic stopped, 8 core resets at each rate at eight phases of a
+       flit, each after three new flits have left the FIFO and with one NDR
+       offered through the reset. Its flit must start on ``pipe_tx`` within
+       13 core_clk plus 11 tx_clk periods of the release (23.38 ns at
+       64 GT/s, 34.38 ns at 32 GT/s). The FIFO pointers keep their values,
+       so the first drain has nothing to step, and the bound is made of the
+       two edges of the reset synchronizer, the edge that raises
+       ``drain_request``, the handshake there and back (three tx_clk and two
+       core_clk edges each way, one core_clk edge between), the launch edge,
+       four edges to the pointer advance, and five tx_clk edges for the
+       pointer crossing, the flit boundary and the output register. A write
+       pointer that core_rst_n reset alone would restart from 0 at every
+       reset, and the four flits of each case would leave 60 drain steps.
      - Resets; R3, R4, R7
      -
    * - ``+test=wake``
@@ -793,6 +806,10 @@ Weaknesses
 - The stale events at next in ``cdc`` come from stalls behind a full
   window. While traffic flows, next is not known to the model and none is
   sent.
+- The first new flit after core_rst_n is timed only with the FIFO empty at
+  the reset. With flits queued, the drain after the release depends on how
+  many of them the tx side stepped through during the reset, which the
+  bench cannot see, so there only the absence of old flits is checked.
 - The scan_clk pass covers one 1.4 us scenario at one scan_clk period and
   phase. ``scan_en`` and ``scan_in`` are not driven in the functional
   modes, and ``scan_out``, which the inserted chains drive in the netlist,
