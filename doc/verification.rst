@@ -582,11 +582,20 @@ Mutants left alive
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic. The ones the bench does not catch change nothing that the
-specification defines at the ports. With the release 2.0 bench, the function
-run (``--only lock,design,bench,coverage,mutants -j 4``) covers 529 of 529
-lines and 201 of 201 branches and catches 29 of 30 mutants (one set aside)
-and 17 of 20 in control logic, in 4 min 53 s. Its four survivors fall in
-the four rows below, one in each.
+specification defines at the ports. With the release 2.2 bench, the function
+run (``--only lock,design,bench,coverage,mutants -j 8``) covers 551 of 551
+lines and 214 of 214 branches and catches 29 of 30 mutants (one set aside)
+and 17 of 20 in control logic, in 6 min 20 s. Its four survivors fall in the
+four rows below, one in each, with the numbers that the check gives them.
+
+The write pointer reset by core_rst_n alone (102, ``tx_in_reset`` stuck at
+1 in the reset term of ``write_gray_q``) survived the bench of release 2.2
+at first. The tx side drains by itself after a core reset, so no stale flit
+follows the release, and only the drain takes longer. ``+test=resets`` now
+catches it with the bound on the first new flit after the release: that
+flit started 37.8 to 39.5 ns after the release at 64 GT/s and 65.9 to
+111.8 ns at 32 GT/s, against 18.6 to 21.3 ns and 27.5 to 31.8 ns without
+the mutant.
 
 .. list-table::
    :header-rows: 1
@@ -594,25 +603,32 @@ the four rows below, one in each.
 
    * - Mutant
      - Why no port test can see it
-   * - staging line counter, low bit stuck at 1
+   * - staging line counter, low bit stuck at 1 (14)
      - The counter then cycles through 64 odd lines. DRS entries leave in
        arrival order and never number more than ``POOL_ENTRIES`` (40), so
        a line is read before 64 later lines are written and is never
        overwritten.
-   * - ``pick_second_q`` without its reset
+   * - ``pick_second_q`` without its reset (96)
      - It copies the half B flag of stage S every cycle and both are
        reset together, so it differs for one cycle inside the reset, when
        stages B to W are held and nothing reaches the FIFO.
-   * - ``sending_q`` left out of the launch condition
+   * - ``sending_q`` left out of the launch condition (98)
      - While a replay is sent, launches are already held by the replay
        halves in flight, and once the replay waits for FIFO room the
        room for a whole new flit is missing too. The 32 GT/s replay in the
        rate run shows no change at the ports.
-   * - FIFO room accounting at the in-flight retire (two mutants)
-     - They shift launches near a full FIFO by a cycle, one towards fewer
-       flits queued and one towards earlier launches after a replay.
-       Neither overflows the FIFO, and the specification bounds the queue
-       only from above.
+   * - in-flight retire with ``write_valid && write_second`` stuck at 1
+       (109)
+     - The count of new flits in flight then falls in every cycle in which
+       stage W writes no replayed half, so it runs through its eight values
+       whatever is in flight. The room rule keeps up to seven flits more
+       margin than it should, or in the worst case two less, which would
+       need the tx side to read nothing for about six core cycles with the
+       FIFO nearly full. Under load the FIFO stays deep enough that the tx
+       side never waits, and the specification bounds the queue only from
+       above. A copy of the RTL that counted the unread flits at every
+       half A write found at most 28 with the mutant in the twelve runs,
+       and 30 without it.
 
 Planted faults
 --------------
