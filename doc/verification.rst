@@ -112,10 +112,10 @@ Runs
 ----
 
 Sign-off runs the ten entries below and the two of the next section in
-Verilator. Together the twelve simulate about 222 us and take 9.6 s after
+Verilator. Together the twelve simulate about 225 us and take 9.3 s after
 the build (the bench check of 2.0 took 44 s with the build), well inside the
 40 s that sign-off allows for the runs, so the gate-level repeats stay
-affordable. ``+test=window`` alone takes 75 us and 2.9 s of it. Sign-off
+affordable. ``+test=window`` alone takes 75 us and 3.4 s of it. Sign-off
 allows no more than twelve runs, so the checks added since release 2.1 went
 into existing runs.
 
@@ -223,11 +223,24 @@ a run does not pass at that size.
        with a request raised during it; all three together at their minimum
        lengths; core_rst_n at eight phases of a core cycle with both west
        transfers pending; cfg_rst_n in each of eight cycles of a register
-       access; tx_rst_n at four phases of a flit; tx_rst_n at 32 GT/s. Last,
+       access; tx_rst_n at four phases of a flit; tx_rst_n at 32 GT/s. Then
        core_rst_n under full load with acknowledgement requests in about one
        cycle of four, 8 times at 64 GT/s about 1 us apart, so that the FIFO
        has filled, and 12 times at 32 GT/s, each at one of eight phases of
-       a flit. No flit of the old link may follow the release.
+       a flit. No flit of the old link may follow the release. Last, with
+       traffic stopped, 8 core resets at each rate at eight phases of a
+       flit, each after three new flits have left the FIFO and with one NDR
+       offered through the reset. Its flit must start on ``pipe_tx`` within
+       13 core_clk plus 11 tx_clk periods of the release (23.38 ns at
+       64 GT/s, 34.38 ns at 32 GT/s). The FIFO pointers keep their values,
+       so the first drain has nothing to step, and the bound is made of the
+       two edges of the reset synchronizer, the edge that raises
+       ``drain_request``, the handshake there and back (three tx_clk and two
+       core_clk edges each way, one core_clk edge between), the launch edge,
+       four edges to the pointer advance, and five tx_clk edges for the
+       pointer crossing, the flit boundary and the output register. A write
+       pointer that core_rst_n reset alone would restart from 0 at every
+       reset, and the four flits of each case would leave 60 drain steps.
      - Resets; R3, R4, R7
      -
    * - ``+test=wake``
@@ -569,11 +582,20 @@ Mutants left alive
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic. The ones the bench does not catch change nothing that the
-specification defines at the ports. With the release 2.0 bench, the function
-run (``--only lock,design,bench,coverage,mutants -j 4``) covers 529 of 529
-lines and 201 of 201 branches and catches 29 of 30 mutants (one set aside)
-and 17 of 20 in control logic, in 4 min 53 s. Its four survivors fall in
-the four rows below, one in each.
+specification defines at the ports. With the release 2.2 bench, the function
+run (``--only lock,design,bench,coverage,mutants -j 8``) covers 551 of 551
+lines and 214 of 214 branches and catches 29 of 30 mutants (one set aside)
+and 17 of 20 in control logic, in 6 min 20 s. Its four survivors fall in the
+four rows below, one in each, with the numbers that the check gives them.
+
+The write pointer reset by core_rst_n alone (102, ``tx_in_reset`` stuck at
+1 in the reset term of ``write_gray_q``) survived the bench of release 2.2
+at first. The tx side drains by itself after a core reset, so no stale flit
+follows the release, and only the drain takes longer. ``+test=resets`` now
+catches it with the bound on the first new flit after the release: that
+flit started 37.8 to 39.5 ns after the release at 64 GT/s and 65.9 to
+111.8 ns at 32 GT/s, against 18.6 to 21.3 ns and 27.5 to 31.8 ns without
+the mutant.
 
 .. list-table::
    :header-rows: 1
@@ -581,25 +603,32 @@ the four rows below, one in each.
 
    * - Mutant
      - Why no port test can see it
-   * - staging line counter, low bit stuck at 1
+   * - staging line counter, low bit stuck at 1 (14)
      - The counter then cycles through 64 odd lines. DRS entries leave in
        arrival order and never number more than ``POOL_ENTRIES`` (40), so
        a line is read before 64 later lines are written and is never
        overwritten.
-   * - ``pick_second_q`` without its reset
+   * - ``pick_second_q`` without its reset (96)
      - It copies the half B flag of stage S every cycle and both are
        reset together, so it differs for one cycle inside the reset, when
        stages B to W are held and nothing reaches the FIFO.
-   * - ``sending_q`` left out of the launch condition
+   * - ``sending_q`` left out of the launch condition (98)
      - While a replay is sent, launches are already held by the replay
        halves in flight, and once the replay waits for FIFO room the
        room for a whole new flit is missing too. The 32 GT/s replay in the
        rate run shows no change at the ports.
-   * - FIFO room accounting at the in-flight retire (two mutants)
-     - They shift launches near a full FIFO by a cycle, one towards fewer
-       flits queued and one towards earlier launches after a replay.
-       Neither overflows the FIFO, and the specification bounds the queue
-       only from above.
+   * - in-flight retire with ``write_valid && write_second`` stuck at 1
+       (109)
+     - The count of new flits in flight then falls in every cycle in which
+       stage W writes no replayed half, so it runs through its eight values
+       whatever is in flight. The room rule keeps up to seven flits more
+       margin than it should, or in the worst case two less, which would
+       need the tx side to read nothing for about six core cycles with the
+       FIFO nearly full. Under load the FIFO stays deep enough that the tx
+       side never waits, and the specification bounds the queue only from
+       above. A copy of the RTL that counted the unread flits at every
+       half A write found at most 28 with the mutant in the twelve runs,
+       and 30 without it.
 
 Planted faults
 --------------
@@ -793,6 +822,10 @@ Weaknesses
 - The stale events at next in ``cdc`` come from stalls behind a full
   window. While traffic flows, next is not known to the model and none is
   sent.
+- The first new flit after core_rst_n is timed only with the FIFO empty at
+  the reset. With flits queued, the drain after the release depends on how
+  many of them the tx side stepped through during the reset, which the
+  bench cannot see, so there only the absence of old flits is checked.
 - The scan_clk pass covers one 1.4 us scenario at one scan_clk period and
   phase. ``scan_en`` and ``scan_in`` are not driven in the functional
   modes, and ``scan_out``, which the inserted chains drive in the netlist,
