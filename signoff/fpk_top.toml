@@ -267,7 +267,7 @@ says = "liberty check: FAIL func_32g"
 needs = ["build/layout/results/asap7/fpk_top/base/6_final.odb", "build/handoff/fpk_top_func_32g_ss.lib", "build/handoff/fpk_top_func_32g_ff.lib"]
 
 # HAND-OFF VIEWS
-# The committed views are those of release 2.0, written by make views from
+# The committed views are those of release 2.2, written by make views from
 # the build that the record names.
 [[rebuilt]]
 committed = "views/fpk_top.lef"
