@@ -239,6 +239,21 @@ global_route -start_incremental
 repair_design -verbose
 strengthen_drivers $slews_before
 repair_setup
+
+# SCAN BRANCH OF THE TX CLOCK
+# In scan_shift the forwarded clock's port is timed as data against the core's
+# mean clock arrival, and hold repair leaves its net alone, since it is a
+# clock net. Two buffers in front of the scan input of the tx clock's test mux
+# move the tx clock tree later in scan mode alone, about 25 ps at the fast
+# corner, ahead of the hold repair, which then sees them. The delay is fixed,
+# because this session reads that port 40 ps below sign-off (-48.4 against
+# -7.9 ps on the layout of 98e8ee1, whose tx tree came out a level shallower
+# than the core tree).
+foreach step {1 2} {
+  insert_buffer -load_pins [get_pins u_txclk/u_test_mux/u_cell/B1] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name scan_branch -net_name scan_branch
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_target -verbose
 legalize_and_route
 set after [scene_timing]
