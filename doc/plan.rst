@@ -1035,6 +1035,11 @@ changes the RTL in four places:
   cut by ``core_rst_n`` returns either exactly the value sampled before the
   reset or the reset value (Crossings).
 
+Beside these, the replay engine's pointer test compares the replay pointer
+with each case of the new oldest number in parallel with the accept logic,
+with the same function, so that the read decision meets timing in the new
+layout (Replay and acknowledgement).
+
 Changes since release 2.0
 -------------------------
 
