@@ -588,7 +588,7 @@ lines and 214 of 214 branches and catches 29 of 30 mutants (one set aside)
 and 17 of 20 in control logic, in 6 min 20 s. Its four survivors fall in the
 four rows below, one in each, with the numbers that the check gives them.
 
-The write pointer reset by core_rst_n alone (102, ``tx_in_reset`` stuck at
+The write pointer reset by core_rst_n alone (101, ``tx_in_reset`` stuck at
 1 in the reset term of ``write_gray_q``) survived the bench of release 2.2
 at first. The tx side drains by itself after a core reset, so no stale flit
 follows the release, and only the drain takes longer. ``+test=resets`` now
@@ -612,13 +612,13 @@ the mutant.
      - It copies the half B flag of stage S every cycle and both are
        reset together, so it differs for one cycle inside the reset, when
        stages B to W are held and nothing reaches the FIFO.
-   * - ``sending_q`` left out of the launch condition (98)
+   * - ``sending_q`` left out of the launch condition (97)
      - While a replay is sent, launches are already held by the replay
        halves in flight, and once the replay waits for FIFO room the
        room for a whole new flit is missing too. The 32 GT/s replay in the
        rate run shows no change at the ports.
    * - in-flight retire with ``write_valid && write_second`` stuck at 1
-       (109)
+       (108)
      - The count of new flits in flight then falls in every cycle in which
        stage W writes no replayed half, so it runs through its eight values
        whatever is in flight. The room rule keeps up to seven flits more
