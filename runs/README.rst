@@ -248,6 +248,56 @@ decided something has a short record beside this file.
      - 0
      - 11,757
      - Area recovery
+   * - 2.2, first layout of the mends
+     - e17aeea
+     - GDS
+     - -20.7
+     - -0.06
+     - +20.3
+     - 2,523 markers
+     - 0
+     - --
+     - Release 2.2 mends and layout
+   * - 2.2, RAM enable ahead of read_a
+     - 05ae6da
+     - GDS
+     - -38.2
+     - -0.42
+     - +9.5
+     - 2,628 markers
+     - 0
+     - --
+     - Release 2.2 mends and layout
+   * - 2.2, pointer test beside the accept logic, with the RAM enable
+     - 9ef61e9
+     - detailed route, stopped
+     - +12.5 (global route)
+     - 0
+     - --
+     - 7,515 markers
+     - 79
+     - --
+     - Release 2.2 mends and layout
+   * - 2.2, pointer test alone
+     - 98e8ee1
+     - GDS
+     - +39.4
+     - 0
+     - +17.5
+     - 1,751 markers
+     - 0
+     - --
+     - Release 2.2 mends and layout
+   * - 2.2, scan branch delay in the route ECO stage
+     - 4b05abd (from the route ECO stage)
+     - GDS
+     - +24.3
+     - 0
+     - +17.4
+     - 1,751 markers
+     - 0
+     - --
+     - Release 2.2 mends and layout
 
 Whole sign-off runs
 -------------------
