@@ -77,3 +77,14 @@ $(SYNTH_DIR)/synth_timing.log: $(SYNTH_DIR)/$(TOP).v flow/synth_timing.tcl flow/
 	  sta -no_splash -exit flow/synth_timing.tcl > $@.partial 2>&1 || { tail -5 $@.partial; exit 1; }
 	mv $@.partial $@
 	sed -n '/^worst setup/,/^fec_stage/p' $@
+
+# KEPT TIMES OF CHANGED MODULES
+# A module whose ports or places changed finds no times in tools/borders.txt,
+# and gatesyn then guesses its share of each path from its neighbours' netlists,
+# so a late change to a neighbour redraws it. make borders-keep writes a copy of
+# the border file in which such modules take the times that gatesyn used for
+# them in the last synthesis (report_borders), beside the synthesized netlist.
+.PHONY: borders-keep
+borders-keep: $(SYNTH_DIR)/$(TOP).v tools/border_keep.py
+	$(PYTHON) tools/border_keep.py --committed $(SYNTH_BORDERS) --report $(SYNTH_DIR)/borders.txt \
+	  --run "$$(git rev-parse --short HEAD)" --out $(SYNTH_DIR)/borders_kept.txt
