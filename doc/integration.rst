@@ -121,31 +121,33 @@ and FF the fast one.
 ============  ========  ======  =====  ======  ======  ======  =====  ======
 Clock         Mode      Corner  Root   Min     Max     Mean    Skew   Sinks
 ============  ========  ======  =====  ======  ======  ======  =====  ======
-core_clk      both      SS      --     281.1   308.7   294.1   27.7   6,599
-core_clk      both      FF      --     181.5   209.0   193.3   27.4   6,599
-tx_clk        func_64g  SS      82.7   196.3   214.6   199.6   18.4   1,098
-tx_clk        func_64g  FF      47.8   120.0   134.5   124.2   14.5   1,098
-tx_clk        func_32g  SS      227.1  340.6   359.0   343.9   18.4   1,098
-tx_clk        func_32g  FF      125.6  197.8   212.3   202.0   14.5   1,098
-pclk          both      SS      --     43.2    44.7    44.4    1.5    10
-pclk          both      FF      --     24.8    26.5    26.1    1.6    10
-pclk_div2     both      SS      187.4  190.3   190.3   190.3   0.0    1
-pclk_div2     both      FF      102.5  105.5   105.5   105.5   0.0    1
-cfg_clk       both      SS      --     159.2   169.0   160.5   9.8    54
-cfg_clk       both      FF      --     103.8   111.3   105.0   7.5    54
+core_clk      both      SS      --     292.3   315.8   298.8   23.5   6,603
+core_clk      both      FF      --     186.5   207.1   192.4   20.6   6,603
+tx_clk        func_64g  SS      82.5   189.0   203.8   192.9   14.8   1,099
+tx_clk        func_64g  FF      47.7   118.1   131.1   121.4   12.9   1,099
+tx_clk        func_32g  SS      229.5  335.9   350.8   339.9   14.8   1,099
+tx_clk        func_32g  FF      126.7  197.2   210.1   200.4   12.9   1,099
+pclk          both      SS      --     42.5    43.7    43.5    1.2    10
+pclk          both      FF      --     24.5    25.8    25.6    1.3    10
+pclk_div2     both      SS      190.0  192.9   192.9   192.9   0.0    1
+pclk_div2     both      FF      104.0  106.8   106.8   106.8   0.0    1
+cfg_clk       both      SS      --     159.2   165.3   161.1   6.2    54
+cfg_clk       both      FF      --     102.9   109.6   103.9   6.7    54
 ============  ========  ======  =====  ======  ======  ======  =====  ======
 
-Sinks count register clock pins and macro clock pins (core_clk 6,563 flops
-and 36 macro pins, tx_clk 1,082 flops and 16 macro pins), the spare flops
+Sinks count register clock pins and macro clock pins (core_clk 6,567 flops
+and 36 macro pins, tx_clk 1,083 flops and 16 macro pins), the spare flops
 of each tree among them. core_clk, pclk and cfg_clk read the same in both
-functional modes. The figures are those of the release 2.1 layout (build of
-f5db88f).
+functional modes. The figures are those of the release 2.2 layout (build of
+4b05abd).
 
 Against the specification's budgets at the slow corner, core_clk reaches its
-last sink at 308.7 ps (limit 380 ps) and tx_clk at 359.0 ps at 32 GT/s and
-214.6 ps at 64 GT/s (limit 450 ps). The 32 GT/s figure includes the divider's
+last sink at 315.8 ps (limit 380 ps) and tx_clk at 350.8 ps at 32 GT/s and
+203.8 ps at 64 GT/s (limit 450 ps). The 32 GT/s figure includes the divider's
 clock-to-output and the slow gate ahead of the tx_clk tree, which is why it
-is the larger. Skew is at most 27.7 ps in any domain (limit 60 ps).
+is the larger. Skew is at most 23.5 ps in any domain (limit 60 ps). In
+scan_shift the tx clock tree starts two buffers behind the scan input of
+its test mux, which the functional clocks do not pass.
 ``make clock-tree`` times func_64g and func_32g only. The scan_clk arrivals
 in scan_shift are not reported by it.
 
@@ -164,9 +166,9 @@ data are settled with only the sign-off slack to spare, so that edge is not
 a sampling point. ``make clock-tree``
 does not report the arrival of ``pipe_tx_clk`` at its pin. The Liberty
 check (``make liberty-check``) times it from the ``pclk`` pin, with the
-derates, at 206.9 to 244.0 ps at SS and 127.8 to 148.8 ps at FF in func_64g,
-and 321.7 to 378.3 ps at SS and 192.1 to 223.9 ps at FF in func_32g (rising
-edge, early to late). At 32 GT/s that path runs through the divider register, and the
+derates, at 218.3 to 257.2 ps at SS and 136.6 to 159.1 ps at FF in func_64g,
+and 351.1 to 411.3 ps at SS and 207.9 to 241.9 ps at FF in func_32g (rising
+edge, early to late, on the release 2.2 layout). At 32 GT/s that path runs through the divider register, and the
 func_32g timing models carry it as arcs from ``pclk`` of their own (Hand-off
 views). In scan_shift the forwarded clock toggles with scan_clk and is
 timed as data against the core registers.
@@ -423,7 +425,7 @@ Chain  Flops   Lockup latches  Clock trees crossed, in shift order
 =====  ======  ==============  ===============================================
 
 Chains hold 481 or 482 flops, as ``flow/checks/scan_lengths.py`` reads them
-against the routed netlist of the release 2.1 layout, which has the same nine
+against the routed netlist of the release 2.2 layout, which has the same nine
 lockup latches on the same chains as release 1.1. The order of the trees
 crossed was read for release 1.1 and not again. A lockup latch
 (``scan_lockup_C_N``) stands wherever a chain passes from one clock tree to

@@ -682,9 +682,9 @@ times the width. At 40 pool entries that is (9,415 + 17,164) um2 / 0.62 =
 42,900 um2, a core of 181.4 x 236.5 um and a die of 183.5 x 238.7 um. The
 outline is fixed since release 1.1, and the starting utilization is measured
 the same way against it and held to at most 62.0%: the layout check reports
-it from the floorplan database, with the spares beside it. Release 2.1's
-netlist fills (9,711.5 + 17,164.4) um2, 62.6%, and 63.0% with the spares, so
-the target stands open (release 2.0: 63.5% and 63.9%).
+it from the floorplan database, with the spares beside it. Release 2.2's
+netlist fills (9,715.2 + 17,164.4) um2, 62.7%, and 63.0% with the spares, so
+the target stands open (release 2.1: 62.6% and 63.0%).
 
 .. list-table::
    :header-rows: 1
