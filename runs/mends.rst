@@ -150,3 +150,31 @@ session reads the port at -25.1 ps, and sign-off's slack check alone reads::
 
 The stage now inserts 5,053 hold buffers where it inserted 6,605, since
 the repair ran on a different scan_shift timing.
+
+Cells and power
+---------------
+
+The release layout places 94,191 cells against 2.1's 90,717 (``make
+cell-table``): 10,411 hold buffers against 7,341 and 13,784 repair buffers
+against 13,384. Workload power is 277.60 mW against 274.48 mW, all of the
+rise in the standard cells. ``make power-table`` against sign-off's power
+run on 2.1's layout (``signoff run --only power`` in a worktree of v2.1,
+274.48 mW as recorded) reads:
+
+========  ===========  ========  =======  =========
+view      key          2.1 mW    2.2 mW   change mW
+========  ===========  ========  =======  =========
+cells     standard     60.550    63.439   +2.889
+class     logic        38.572    39.683   +1.112
+class     repair       11.759    13.093   +1.334
+class     hold         2.353     3.210    +0.857
+vt        LVT          12.156    7.224    -4.932
+vt        SLVT         22.757    30.412   +7.655
+unit      u_fec        12.062    13.581   +1.520
+unit      (top)        17.104    17.719   +0.615
+unit      u_crc        13.474    13.906   +0.431
+========  ===========  ========  =======  =========
+
+The layout's repair took SLVT cells where 2.1's took LVT (SLVT share 24.6%
+against 17.3%, under the 25% limit). No power recovery was tried for this
+release.
