@@ -582,11 +582,11 @@ Mutants left alive
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic. The ones the bench does not catch change nothing that the
-specification defines at the ports. With the release 2.2 bench, the function
-run (``--only lock,design,bench,coverage,mutants -j 8``) covers 551 of 551
-lines and 214 of 214 branches and catches 29 of 30 mutants (one set aside)
-and 17 of 20 in control logic, in 6 min 20 s. Its four survivors fall in the
-four rows below, one in each, with the numbers that the check gives them.
+specification defines at the ports. With the release 2.2 bench, the whole
+sign-off run of 65804b9 covers 560 of 560 lines and 218 of 218 branches and
+catches 29 of 30 mutants (one set aside) and 17 of 20 in control logic. Its
+four survivors fall in the four rows below, one in each, with the numbers
+that the check gives them.
 
 The write pointer reset by core_rst_n alone (101, ``tx_in_reset`` stuck at
 1 in the reset term of ``write_gray_q``) survived the bench of release 2.2
