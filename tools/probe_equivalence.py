@@ -248,6 +248,7 @@ def check(name, patch, netlist, arguments, settings):
     # compares rests on one.
     one_side = sorted((set(probe.registers) ^ set(reference.registers)) - set(added) - set(removed))
     problems = []
+    notes = []
     for entry in declared:
         if not any(matches(register, [entry]) for register in both | set(added) | set(removed)):
             problems.append(f"declared {entry} names no register")
@@ -272,16 +273,27 @@ def check(name, patch, netlist, arguments, settings):
     expected = sorted(set(changed) | set(added) | set(removed))
     if status != 1:
         problems.append(f"difference run ended with exit {status}, not 1 ({report.get('verdict', 'no report')})")
-    if comparison.get("differences_truncated"):
-        problems.append("difference run: list of differences truncated")
-    if undecided != 0:
-        problems.append(f"difference run: {'an unknown number of' if undecided is None else undecided} points undecided")
     outside = [register for register in differing if register not in expected]
     if outside:
         problems.append("differing outside the probe's registers: " + summary(outside))
-    unchanged = [register for register in expected if register not in differing]
-    if unchanged:
-        problems.append("declared and not differing: " + summary(unchanged))
+    # eqcheck's search for differences can stop before it has listed them
+    # all, at a point that varies from run to run (seen on replay_count, where
+    # 98 bits differ). Every point outside the declared registers is then left
+    # to the proof of the rest, which must decide it, and each declared
+    # register must still show a differing bit here.
+    stopped = comparison.get("differences_truncated") or undecided != 0
+    if stopped and undecided is None:
+        problems.append("difference run: an unknown number of points undecided")
+    elif stopped:
+        notes.append(f"difference run stopped after {len(differing_points)} differing points, with {undecided} "
+                     "undecided, which the proof of the rest decides")
+        unshown = [entry for entry in declared if not any(matches(register, [entry]) for register in differing)]
+        if unshown:
+            problems.append("difference run stopped early and shows no differing bit of: " + ", ".join(unshown))
+    else:
+        unchanged = [register for register in expected if register not in differing]
+        if unchanged:
+            problems.append("declared and not differing: " + summary(unchanged))
     unmatched = [entry["register"] for entry in report.get("diagnosis", {}).get("unmatched", [])
                  if register_name(entry["register"]) not in one_side]
     if unmatched:
@@ -319,12 +331,14 @@ def check(name, patch, netlist, arguments, settings):
         "one_side": one_side,
         "scan_latches": latches,
         "removed": removed,
-        "undecided": "unknown" if None in (undecided, rest_undecided) else undecided + rest_undecided,
+        "undecided": ("unknown" if None in (undecided, rest_undecided)
+                      else rest_undecided if stopped else undecided + rest_undecided),
         "points": rest.get("comparison", {}).get("compare_points_compared"),
         "seconds": first_seconds + second_seconds,
         "exits": (status, rest_status),
         "verdict": "FAIL" if problems else "PASS",
         "problems": problems,
+        "notes": notes,
     }
 
 
@@ -376,6 +390,8 @@ def main():
             print(f"{result['probe']}: {result['scan_latches']} scan lockup latches taken as buffers")
         if result.get("one_side"):
             print(f"{result['probe']}: in one netlist alone, and nothing compared rests on them: {summary(result['one_side'])}")
+        for note in result.get("notes", []):
+            print(f"{result['probe']}: {note}")
         for problem in result["problems"]:
             print(f"{result['probe']}: {problem}")
     failed = [result for result in results if result["verdict"] != "PASS"]
