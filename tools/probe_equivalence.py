@@ -10,6 +10,8 @@ from pathlib import Path
 
 from probe_compare import print_table
 
+DIFFERENCE_RUNS = 8
+
 MODULE = re.compile(r"^module\s+(\S+?)\s*[(;].*?^endmodule\b[^\n]*\n?", re.M | re.S)
 INSTANCE = re.compile(r"^[ \t]*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,|$)", re.S)
@@ -264,32 +266,44 @@ def check(name, patch, netlist, arguments, settings):
         probe.add_partner(register, reference)
     reference.write(work / "reference_difference.v")
     probe.write(work / "probe_difference.v")
-    status, report, first_seconds = run_checker(work / "difference", arguments.job, work / "reference_difference.v",
-                                                work / "probe_difference.v", settings)
-    comparison = report.get("comparison", {})
-    differing_points = [difference["golden"] for difference in comparison.get("differences", [])]
-    differing = sorted({register_name(point.split(":")[0]) for point in differing_points})
-    undecided = undecided_points(status, report)
     expected = sorted(set(changed) | set(added) | set(removed))
+
+    # eqcheck's search for differences can stop before it has listed them
+    # all, at a point that varies from run to run of the same job (seen on
+    # replay_count, where it listed 64 to 98 of 98 bits). Each point that a
+    # run lists is a difference that it has shown, so the run is repeated,
+    # up to DIFFERENCE_RUNS times, until every declared register shows a
+    # differing bit, and the points of all runs count. Every point outside the
+    # declared registers is then left to the proof of the rest, which must
+    # decide it.
+    differing_points = set()
+    first_seconds = 0.0
+    runs = 0
+    while True:
+        runs += 1
+        status, report, seconds = run_checker(work / "difference", arguments.job, work / "reference_difference.v",
+                                              work / "probe_difference.v", settings)
+        first_seconds += seconds
+        comparison = report.get("comparison", {})
+        differing_points |= {difference["golden"] for difference in comparison.get("differences", [])}
+        differing = sorted({register_name(point.split(":")[0]) for point in differing_points})
+        undecided = undecided_points(status, report)
+        stopped = comparison.get("differences_truncated") or undecided != 0
+        unshown = [entry for entry in declared if not any(matches(register, [entry]) for register in differing)]
+        if status != 1 or not stopped or undecided is None or not unshown or runs == DIFFERENCE_RUNS:
+            break
     if status != 1:
         problems.append(f"difference run ended with exit {status}, not 1 ({report.get('verdict', 'no report')})")
     outside = [register for register in differing if register not in expected]
     if outside:
         problems.append("differing outside the probe's registers: " + summary(outside))
-    # eqcheck's search for differences can stop before it has listed them
-    # all, at a point that varies from run to run (seen on replay_count, where
-    # 98 bits differ). Every point outside the declared registers is then left
-    # to the proof of the rest, which must decide it, and each declared
-    # register must still show a differing bit here.
-    stopped = comparison.get("differences_truncated") or undecided != 0
     if stopped and undecided is None:
         problems.append("difference run: an unknown number of points undecided")
     elif stopped:
-        notes.append(f"difference run stopped after {len(differing_points)} differing points, with {undecided} "
-                     "undecided, which the proof of the rest decides")
-        unshown = [entry for entry in declared if not any(matches(register, [entry]) for register in differing)]
+        notes.append(f"difference run stopped early ({runs} of at most {DIFFERENCE_RUNS} runs, {len(differing_points)} "
+                     "differing points listed together); the proof of the rest decides the points left")
         if unshown:
-            problems.append("difference run stopped early and shows no differing bit of: " + ", ".join(unshown))
+            problems.append(f"difference runs ({runs}) stopped early and show no differing bit of: " + ", ".join(unshown))
     else:
         unchanged = [register for register in expected if register not in differing]
         if unchanged:
