@@ -430,3 +430,19 @@ placement check.
      - 2.00%
      - 90,717
      - Clean rebuild and release
+   * - release 2.2, make signoff with record, first run
+     - 9ed601e (clean checkout)
+     - FAIL (slack: scan_shift hold of the forwarded clock's port, -7.9 ps)
+     - +47.5
+     - -7.9
+     - 2.00%
+     - --
+     - Clean rebuild and release
+   * - release 2.2, make signoff with record
+     - 65804b9 (clean checkout)
+     - PASS
+     - +32.1
+     - +8.6
+     - 2.00%
+     - 94,191
+     - Clean rebuild and release

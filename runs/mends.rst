@@ -149,7 +149,12 @@ session reads the port at -25.1 ps, and sign-off's slack check alone reads::
     figures: period_ns=0.952 setup_slack_ns=0.032095 hold_slack_ns=0.008578
 
 The stage now inserts 5,053 hold buffers where it inserted 6,605, since
-the repair ran on a different scan_shift timing.
+the repair ran on a different scan_shift timing. Setup at sign-off fell
+from +47.5 ps (the first whole run) to +32.1 ps, on the input
+``mc_drs_valid`` into ``u_ingress``; the change in the repair behind it was
+not traced. Hold is +8.6 ps, on the input
+``rxl_txack_seq[1]`` in scan_shift at FF, with the forwarded clock's port at
++12.3 ps.
 
 Cells and power
 ---------------
