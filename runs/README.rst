@@ -446,3 +446,11 @@ placement check.
      - 2.00%
      - 94,191
      - Clean rebuild and release
+   * - release 2.2, release bars
+     - 9ceaba2 (clean checkout, layout of 65804b9)
+     - PASS (release)
+     - +32.1
+     - +8.6
+     - 2.00%
+     - 94,191
+     - Clean rebuild and release

@@ -44,7 +44,7 @@ fake SRAM macros' typical timing and Liberty power. "Open" targets stand in
 | Bench runs | all pass | 12 runs, 18 of 18 items; gate-level 24 of 24; the 12 runs at 8 pool entries | met | whole run; own, `make bench-pool-8` |
 | Coverage | 90% lines and branches | 560 of 560 lines, 218 of 218 branches | met | whole run |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | met | whole run |
-| Planted faults | every fault caught | TBDFAULTS | met | whole run and release run (`runs/release.rst`, Release 2.2) |
+| Planted faults | every fault caught | 18 of 18; 20 of 20 at the release bars | met | whole run and release run (`runs/release.rst`, Release 2.2) |
 | Sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed | met | whole run |
 | Starting utilization | at most 62.0% (netlist and macros, 1.1 core) | 62.7%, 63.0% with the spares (2.1: 62.6%, 63.0%) | open | own, `make layout-check` |
 | Placed cells at placement | at most 76,116 | 82,200 (2.1: 81,814) | open | own, `make cell-table` |
@@ -69,7 +69,7 @@ fake SRAM macros' typical timing and Liberty power. "Open" targets stand in
 | Scan flush, 16 chains | every bit back | 1,045 bits | met | own, `make scan-flush` |
 | Four-state reset check | no control output unknown | pass (680 core cycles) | met | own, `make xcheck` |
 | Liberty models against the block | within 1% or 0.5 ps | every mode and corner; the fast scan_shift model's earliest `cfg_` output now 0.22 ps from the block's timing (2.1: 5.5 ps early) | met | own, `make liberty-check` |
-| CI | within 30 minutes | TBDCI | TBDCISTATUS | `.ci/run` |
+| CI | within 30 minutes | 1,776 s (29.6 minutes) from a clean clone of ae99579 with an empty HOME, `CI=true` and no standard input, its first 14 minutes beside the end of the release run | met | `.ci/run` |
 
 ## Releases
 
@@ -177,11 +177,14 @@ scan flush, the abstract check, the equivalence of the synthesized netlist
 with the RTL and both probe checks. The function checks and the probes'
 synthesis run in one lane beside synthesis, layout and the layout checks in
 another; every step has pinned threads, so the results are those of a
-serial run (the same DEF and netlist as the release build). TBDCIRUN CI
+serial run (the same DEF and netlist as the release build). From a clean
+clone of ae99579, with an empty HOME, `CI=true` and no standard input,
+`.ci/run` passed in 1,776 s (29.6 minutes), its first 14 minutes beside the
+end of the release run. CI
 leaves out the whole sign-off, the hand-off models, and the clock tree, Gray
 spread, idle power and Liberty checks: `make signoff` runs them (sign-off
 ended after about 62 minutes from a clean checkout of 65804b9, beside other
-runs), and `signoff run --release` TBDREL minutes more.
+runs), and `signoff run --release` 81 minutes more.
 
 | Target | Result |
 |---|---|
