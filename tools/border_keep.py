@@ -2,29 +2,7 @@
 import argparse
 import sys
 
-
-def sections(path):
-    header = []
-    order = []
-    body = {}
-    current = None
-    with open(path) as source:
-        for line in source:
-            if line.startswith("#") and current is None:
-                header.append(line)
-                continue
-            if line.startswith("module "):
-                words = line.split()
-                if len(words) != 4:
-                    sys.exit(f"{path}: unreadable module line: {line.strip()}")
-                current = words[1]
-                order.append(current)
-                body[current] = [line]
-            elif current is None:
-                sys.exit(f"{path}: line before the first module: {line.strip()}")
-            else:
-                body[current].append(line)
-    return header, order, body
+from border_budgets import read_borders
 
 
 def main():
@@ -35,19 +13,22 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    header, order, committed = sections(args.committed)
-    _, report_order, report = sections(args.report)
+    header = []
+    for line in open(args.committed):
+        if not line.startswith("#"):
+            break
+        header.append(line)
+    order, committed = read_borders(args.committed)
+    report_order, report = read_borders(args.report)
 
+    # A module line holds the module's name, the key of its ports and places, and its share.
     kept = []
     for name in report_order:
-        new_key = report[name][0].split()[2]
-        if name not in committed:
-            kept.append(name)
-            order.append(name)
-        elif committed[name][0].split()[2] != new_key:
-            kept.append(name)
-        else:
+        if name in committed and committed[name][0][2] == report[name][0][2]:
             continue
+        if name not in committed:
+            order.append(name)
+        kept.append(name)
         committed[name] = report[name]
     if not kept:
         sys.exit("every module of the report already has its times in the committed file")
@@ -57,7 +38,8 @@ def main():
         out.write(f"# The sections of {', '.join(kept)} are synthesis's own times for commit {args.run},\n")
         out.write("# whose ports or places changed, kept by tools/border_keep.py (make borders-keep).\n")
         for name in order:
-            out.writelines(committed[name])
+            for fields in committed[name]:
+                out.write(" ".join(fields) + "\n")
     print(f"kept synthesis's times for {len(kept)} modules: {', '.join(kept)}; wrote {args.out}")
 
 
