@@ -33,7 +33,8 @@ floorplan with the spare groups is in `doc/floorplan.png`.
 
 "Whole run" is `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
 commit 65804b9 with an empty build folder and HOME, and "own" the project's
-checks, run with `make -k own-checks` at 9ceaba2 on a copy of that build. Figures marked "estimate" rest on the
+checks, run with `make -k own-checks` at 9ceaba2 on a copy of that build
+(the probe equivalence again at 53b76c9, against the same routed netlist). Figures marked "estimate" rest on the
 fake SRAM macros' typical timing and Liberty power. "Open" targets stand in
 `signoff/pending`.
 
@@ -140,7 +141,7 @@ Release 1.2 builds from its tag, whose README describes it. Main builds 2.2.
   bench cannot see; the `scan_clk` comparison covers one scenario. Mutant
   survivors are listed in the verification plan, and the reason given for
   the retire survivor rests on an argument by hand and one measurement.
-- The probe equivalence's difference run depends on eqcheck's search for
+- The probe equivalence's difference run depends on the equivalence checker's search for
   differences, which can stop early at a point that varies from run to run
   of the same job. On `replay_count` it listed 64 to 98 of 98 bits, and a
   CI run of dcd79a2 failed on it. The 2.1 probe stopped early too in one run
