@@ -251,14 +251,23 @@ one cycle before the next request. Addresses are byte addresses of 32-bit
 registers, and bits 1:0 are ignored. Unmapped addresses, 0x040 and above
 included, read as 0 and ignore writes.
 
-``cfg_ack`` rises at the cfg_clk edge that first samples ``cfg_req`` for a
-read of ID, CTRL, STATUS or an unmapped address and for a write to a
-read-only or unmapped address. For a read of a core-domain register and for
-a CTRL write it rises at most 5 cfg_clk cycles after that edge, with or
-without a rate switch in progress, because the request crosses to core_clk or
-pclk and its acknowledge comes back, each through a two-stage synchronizer.
-This holds while the core, or for a CTRL write the tx side, is out of reset
-(Access rules).
+The register port takes a request at the first cfg_clk edge that samples
+``cfg_req`` high once the port is out of reset. Its two-stage reset
+synchronizer (specification, Resets) releases the port at the second
+cfg_clk edge after ``cfg_rst_n`` rises, or at the third when the release
+meets the first edge inside its setup or hold window, and the port takes no
+request at that edge or before it. A request raised before the releasing
+edge, or held high across the release, is taken at the next edge (the third
+after the release, or the fourth) whatever its address, and one raised
+later at the edge that first samples it.
+``cfg_ack`` rises at the edge that takes the request for a read of ID,
+CTRL, STATUS or an unmapped address and for a write to a read-only or
+unmapped address. For a read of a core-domain register and for a CTRL write
+it rises at most 5 cfg_clk cycles after the edge that takes the request,
+with or without a rate switch in progress, because the request crosses to
+core_clk or pclk and its acknowledge comes back, each through a two-stage
+synchronizer. This holds while the core, or for a CTRL write the tx side,
+is out of reset (Access rules).
 
 .. list-table::
    :header-rows: 1
@@ -341,9 +350,10 @@ Access rules
   and RATE_ACTIVE reads 0.
 - ``cfg_ack`` is low while ``cfg_rst_n`` is asserted. A request cut by
   ``cfg_rst_n`` is not acknowledged and must be repeated. A request still
-  held high when ``cfg_rst_n`` is released is taken as a new request. A CTRL
-  write cut by ``cfg_rst_n`` may or may not take effect, and RATE_ACTIVE
-  shows which.
+  held high when ``cfg_rst_n`` is released is taken as a new request, at
+  the third cfg_clk edge after the release at the earliest (Register port).
+  A CTRL write cut by ``cfg_rst_n`` may or may not take effect, and
+  RATE_ACTIVE shows which.
 - ``cfg_rst_n`` returns CTRL to 0 and leaves FLIT_COUNT, NAK_COUNT,
   SEQ_STATE and WINDOW_ERRORS, which ``core_rst_n`` clears. The rate in
   effect is unchanged, as RATE_ACTIVE shows.
