@@ -583,8 +583,8 @@ Crossings
      - rate in effect
      - two-stage synchronizer of a quasi-static level
 
-A Gray pointer never moves by more than one step between two edges of its
-clock.
+Outside a pointer reset, a Gray pointer never moves by more than one step
+between two edges of its clock.
 
 Resets
 ------
