@@ -292,8 +292,9 @@ a run does not pass at that size.
        cycle from the rise of ``cfg_req`` to two cycles after ``cfg_ack``,
        at four phases of each (128 reads). Each must complete with the
        count before the reset or with 0. The simulation has no delays, so
-       it never shows a word mixed from the two, and release 2.1 passes
-       this part too.
+       this part cannot show a word mixed from the two: it checks that
+       every raced read completes with one of the two values, not the
+       timing of the crossing.
      - Register port, Access rules, Scan; R8
      -
    * - ``+test=idle``
@@ -589,13 +590,11 @@ four survivors fall in the four rows below, one in each, with the numbers
 that the check gives them.
 
 The write pointer reset by core_rst_n alone (101, ``tx_in_reset`` stuck at
-1 in the reset term of ``write_gray_q``) survived the bench of release 2.2
-at first. The tx side drains by itself after a core reset, so no stale flit
-follows the release, and only the drain takes longer. ``+test=resets`` now
-catches it with the bound on the first new flit after the release: that
-flit started 37.8 to 39.5 ns after the release at 64 GT/s and 65.9 to
-111.8 ns at 32 GT/s, against 18.6 to 21.3 ns and 27.5 to 31.8 ns without
-the mutant.
+1 in the reset term of ``write_gray_q``) is caught by the bound on the first
+new flit after a core reset in ``+test=resets``. The tx side's own
+drain keeps the flits of the old link out, and the mutant lengthens only
+the drain after the release (the resets row gives the bound and how it is
+made up).
 
 .. list-table::
    :header-rows: 1

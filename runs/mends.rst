@@ -69,12 +69,19 @@ first drain; it now checks that the events are sampled before the first
 drain can complete.
 
 The function run of the merged bench left one new mutant alive: the write
-pointer reset on every core reset. With the tx side's own drain it sends no
-stale flit, but it moves the pointer by several bits and lengthens the drain
-after the reset to up to 63 flits. ``resets`` now bounds the first new flit
-after a core reset with an empty FIFO by 13 core_clk and 11 tx_clk periods
+pointer reset on every core reset (101 in the draw of the release 2.2
+sign-off runs, ``tx_in_reset`` stuck at 1 in the reset term of
+``write_gray_q``). With the tx side's own drain it sends no stale flit, but
+it moves the pointer by several bits and lengthens the drain after the
+reset to up to 63 flits. ``resets`` now bounds the first new flit after a
+core reset with an empty FIFO by 13 core_clk and 11 tx_clk periods
 (23.38 ns at 64 GT/s, 34.38 ns at 32 GT/s); the design takes 18.6 to 21.7
-ns and 27.5 to 32.5 ns over seeds 1 to 9, the mutant 37.8 to 111.8 ns.
+ns and 27.5 to 32.5 ns over seeds 1 to 9, the mutant 37.8 to 39.5 ns at
+64 GT/s and 65.9 to 111.8 ns at 32 GT/s.
+
+The FLIT_COUNT read raced against ``core_rst_n`` in ``regs`` passes on the
+2.1 RTL too: the simulation has no delays, so it cannot show a status word
+mixed from the count and the reset's 0, which was the fault of 2.1.
 
 Layout
 ------
