@@ -591,10 +591,10 @@ that the check gives them.
 
 The write pointer reset by core_rst_n alone (101, ``tx_in_reset`` stuck at
 1 in the reset term of ``write_gray_q``) is caught by the bound on the first
-new flit after a core reset in ``+test=resets``. The tx side's own
-drain keeps the flits of the old link out, and the mutant lengthens only
-the drain after the release (the resets row gives the bound and how it is
-made up).
+new flit after a core reset in ``+test=resets``. The tx side's own drain
+keeps the flits of the old link out, and the mutant lengthens only the
+drain after the release (the resets row gives the bound and how it is made
+up).
 
 .. list-table::
    :header-rows: 1
